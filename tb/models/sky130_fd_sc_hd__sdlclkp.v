@@ -1,0 +1,18 @@
+// Behavioural model of the scan clock-gate cell for simulation.
+module sky130_fd_sc_hd__sdlclkp (
+  input  CLK,
+  input  GATE,
+  input  SCE,
+  output GCLK
+);
+
+  reg enable_latched;
+
+  always @(*) begin
+    if (!CLK)
+      enable_latched = GATE | SCE;
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
