@@ -1,0 +1,214 @@
+Twine-LIS plan review
+=====================
+
+The plan was reviewed before design work by reviewers who had no part in it and
+were given only the requirements and the plan. They worked concrete cases
+through it and reported only faults that they could show. DR-1 to DR-16 are
+their findings. A second review of the unit boundaries added R2-1 to R2-5. The
+fixes are part of Twine-LIS specification and Twine-LIS interface.
+
+The runs named below are runs of the top-level testbench: the workload run,
+the hazard run, the resets run, and edge-case runs. The accumulator pipeline
+also carries two RTL assertions, one on issue-to-write latency (at most five
+cycles) and one against a read and a write of the same word on one edge.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 7 29 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A readout hold on a photon already past the extractor stretched issue
+       to write to six cycles (hold, read at edge 3, data at 4, sum at 5,
+       write at 6), beyond the five-cycle bound.
+     - serious
+     - The write is latched at edge 4 straight from the adder output, and the
+       sum register stays for the one-cycle loop. Issue to write is four
+       cycles and one hold makes five. Readout reads are at least three
+       cycles apart, so no photon is held twice.
+     - Latency assertion in every run, the workload run, and the edge-case
+       run with full-rate readout while stacking.
+   * - DR-2
+     - With the write at edge 5, a photon three behind on the same word, whose
+       read had been suppressed, needed a sum that had already left the sum
+       register, so an update was lost.
+     - serious
+     - Removed by DR-1. Only the one-ahead and two-ahead forwards remain, and
+       both come from the sum register.
+     - Hazard run with photons on one word 1 to 4 cycles apart, with and
+       without a hold between. Formal proof of the bank pipeline against a
+       sum model. Same-word assertion.
+   * - DR-3
+     - At TILE_Y = 0 and 12 lanes the decision came near cycle 3,450, before
+       map words 113 to 127 were written. The extractor read the previous
+       frame's words, could read a word on the edge it was written, and
+       stacked a frame that an early pix_sof then dropped.
+     - serious
+     - A decision is taken only after its frame's last map word is written,
+       and a frame dropped before then gets none.
+     - Edge-case runs for TILE_Y 0 and 24 with sparse frames, and for a short
+       frame after an early decision.
+   * - DR-4
+     - Only the read-add-write wrote the accumulators, so the first stack was
+       undefined and no stack could restart from zero. A clear while photons
+       flow could also be overwritten by a sum in flight.
+     - serious
+     - CLEAR_STACK holds the extractor and the readout, drains the bank
+       pipelines, and writes zero to all eight macros in 512 cycles.
+     - Every run clears before stacking. Edge-case run with a clear
+       mid-stream.
+   * - DR-5
+     - A core reset during a register read let reg_ack rise 30 to 70 ns into
+       the reset with cleared read data. A reg reset during a write let the
+       core write reset values of the held address and data.
+     - serious
+     - The bundle registers have no reset. The first fix, clearing the
+       handshake flops of both sides with either reset, was replaced by R2-1
+       and R2-2.
+     - Resets run: each reset alone in every cycle of a register transfer,
+       the resets together, from a random start state, and an access in the
+       first cycle after each reset.
+   * - DR-6
+     - A template reload (48 writes or more, about 800 core cycles) overlapped
+       a correlation about half the time at 8 lanes, so a frame could be
+       scored with a mixed template and stacked at a wrong shift. A TILE_Y
+       change mid-frame built the tile from two origins.
+     - serious
+     - Template writes apply only while stopped, and otherwise set
+       TEMPLATE_ERROR (tightened by R2-5). Frame settings are copied at
+       pix_sof.
+     - Edge-case run that writes the template and the tile origin while
+       frames flow, checking the error bit and unchanged scores.
+   * - DR-7
+     - Word-by-word map release waited for the extractor to pass a rejected
+       frame's words, which it never reads, so pix_ready stayed low for good.
+       The same held after reset.
+     - serious
+     - A rejected frame releases its half at its decision, a dropped frame at
+       the drop, and both halves are free after reset.
+     - Edge-case run with every frame rejected at full rate, frame_cycles at
+       4,160.
+   * - DR-8
+     - With dense frames (4,096 photons, TILE_Y = 0) the decision of frame
+       N + 2 came while N was extracted and N + 1 waited, overwriting a single
+       decision register.
+     - serious
+     - Two-entry decision queue. No correlation starts while it is full.
+     - Edge-case run with dense frames at small TILE_Y, against the model.
+   * - DR-9
+     - The die was sized as a 1.6:1 core plus a ring margin, so its ratio came
+       out at 1.577 to 1.589. A 1.6:1 die with the ring inside left no room
+       for the planned channels and rows.
+     - serious
+     - The die is 1.6:1, the core is the die less the margin, and the vertical
+       stack is derived inside the core.
+     - Floorplan check in CI (outline ratio, utilization) and the sign-off
+       die figures.
+   * - DR-10
+     - Seven of the nine read address bits of each macro lie on the east edge
+       near the bottom or on the bottom edge, away from the read data, so the
+       read ports could not face the central channel.
+     - minor
+     - The rows are oriented so that the bottom edges face the central
+       channel, and the read data comes round through 80 um vertical
+       channels.
+     - First placement: congestion map, read-data and write slack, layout
+       picture.
+   * - DR-11
+     - The readout's one-cycle wait on a same-word write could land on the
+       next write to that word, and reissuing the read would hold a photon
+       twice.
+     - minor
+     - The readout compares with the word written in its cycle before it
+       registers its decision, and otherwise tries the next cycle. No read is
+       reissued.
+     - Hazard run with readout reads aimed at words being written.
+   * - DR-12
+     - At full readout rate the readout held the extractor every cycle, so a
+       2,048-photon frame needed about 6,300 cycles.
+     - minor
+     - Readout reads are at least 8 cycles apart while frames are stacked and
+       at least 3 otherwise.
+     - Edge-case run with full-rate readout (interval 1) while stacking.
+   * - DR-13
+     - A saturated frame scores equally everywhere, peaks at the first
+       position on the border, and was stacked 12 pixels off.
+     - minor
+     - A peak on the border of the search range rejects the frame.
+     - Edge-case runs with a saturated frame and with a star at the edge of
+       the search range.
+   * - DR-14
+     - The rate budget charged all 520 readout reads of a frame period to the
+       extraction window and took the whole map half as due at once. It gave
+       about 1,020 photons at 4 lanes against the required 1,450.
+     - minor
+     - The budget counts the extractor's cycles within 4,160 a frame and keeps
+       it ahead of the front end, so 4 to 12 lanes all sustain 2,048 photons
+       at interval 8.
+     - Workload run at LANES 4 and 12 as well as the chosen value.
+   * - DR-15
+     - An asynchronous core reset in a write's setup window could write a sum
+       to a half-changed address.
+     - minor
+     - Macro address and data registers have no reset. Only the valid bits
+       behind the select pins are reset, and the stack is undefined after a
+       core reset until cleared.
+     - Resets run with resets in mid-traffic, each followed by a clear.
+   * - DR-16
+     - The unit estimates give about 25,000 cells at 8 lanes and 29,500 at 12,
+       so choosing LANES nearest to 37,000 always gives 12 lanes and enlarges
+       the congested correlator region for no gain in rate.
+     - minor
+     - None. The requirements size the block at 37,000 cells and accept 4 to
+       12 lanes, so the first synthesis count decides LANES and any remaining
+       gap corrects the planned size. The correlator region has its own
+       density limit.
+     - First synthesis count and the congestion map of the first placement.
+   * - R2-1
+     - A reset of one clock domain cleared live flops of the other. A reg
+       reset in the middle of a threshold write could load half of the
+       register.
+     - serious
+     - Every reset acts only in its own domain. The core sees a reg reset only
+       as its synchronized request falling.
+     - Resets run with a reg reset in every cycle of a write, checking that
+       the register holds the old or the new value whole.
+   * - R2-2
+     - A core reset that dropped reg_ack in mid-handshake made the access
+       repeat, and its acknowledge answered the next request.
+     - serious
+     - Only the reg reset clears the port side. A reg_ack already given stays
+       until reg_req falls, and a request still waiting is carried out after
+       the core reset. The request level falls when reg_ack rises, and the
+       core reset lasts at least 12 core_clk cycles, so an acknowledged
+       access is never repeated.
+     - Resets run with a core reset in every cycle of a read and of a write,
+       checking the read data and that no access is repeated.
+   * - R2-3
+     - A stack clear joined the tail of one readout pass and a new pass into
+       one overlong packet.
+     - serious
+     - The pass in progress runs to its stk_last, a pass starts only after the
+       previous stk_last is taken, and STACK_PASS names the first clean pass.
+     - Edge-case runs with a clear mid-stream and a clear under
+       back-pressure, checking stk_last every 4,096 words and STACK_PASS.
+   * - R2-4
+     - A clear during extraction left part of an old frame in the new stack.
+     - serious
+     - At a clear the frame being extracted and the queued decisions are
+       discarded, and every frame whose pix_sof came before the clear is
+       rejected.
+     - Edge-case run with a clear mid-stream, against the model.
+   * - R2-5
+     - Clearing RUN allowed template writes while a frame was still being
+       correlated.
+     - serious
+     - Clearing RUN drops a partly received frame and lets complete frames
+       finish. STOPPED rises only when nothing is in flight, and template
+       writes apply only while STOPPED.
+     - Edge-case runs with RUN cleared during a correlation and with template
+       writes while running.

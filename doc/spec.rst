@@ -1,0 +1,979 @@
+Twine-LIS specification
+=======================
+
+Twine-LIS picks the sharp frames out of the stream of an EMCCD camera and
+stacks their photons. A frame is a 64x64 window of 16-bit pixels around the
+target. The block turns every pixel into a photon bit, measures how sharp the
+frame is by correlating a 40x40 tile of photon bits around the reference star
+with a 16x16 template, and adds the photons of every accepted frame, shifted by
+the measured offset to 1/256 pixel, into a 64x64 array of 32-bit accumulators.
+The host reads that array on a stream while stacking goes on and sets the block
+up through a register port.
+
+The block is closed on sky130 (sky130_fd_sc_hd and the sky130 SRAM macros) as
+one flat design named ``twine_lis``, with a 75 MHz core clock. Its ports,
+registers, and the outcome wherever two requests meet, are given in Twine-LIS
+interface. The findings of the plan review, and the runs that cover
+them, are in Twine-LIS plan review.
+
+Photons flow through these units, all on core_clk:
+
+* The front end counts pixels and frames, thresholds each pixel, packs the
+  photon bits into the map SRAM and sends completed tile rows to the tile store.
+* The correlator scores 625 shifts of the template against the tile with LANES
+  lanes and writes the scores to the score SRAM.
+* The selector finds the peak, refines the shift, decides whether the frame is
+  accepted, and keeps the score histogram.
+* Frame control gates each decision until its frame is complete, queues the
+  accepted ones, and decides when map words and tile rows may be reused.
+* The extractor reads an accepted map and issues one photon a cycle.
+* The photon stage shifts each photon and computes its four bilinear weights.
+* Four bank pipelines add the weights into the accumulator SRAMs.
+* The readout reads the accumulators for the host, paced so that stacking
+  keeps its rate, and clears the stack on command.
+
+LANES is the one sizing parameter of the top (4 to 12). It is set after the
+first synthesis, so the figures below are given for 4, 8 and 12 lanes.
+
+
+Clocks, resets and modes
+------------------------
+
+The three clocks are asynchronous to each other.
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 14 18 12 56
+
+   * - Clock
+     - Period
+     - Pin side
+     - Drives
+   * - core_clk
+     - 13.333 ns (75 MHz)
+     - south
+     - every unit except the two below
+   * - fs_clk
+     - 10.0 ns (100 MHz)
+     - west
+     - the two pass-through stages only
+   * - reg_clk
+     - 40.0 ns (25 MHz)
+     - south
+     - the port side of the register handshake
+
+Resets
+~~~~~~
+
+Each domain has its own active-low reset pin (core_rst_n, fs_rst_n,
+reg_rst_n). A reset is asserted asynchronously and released through a
+two-flop synchronizer of its own clock. A reset pin and its synchronized copy
+are used only inside their own domain, so no flop is ever cleared by the reset
+of another clock. The synchronized reset rises at the second rising edge of its
+clock after the pin rises, and the flops behind it run from the third edge (one
+edge later if the pin rises inside the recovery window of that first edge).
+
+Memory contents and datapath registers are never reset. This covers the ten
+SRAM macros, the tile and template stores, the registers that drive macro
+address and data pins, and the bundled address, data and read-data registers of
+the register handshake. Only the valid bits behind each macro's select pins are
+reset, so a write latched on the edge before a reset completes with a stable
+address and data. The template keeps its contents through a core reset and is
+undefined after power-up until it is written. The stack and the maps are
+undefined after power-up or a core reset until the host clears the stack.
+
+.. list-table:: What each reset clears
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Reset
+     - Clears
+     - Minimum length
+   * - core_rst_n
+     - Every core_clk flop with a reset: configuration and status registers,
+       frame control with both map halves free, the decision queue, the
+       extractor, the photon and bank pipeline valid bits, the readout, the
+       stack FIFO, STACK_PASS, counters, histogram, and the core side of the
+       register handshake (its request synchronizer and acknowledge level).
+     - 12 core_clk cycles (160 ns)
+   * - reg_rst_n
+     - The port side of the register handshake: its state, reg_ack, the
+       request level and the acknowledge synchronizer.
+     - 3 reg_clk cycles (120 ns)
+   * - fs_rst_n
+     - Both pass-through stages, so fs_out is 0.
+     - 3 fs_clk cycles (30 ns)
+
+A core reset alone returns the core to its power-up state apart from the
+memories and stops the pixel and stack streams. A reg reset alone returns the
+port side of the register handshake to idle, and the core side follows by
+itself when it sees the request fall. An fs reset alone clears the pass-through
+and touches nothing else. What each port shows during and after each reset, and
+the outcome of a register access that meets a reset, are given in Twine-LIS
+interface (Resets at the ports).
+
+The resets may be asserted and released together, in any order. Each domain
+then behaves as it does under its own reset, and the handshake returns to idle
+without carrying out any access twice.
+
+The minimum lengths follow from what each reset must clear:
+
+* Assertion is asynchronous, so clearing needs no clock edge. We still hold
+  every reset for at least three cycles of its own clock. The pulse then
+  contains at least two rising edges at any phase, so every macro latches a
+  deselect during the reset and the release starts from a settled
+  synchronizer.
+* The core reset needs more because of the handshake. The core may raise its
+  acknowledge just before the reset. The port side can still catch that pulse
+  at an edge before the reset began and raise reg_ack, dropping its request, up
+  to three reg_clk cycles (120 ns) after the reset began (two synchronizer
+  stages and the state machine's own edge). The core side must not sample the
+  request before then, or it would carry out the acknowledged access again. It
+  samples the request first at the third core_clk edge after the pin rises, at
+  least L + 26.7 ns after a reset of length L began. L + 26.7 ns must exceed
+  120 ns, so L must exceed 93.3 ns. We set 12 core_clk cycles (160 ns, four
+  reg_clk cycles), which leaves three core_clk periods of margin.
+* The reg reset needs nothing beyond the three cycles. It drops the request at
+  once. The core side sees the fall within three core_clk edges, so it can
+  carry out an access on the old bundle no later than 40 ns after the reset
+  began, and withdraws its acknowledge by 53.3 ns. The port side takes no new
+  request before its third edge after the release, at least 80 ns after the
+  reset began, so the bundle is stable throughout and no stale acknowledge is
+  sampled.
+* The fs reset clears two register stages and has no handshake.
+
+Modes
+~~~~~
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 12 10 12 66
+
+   * - Mode
+     - scan_en
+     - test_mode
+     - Clocks and effects
+   * - func
+     - 0
+     - 0
+     - The three clocks at their functional rates, asynchronous.
+   * - shift
+     - 1
+     - 1
+     - All three clock pins carry the tester's 20 MHz scan clock (50 ns), so
+       the three clocks are timed together in this mode only. scan_en opens
+       every clock gate through its test enable and deselects every SRAM
+       macro. test_mode makes every reset synchronizer output follow its pin.
+
+
+Front end
+---------
+
+The front end takes one pixel a cycle from the pixel stream. Pixel i of a frame
+(i = 0 at pix_sof) lies at x = i mod 64, y = i div 64. Its photon bit is 1 when
+pix_data is at least the frame's PHOTON_THRESHOLD, compared as unsigned 16-bit
+numbers.
+
+Photon bits are packed into the map SRAM, which holds one frame in each of two
+128-word halves. Pixel (x, y) of the frame in half h goes to::
+
+    word w   = 2*y + (x >> 5)
+    bit      = x & 31
+    address  = 128*h + w
+
+A word is written when its last pixel (x = 31 or 63) is accepted.
+
+The tile is the 40x40 block of photon bits whose corner is the frame's tile
+origin (TILE_X, TILE_Y, each 0 to 24)::
+
+    P[r][c] = photon bit of pixel (TILE_X + c, TILE_Y + r),   r, c = 0..39
+
+The front end assembles each tile row and writes it whole into the tile store
+when the row's last pixel (c = 39) is accepted. The tile store holds one tile in
+flops, 40 rows of 40 bits, with a clock gate on each row.
+
+Frame control
+-------------
+
+A frame starts at a pixel accepted with pix_sof = 1 while RUN = 1 and is open
+until its 4,096th pixel. Frames take the two map halves in turn, half 0 first
+after reset, one half for every frame started. The rules for early and late
+pix_sof, for pixels outside a frame and for RUN are given with the pixel stream
+in Twine-LIS interface.
+
+At its pix_sof a frame copies PHOTON_THRESHOLD, ACCEPT_THRESHOLD, TILE_ORIGIN,
+HIST_SHIFT and READOUT_INTERVAL and uses only its copy. The readout uses the
+READOUT_INTERVAL copy of the newest frame (8 after reset).
+
+A frame ends in one of four ways:
+
+* Dropped. An early pix_sof or the fall of RUN ends it before its 4,096th
+  pixel. Its half is released at once, and any decision that its correlation
+  still produces is discarded.
+* Rejected. Its decision is a reject. Its half is released when the decision is
+  taken.
+* Accepted. Its decision enters the decision queue, and its half is released
+  word by word as the extractor reads it.
+* Stale. A stack clear came after its pix_sof, so its decision is taken as a
+  reject whatever the selector found (see Stack clear).
+
+STOPPED is 1 when RUN = 0, no frame is open, and no correlation is requested,
+running or waiting for its decision to be taken. Accepted frames that are still
+being stacked do not hold STOPPED at 0. STOPPED gates template writes
+(Twine-LIS interface, Register map).
+
+Correlator
+----------
+
+A position (dx, dy), with dx and dy from 0 to 24, stands for the shift
+(dx - 12, dy - 12) of the frame against the reference. Its index is
+p = 25*dy + dx and its score is::
+
+    S(dx, dy) = sum over r, c = 0..15 of  T[r][c] * P[dy + r][dx + c]
+
+T[r][c] is the unsigned 6-bit template coefficient of row r, column c. The
+largest score is 256 * 63 = 16,128, so a score has 14 bits.
+
+Each lane computes one position, one template row a cycle, so a position takes
+16 cycles. The lanes run in lockstep on LANES consecutive positions, a round. A
+round of at most 12 positions spans at most two values of dy. The tile store
+therefore drives two 40-bit row buses (rows dy + r and dy + 1 + r), the template
+store one 96-bit row bus (row r), and each lane selects its bus and its 16-bit
+window at dx. The lane datapath (window select, 16 products of a bit and a 6-bit
+coefficient, adder tree, 14-bit accumulate) is pipelined over three stages.
+
+Scores are written two to a word of the score SRAM, 313 words a frame::
+
+    word     = p >> 1
+    bits     = [15:0] for even p, [31:16] for odd p
+               (the upper two bits of each half are 0)
+
+A correlation starts when three conditions hold: its frame's tile is complete,
+the selector is idle, and the decision queue has a free entry. Only one frame
+is in correlation or in the selector at a time.
+
+.. list-table:: Correlation time
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - 
+     - LANES = 4
+     - LANES = 8
+     - LANES = 12
+   * - rounds, ceil(625 / LANES)
+     - 157
+     - 79
+     - 53
+   * - cycles, 16 x rounds
+     - 2,512
+     - 1,264
+     - 848
+
+Tile reuse
+~~~~~~~~~~
+
+There is one tile in flops, so the next frame may overwrite row r only when the
+correlator no longer needs it. Positions with dy from r - 15 to r read row r.
+The pixel that would complete row r of a new tile is held (pix_ready = 0) while
+the current correlation has an unfinished position that reads row r, and while
+a complete tile waits for its correlation to start. At the sustained rate this
+never stalls. The closest case is row 24 at 4 lanes, which is freed about 660
+cycles before the next frame needs it, less the lane pipeline latency.
+
+Selector
+--------
+
+The selector follows the scores as they are written. A score replaces the
+running peak only when it is strictly larger, so the peak is the first position
+in raster order with the largest score. The peak score is the frame's sharpness
+score.
+
+When the peak lies inside the search range (1 <= dx <= 23 and 1 <= dy <= 23),
+the selector reads its four neighbours back from the score SRAM and fits a
+parabola in x and in y. In x::
+
+    nx     = S(dx+1, dy) - S(dx-1, dy)
+    dnx    = 2*S(dx, dy) - S(dx-1, dy) - S(dx+1, dy)
+    off_x  = 0                                           when dnx = 0
+           = sign(nx) * floor((256*abs(nx) + dnx) / (2*dnx))   otherwise
+    shift_x = 256*(dx - 12) + off_x
+
+y is alike with S(dx, dy-1) and S(dx, dy+1). The offset is the parabola's
+vertex in 1/256 pixel, rounded half away from zero, and it moves the shift
+toward the larger neighbour. Because S(dx, dy) is the maximum, dnx >= abs(nx),
+so the offset lies in -128..128 and the quotient needs 8 bits. A sequential
+divider forms the two quotients. For example, neighbours 100 and 150 around a
+peak of 200 give nx = 50, dnx = 150 and off_x = floor(12,950 / 300) = 43. When
+the peak lies on the border, both offsets are 0.
+
+The shifts are signed 16-bit numbers in 1/256 pixel. Refinement takes about 40
+cycles after the last score (six score reads and two divisions).
+
+A frame is accepted when the peak score is at least its ACCEPT_THRESHOLD and the
+peak is not on the border of the search range. A border peak means that the star
+has left the range. A saturated frame, whose scores are all equal, peaks at
+position 0 and is rejected for the same reason.
+
+The histogram has 32 bins of 16 bits that saturate at 65,535. Every frame whose
+decision is taken and not discarded (accepted or rejected, neither dropped nor
+stale) adds one to::
+
+    bin = min(peak_score >> HIST_SHIFT, 31)
+
+using the frame's copy of HIST_SHIFT. The same frames update LAST_SCORE and
+LAST_SHIFT.
+
+Decision gate and queue
+-----------------------
+
+A decision carries the shift, the accept bit and the map half. Frame control
+takes a decision from the selector only when one of these holds:
+
+* the frame's last map word was written on an earlier edge, so an early
+  decision at a small TILE_Y never reads unwritten words,
+* the frame was dropped or is stale, in which case the decision is discarded or
+  taken as a reject.
+
+An accepted decision is taken only when the two-entry decision queue has a free
+entry. The extractor takes the oldest entry.
+
+Map release
+-----------
+
+Both halves are free after a core reset. A frame may write word w of its half
+only when that word is free. Word w is free when either of these holds:
+
+* the previous frame in that half released the whole half (it was rejected,
+  dropped, stale, or discarded by a stack clear),
+* the extractor has read word w of the previous frame in that half, its read
+  having been latched on an earlier edge.
+
+The pixel that would complete a word that is not yet free waits
+(pix_ready = 0). A slow extraction therefore stalls the pixel stream and never
+corrupts a map. A discarded decision releases nothing, since its half was
+already released at the drop.
+
+Extractor and photon stage
+--------------------------
+
+The extractor reads the accepted frame's half word by word (w = 0 to 127), with
+the next word prefetched, and issues the set bits in order of bit number, one
+photon a cycle. Photons therefore leave in raster order of (y, x). A word
+without photons costs one cycle.
+
+The photon stage subtracts the frame's shift (sx, sy) from the photon at map
+pixel (x, y) and splits the result into an output pixel and a fraction::
+
+    X  = 256*x - sx              Y  = 256*y - sy        (signed)
+    u0 = X >>> 8                 v0 = Y >>> 8           (floor)
+    a  = X & 255                 b  = Y & 255
+
+The photon adds to four output pixels:
+
+.. list-table:: Footprint
+   :header-rows: 1
+   :widths: 30 40
+
+   * - Output pixel
+     - Weight
+   * - (u0, v0)
+     - (256 - a) * (256 - b)
+   * - (u0 + 1, v0)
+     - a * (256 - b)
+   * - (u0, v0 + 1)
+     - (256 - a) * b
+   * - (u0 + 1, v0 + 1)
+     - a * b
+
+The weights sum to 65,536 and fit in 17 bits. A footprint pixel with u or v
+outside 0..63 is dropped. Every other footprint pixel is updated, a weight of 0
+included. In the base revision the accumulator wraps::
+
+    acc[u][v] = (acc[u][v] + weight) mod 2^32
+
+Output pixel (u, v) lives in a bank and a bank word::
+
+    bank  = 2*(v & 1) + (u & 1)
+    word  = 32*(v >> 1) + (u >> 1)            (0..1023)
+    macro = north (u_acc_n) for word < 512, else south (u_acc_s)
+    macro address = word & 511
+
+The four pixels of a footprint differ in the parity of u or v, so a photon
+touches exactly one word in each bank.
+
+Accumulator banks
+-----------------
+
+Each bank has two 512x32 macros and one read-add-write pipeline. The pipeline
+reads on the macro's read port (port 1) and writes the sum through its
+read-write port (port 0). A macro latches a write on a rising edge and updates
+the array in the cycle that follows, so a read latched one edge later sees the
+new value. A read and a write of the same word latched on the same edge give an
+undefined result, so the design never does that.
+
+Edges are counted from the edge at which the extractor registers a photon
+(edge 0). Cycle t is the cycle that ends with edge t.
+
+.. list-table:: Accumulate pipeline
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Registered at that edge
+   * - 0
+     - extractor output: photon valid, x, y and the frame's shift
+   * - 1
+     - photon stage: bank word address and macro select per bank, fractions
+       a and b, a valid bit per bank for footprint pixels inside the grid
+   * - 2
+     - read address latched by the macro (addr1), weights and forward
+       selects registered
+   * - 3
+     - read data captured from dout1, or from the sum register
+   * - 4
+     - sum registered, and the same adder output latched by the macro as the
+       write (addr0, din0)
+
+Two earlier photons can be in flight for the same word. Let e be the edge at
+which a photon's read is latched, or would be. The rules below are stated by
+edges, so they hold across holds and bubbles, and they compare only valid bank
+entries.
+
+* When a write of the same word is latched at e, the read is not issued. At
+  e + 1 the read-data register takes the sum register, which holds the value
+  written at e.
+* When a write of the same word is latched at e + 1, the adder takes the sum
+  register in place of the read-data register. This is the one-cycle loop of
+  sum register, 2:1 select, 32-bit add and sum register.
+* When both apply, the write at e + 1 is the younger and wins.
+
+A photon three or more cycles behind a write of its word reads the written
+value from the macro.
+
+Issue to write is four cycles. A readout hold can add one cycle, and no photon
+is held twice because readout reads are at least three cycles apart. The bound
+is therefore five cycles. The RTL carries two assertions on every bank:
+
+* the write of every photon is latched at most five edges after edge 0,
+* no macro latches a read and a write of the same address on one edge.
+
+Readout
+-------
+
+The readout reads the stack for the host in passes of 4,096 words, whose order
+and framing on the stack stream are given in Twine-LIS interface (Stack
+stream). A pass starts with the read of its word 0.
+
+Reads are paced by an interval counter that restarts at each read. The
+effective interval is the READOUT_INTERVAL copy of the newest frame with a
+floor:
+
+.. list-table:: Readout interval
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Condition
+     - Effective interval
+   * - stacking (an accepted frame is queued or being extracted)
+     - max(READOUT_INTERVAL, 8)
+   * - otherwise
+     - max(READOUT_INTERVAL, 3)
+
+A read is issued only when the stack FIFO (8 words) has room for every read in
+flight, so back-pressure on the stack stream stops the reads and loses nothing.
+
+The readout takes a bank's read port in cycle t by a decision registered at
+edge t - 1. The decision looks at the FIFO space, the pacing counter, and the
+word whose write is latched at edge t. When that word is the one to be read,
+the readout does not take the port and tries again in the next cycle, so a read
+is never issued and then taken back. The registered decision holds the
+extractor, the photon stage and the read issue of all four banks in cycle t,
+across the macro field, and puts the readout address onto the owning bank's
+addr1. Stages behind the read issue go on, so a hold leaves a bubble. A readout
+read latched at edge t returns the word with every write latched up to edge
+t - 1.
+
+At an interval of 8, a frame period holds 520 reads and a pass takes 32,768
+cycles (437 us, about 7.9 frame periods). At an interval of 3, a pass takes
+12,288 cycles (164 us).
+
+Stack clear
+-----------
+
+CLEAR_STACK is the only way to start a stack, so the host clears before
+stacking. At the edge at which the command is carried out:
+
+* CLEAR_BUSY rises, and the extractor and the readout are held.
+* The frame being extracted and every queued decision are discarded and their
+  halves released. They stay counted in ACCEPT_COUNT.
+* Every frame whose pix_sof came before the clear becomes stale. Such a frame
+  is still received and correlated.
+* No photon is issued until the clear ends.
+
+Photons issued before the command finish their writes, and the zero writes
+start when all four bank pipelines are empty. Zero is written through port 0 of
+all eight accumulator macros at once, one address a cycle, for 512 cycles.
+CLEAR_BUSY
+falls after the last zero write, STACK_PASS[31:16] is set to the index of the
+next pass to start (STACK_PASS[15:0] + 1), and the extractor and readout go on.
+The clear takes about 517 cycles (6.9 us). Its effect on a pass in progress and
+on a second clear is given in Twine-LIS interface (Requests that meet).
+
+Register block
+--------------
+
+The register port follows a four-phase request and acknowledge handshake on
+reg_clk, with one access outstanding. Its port behaviour is given in Twine-LIS
+interface. Inside, the port side (reg_clk, reset by reg_rst_n only) and the core
+side (core_clk, reset by core_rst_n only) exchange a request level and an
+acknowledge level, each through a two-flop synchronizer in the receiving
+domain.
+
+.. list-table:: Port side states
+   :header-rows: 1
+   :widths: 12 88
+
+   * - State
+     - Action
+   * - IDLE
+     - reg_ack = 0. When reg_req = 1 and the synchronized acknowledge is 0,
+       load the bundle (reg_we, reg_addr, reg_wdata), raise the request level
+       and go to WAIT.
+   * - WAIT
+     - When the synchronized acknowledge is 1, load reg_rdata from the core's
+       read-data bundle, raise reg_ack, lower the request level and go to DONE.
+   * - DONE
+     - When reg_req = 0, lower reg_ack and go to IDLE.
+
+The core side carries out the access in the one cycle in which it sees the
+synchronized request at 1 with its acknowledge at 0. A write updates a
+register or issues a command, and a read loads the read-data bundle from the
+read mux. It then raises its acknowledge, and lowers it when it sees the
+request at 0. The request level falls as soon as the port side sees the
+acknowledge, so an access that has been acknowledged is never carried out
+again after a core reset. IDLE waits for the synchronized acknowledge to fall
+before it takes the next request, so an old acknowledge never answers a new
+one. The bundles have no reset and are stable whenever the other side samples
+them.
+
+
+Frame timeline and rate budget
+------------------------------
+
+A frame is 4,096 pixels at one a cycle, and the sustained period is 4,160
+cycles. The tables count cycles from a frame's first pixel.
+
+.. list-table:: Timeline of one frame
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Event
+     - LANES = 4
+     - LANES = 8
+     - LANES = 12
+   * - tile complete, TILE_Y = 24: 64 x (24 + 40)
+     - 4,096
+     - 4,096
+     - 4,096
+   * - correlation done, TILE_Y = 24
+     - 6,608
+     - 5,360
+     - 4,944
+   * - decision, TILE_Y = 24
+     - about 6,650
+     - about 5,400
+     - about 4,985
+   * - tile complete, TILE_Y = 0: 64 x 40
+     - 2,560
+     - 2,560
+     - 2,560
+   * - correlation done, TILE_Y = 0
+     - 5,072
+     - 3,824
+     - 3,408
+   * - decision taken, TILE_Y = 0 (gated by the last map word)
+     - about 5,110
+     - about 4,100
+     - about 4,100
+
+Frame N + 2 reuses this frame's half and needs word w at about 8,320 + 32w. The
+rate holds when, over each frame period, the extractor's cycles fit in 4,160
+and the extractor stays ahead of that front end:
+
+* The extractor spends one cycle a photon, one for each map word without a
+  photon, and one for each readout read that falls while it runs. At an
+  interval of 8 it keeps 7 of every 8 cycles. A frame of 2,048 photons has at
+  most 64 empty words, so it needs at most (2,048 + 64) x 8/7 = 2,414 cycles.
+* A word of 32 photons costs the extractor about 36.6 cycles against the front
+  end's 32. When every word is full the extractor stays ahead if its decision
+  comes by about cycle 7,730. With at most 2,048 photons the limit is about
+  8,000.
+
+Every lane count decides by about 6,650, so 4, 8 and 12 lanes all sustain
+2,048 photons a frame at a readout interval of 8. A plain bound that takes the
+whole half as due at 8,320 gives these windows:
+
+.. list-table:: Plain extraction bound, TILE_Y = 24, readout interval 8
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - 
+     - LANES = 4
+     - LANES = 8
+     - LANES = 12
+   * - window from decision to 8,320
+     - 1,670
+     - 2,920
+     - 3,335
+   * - readout reads in the window
+     - 209
+     - 365
+     - 417
+   * - photon and empty-word cycles left
+     - 1,461
+     - 2,555
+     - 2,918
+   * - spare at 2,048 photons and 128 empty words
+     - none
+     - 379
+     - 742
+
+The 4-lane figure of about 1,460 photons agrees with the 1,450 that the
+requirements quote for that lane count (Twine-LIS requirements, Function).
+Dense frames (4,096 photons) need about 4,680 extractor cycles and stall the
+pixel stream, which is allowed.
+
+The testbench's workload run streams frames at the full rate with 2,048 photons
+each, every frame accepted, and the readout interval at 8. It prints
+``FIGURE frame_cycles N``, the mean number of cycles between the first pixels
+of consecutive frames, and ``FIGURE photons_per_frame N``, the mean number of
+photons accumulated per frame. The limits hold bench_frame_cycles to at most
+4,160 and bench_photons_per_frame to at least 2,048.
+
+
+Size
+----
+
+The unit estimates below must be replaced by the first synthesis count. The
+requirements size the block at about 37,000 cells. LANES is then set within 4
+to 12 to come nearest to that, and if the count is still off, the planned size
+is corrected here. No logic is added to reach a size.
+
+.. list-table:: Cell estimates
+   :header-rows: 1
+   :widths: 25 55 20
+
+   * - Unit
+     - Contents
+     - Cells
+   * - front end
+     - pixel and frame counters, threshold, map word packer, tile writes,
+       release checks
+     - 700
+   * - tile store
+     - 40x40 bits in flops, 40 clock gates, two row buses
+     - 2,900
+   * - template store
+     - 16x16x6 bits in flops, 16 clock gates, one row bus
+     - 2,300
+   * - correlator
+     - sequencer, score packing, and LANES lanes
+     - 500 + 1,100 a lane
+   * - selector
+     - running peak, refinement, divider, accept test, histogram
+     - 1,800
+   * - extractor
+     - map reads, photon issue
+     - 500
+   * - photon stage
+     - shifted position, bank addresses, weights
+     - 2,000
+   * - accumulator banks
+     - four read-add-write pipelines
+     - 4 x 700
+   * - readout
+     - pacing, hold decision, clear, stack FIFO, stream
+     - 700
+   * - register block
+     - port side, handshake, registers
+     - 1,500
+   * - pass-through
+     - two 68-bit stages
+     - 250
+   * - wrappers
+     - SRAMs, clock gates, synchronizers
+     - 300
+
+The sum is 16,250 + 1,100 x LANES, that is 20,650 at 4 lanes, 25,050 at 8 and
+29,450 at 12.
+
+
+Memories
+--------
+
+.. list-table:: SRAM macros
+   :header-rows: 1
+   :widths: 34 8 22 18 18
+
+   * - Macro (size)
+     - Count
+     - Use
+     - Port 0 (read-write)
+     - Port 1 (read)
+   * - sky130_sram_1kbyte_1rw1r_32x256_8 (479.8 x 397.5 um)
+     - 1
+     - photon map, two halves of 128 words
+     - front end writes
+     - extractor reads
+   * - sky130_sram_2kbyte_1rw1r_32x512_8 (683.1 x 416.5 um)
+     - 1
+     - scores, two a word, 313 words a frame
+     - correlator writes
+     - selector reads
+   * - sky130_sram_2kbyte_1rw1r_32x512_8
+     - 8
+     - accumulators, two a bank (north and south)
+     - bank writes, clear
+     - bank reads, readout reads
+
+Every macro sits behind a wrapper that deselects both ports while scan_en is 1.
+Port 0 is used only for writes with all four byte masks set. Read data appears
+after the falling edge of the cycle after the address is latched and is
+registered at the next rising edge, in the central channel behind nothing but
+the 2:1 forward select. The macros have typical timing views only, so sign-off
+derates them by 10% and every figure that rests on their timing is an estimate.
+Their 0.04 ns slew limit on address and mask pins is met by no cell, so those
+pins are listed with that reason.
+
+Each macro has pins on all four edges. On the unrotated macro the bottom edge
+carries port 0's data and mask pins and two of its address bits, with its other
+address bits, selects and clock on the west edge near the bottom. Port 1's read
+data, two address bits and clock are on the top edge, five address bits near
+the bottom of the east edge, two on the bottom edge, and its select near the
+top of the east edge. The bottom edge thus carries everything but the read
+data, and the floorplan turns the bottom edges toward the logic.
+
+
+Floorplan
+---------
+
+The outline is the die, a rectangle of 1.6:1 from west to east. The core is the
+die less a margin of 30 um on each side for the power ring. The core area gives
+45% utilization counting cells, taps and macros. The die below rests on the
+requirements' estimate of 37,000 cells and is provisional until the first
+synthesis count, which replaces the cell area in the same derivation.
+
+.. list-table:: Die derivation (provisional)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Value
+   * - SRAM area, 479.8 x 397.5 + 9 x 683.1 x 416.5
+     - 2.751 mm2
+   * - cell area, 37,000 cells
+     - about 0.28 mm2
+   * - tap cells, 0.46 x 2.72 um every 28 um of row, 1.64% of the row area
+     - about 0.068 mm2
+   * - core area, (2.751 + 0.28 + 0.068) / 0.45
+     - 6.89 mm2
+   * - die, W = 1.6 H and (W - 60)(H - 60) = core area
+     - 3,400 x 2,125 um
+   * - core
+     - 3,340 x 2,065 um
+
+Taps are placed in a checkerboard, one every 28 um in each row, which keeps
+every cell within 15 um of a tap. Their area counts against the rows outside
+the macros.
+
+The accumulator macros form a field across the north of the core, two rows of
+four, with bank b in column b. The north row (u_acc_n) is unrotated (R0) and
+the south row (u_acc_s) is mirrored (MX). The bottom edges of all eight macros,
+with the write ports and most read address pins, thus face a central channel
+that runs the full width of the core. The vertical stack fills the core height:
+
+.. list-table:: Vertical stack, north to south
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Band
+     - Height
+   * - north channel
+     - 40 um
+   * - north macro row
+     - 416.5 um
+   * - central channel
+     - 250 um
+   * - south macro row
+     - 416.5 um
+   * - south channel
+     - 60 um
+   * - logic region
+     - 882 um
+   * - core height
+     - 2,065 um
+
+The central channel holds the four bank pipelines (each between its two
+macros), the photon stage at the middle, the readout's port arbitration, and
+the pass-through bus. Read data leaves each macro on its far edge and returns to
+the central channel through vertical channels of 80 um, one on each side of
+every column. The field is 4 x 683.1 + 5 x 80 = 3,132 um wide and is centred in
+the core, leaving about 104 um on each side. Read data has the half cycle after
+the falling edge to reach the central channel, while the add loop and the write
+stay local.
+
+The logic region holds, from west to east, the front end beside the pixel pins,
+the tile and template stores with the correlator lanes, the score SRAM with the
+selector, and the map SRAM under the middle of the field with the extractor
+beside it. The extractor feeds the photon stage through the vertical channel
+between columns 1 and 2. The register block sits at the south edge by the
+register pins and the stack FIFO by the stack pins. The tile, template and
+lanes are the most congested area and get a placement density limit of their
+own, and the placement density around each bank's adder is kept low enough for
+the saturating change. We check these choices at the first placement
+(congestion map, worst paths, layout picture) and move what they show to be
+wrong.
+
+The pass-through bus crosses the core in the central channel. Its two stages
+sit near x = W/3 and x = 2W/3, so each of the three segments is about 1.13 mm.
+
+.. list-table:: Pins
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Ports
+     - Edge
+   * - pixel stream
+     - west, at the height of the front end
+   * - fs_in, fs_clk, fs_rst_n
+     - west, at the height of the central channel
+   * - fs_out
+     - east, at the height of the central channel
+   * - stack stream, register port, core and register clocks and resets, test
+     - south
+
+Signals route on met1 to met4. The power grid uses met1 rails, met4 vertical
+straps and met5 horizontal straps. met5 crosses the macros and joins their met4
+rings, and the block is fed at its edge pins. Static IR drop is at most 3% of
+the supply on each rail, with 5 mW for each SRAM.
+
+
+Clocking and constraints
+------------------------
+
+core_clk enters on the south edge and drives the largest tree, including the 56
+clock gates of the tile and template stores (sky130_fd_sc_hd__sdlclkp behind a
+wrapper, test enable on scan_en). fs_clk enters on the west edge and reaches
+only the two pass-through stages. reg_clk enters on the south edge and reaches
+the port side of the register block.
+
+.. list-table:: Timing targets
+   :header-rows: 1
+   :widths: 30 23 23 24
+
+   * - 
+     - core_clk
+     - fs_clk
+     - reg_clk
+   * - setup uncertainty
+     - 0.40 ns
+     - 0.30 ns
+     - 1.2 ns
+   * - hold uncertainty
+     - 50 ps
+     - 50 ps
+     - 50 ps
+   * - port budget, input and output
+     - pixel 5.3 ns, stack 6.0 ns
+     - 4.5 ns
+     - 18 ns
+
+Port budgets count from the mean clock arrival at the port registers. Setup is
+met at ss, 1.60 V, 100 C with on-chip variation, and hold also at ff. Every
+output port is driven from a register (pix_ready, stk_valid, stk_last,
+stk_data, reg_ack, reg_rdata, fs_out).
+
+.. list-table:: Clock domain crossings
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Signal
+     - Direction
+     - Scheme
+   * - request level
+     - reg_clk to core_clk
+     - two-flop synchronizer
+   * - bus_we, bus_addr, bus_wdata
+     - reg_clk to core_clk
+     - bundled with the request, stable while it is high, delay at most one
+       core_clk period
+   * - acknowledge level
+     - core_clk to reg_clk
+     - two-flop synchronizer
+   * - read-data bundle
+     - core_clk to reg_clk
+     - bundled with the acknowledge, stable while it is high, delay at most
+       one reg_clk period
+   * - each reset
+     - pin to its own domain
+     - reset synchronizer, asynchronous assertion
+
+The pass-through has no crossing. Nothing else crosses between clocks.
+
+
+Scan and test
+-------------
+
+Full scan uses six chains whose lengths differ by at most one flop. Flops are
+swapped to scan flops after the floorplan, and the chains are stitched by
+location after the first global placement, so the scan ports are placeholders
+in the RTL (Twine-LIS interface, Scan). A chain that passes from the flops of
+one clock to those of another does so through a lockup latch. No chain ends on
+the first stage of a synchronizer. Shift runs at 20 MHz in the shift mode (see
+Modes).
+
+After the three resets at power-up, no control output of the block (pix_ready,
+stk_valid, stk_last, reg_ack) is unknown in a four-state simulation.
+
+
+Saturating accumulation
+-----------------------
+
+After netlist freeze, one change on the routed database makes the accumulators
+saturate. A sum that would pass 2^32 - 1 is held at 2^32 - 1 and sets a sticky
+flag for its bank. The sum register, and so every forwarded value, carries the
+clamped sum. The flags read in STATUS[7:4], bit 4 + b for bank b, and are
+cleared by CLEAR_STACK and by a core reset. ID reads 0x544C0002 in that
+revision.
+
+The change touches only the add stage of each bank (the carry out, the clamp and
+one flag flop) and the register read path, about 140 gates and four flops in
+all. The base revision reserves the four flag bits, which read 0, and keeps the
+adder in its own block with its carry visible. The macros, the pass-through
+stages and the clock tree stay in place. At most 400 cells are added or moved,
+and the new flops go on existing clock leaves and scan chains. Both revisions
+ship because the choice between clamping and wrapping is still open.
+
+
+Sign-off
+--------
+
+.. list-table:: Sign-off levels
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Value
+   * - level
+     - twine_lis, flat
+   * - limits
+     - signoff/twine_lis.limits.toml (locked)
+   * - base revision
+     - signoff/twine_lis.toml
+   * - saturating revision
+     - signoff/twine_lis_sat.toml, same limits, with a frozen table and its
+       own targets
+   * - modes
+     - func, shift
+   * - corners
+     - ss_100C_1v60 (setup), tt_025C_1v80, ff_n40C_1v95 (hold)
