@@ -1,5 +1,5 @@
 // Behavioural model of the scan clock-gate cell for simulation.
-module sky130_fd_sc_hd__sdlclkp (
+module sky130_fd_sc_hd__sdlclkp_2 (
   input  CLK,
   input  GATE,
   input  SCE,
@@ -8,7 +8,7 @@ module sky130_fd_sc_hd__sdlclkp (
 
   reg enable_latched;
 
-  always @(*) begin
+  always_latch begin
     if (!CLK)
       enable_latched = GATE | SCE;
   end

@@ -1,0 +1,273 @@
+// Pixel stream intake, photon threshold, map word packer and tile row writes.
+module twine_frontend (
+  input  wire        clk,
+  input  wire        rst_n,
+  input  wire        scan_en,
+
+  // PIXEL STREAM
+  input  wire        pix_valid,
+  input  wire        pix_sof,
+  input  wire [15:0] pix_data,
+  output reg         pix_ready,
+
+  // SETTINGS
+  input  wire        cfg_run,
+  input  wire [15:0] cfg_photon_threshold,
+  input  wire [13:0] cfg_accept_threshold,
+  input  wire [4:0]  cfg_tile_x,
+  input  wire [4:0]  cfg_tile_y,
+  input  wire [3:0]  cfg_hist_shift,
+  input  wire [7:0]  cfg_readout_interval,
+  output reg  [7:0]  frame_readout_interval,
+
+  // TILE STORE
+  output reg         tile_wr_en,
+  output reg  [5:0]  tile_wr_row,
+  output reg  [39:0] tile_wr_data,
+  input  wire [6:0]  corr_row_free,
+
+  // FRAME EVENTS
+  output reg         frame_open,
+  output reg         frame_half,
+  output reg  [13:0] frame_accept_threshold,
+  output reg  [3:0]  frame_hist_shift,
+  output wire        frame_start,
+  output wire        frame_close,     // 4,096th pixel taken
+  output wire        frame_drop,
+  output wire        frame_written,   // last map word latched by the macro
+  output wire        frame_request,   // last tile row written
+  output wire        extra_pixel,
+
+  // MAP RELEASE
+  input  wire [1:0]  map_held,
+  input  wire        ext_busy,
+  input  wire        ext_half,
+  input  wire [7:0]  ext_pass,        // words of ext_half already read
+
+  // MAP READ PORT
+  input  wire        map_rd_en,
+  input  wire [7:0]  map_rd_addr,
+  output wire [31:0] map_rd_data
+);
+
+  // PIXEL CAPTURE
+  reg        capture_valid;
+  reg        capture_sof;
+  reg [15:0] capture_data;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      capture_valid <= 1'b0;
+    else
+      capture_valid <= pix_valid & pix_ready & cfg_run;
+  end
+
+  always @(posedge clk) begin
+    capture_sof <= pix_sof;
+    capture_data <= pix_data;
+  end
+
+  // PHOTON THRESHOLD
+  reg [15:0] photon_threshold;
+
+  wire [15:0] threshold_now = capture_sof ? cfg_photon_threshold : photon_threshold;
+  wire        capture_photon = (capture_data >= threshold_now);
+
+  always @(posedge clk) begin
+    if (capture_valid && capture_sof)
+      photon_threshold <= cfg_photon_threshold;
+  end
+
+  // SKID BUFFER
+  // pix_ready is registered and does not look at this cycle's stall, so three
+  // pixels can still be on their way behind a stalled head. Four entries hold them.
+  reg [3:0] buffer_sof;
+  reg [3:0] buffer_photon;
+  reg [2:0] buffer_count;
+
+  wire       head_valid = (buffer_count != 3'd0);
+  wire       head_sof = buffer_sof[0];
+  wire       head_photon = buffer_photon[0];
+  wire       stall;
+  wire       head_pop = head_valid & ~stall;
+  wire [2:0] push_index = buffer_count - {2'b00, head_pop};
+  wire [2:0] in_flight = buffer_count + {2'b00, capture_valid} + {2'b00, pix_ready};
+
+  integer i;
+
+  always @(posedge clk) begin
+    for (i = 0; i < 3; i = i + 1) begin
+      if (capture_valid && push_index == i[2:0]) begin
+        buffer_sof[i] <= capture_sof;
+        buffer_photon[i] <= capture_photon;
+      end else if (head_pop) begin
+        buffer_sof[i] <= buffer_sof[i + 1];
+        buffer_photon[i] <= buffer_photon[i + 1];
+      end
+    end
+    if (capture_valid && push_index == 3'd3) begin
+      buffer_sof[3] <= capture_sof;
+      buffer_photon[3] <= capture_photon;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buffer_count <= 3'd0;
+      pix_ready <= 1'b0;
+    end else begin
+      buffer_count <= push_index + {2'b00, capture_valid};
+      pix_ready <= (in_flight <= 3'd3);
+    end
+  end
+
+  // PIXEL CLASSES
+  reg  [5:0] pos_x;
+  reg  [5:0] pos_y;
+
+  wire head_start = head_valid & cfg_run & head_sof;
+  wire head_pixel = head_valid & cfg_run & ~head_sof & frame_open;
+  wire frame_last = (pos_x == 6'd63) && (pos_y == 6'd63);
+
+  assign extra_pixel = head_valid & cfg_run & ~head_sof & ~frame_open;
+  assign frame_start = head_start;
+  assign frame_drop = frame_open & (~cfg_run | head_start);
+
+  // TILE ROW POSITION
+  reg  [5:0] tile_x_last;
+  reg  [4:0] tile_y;
+
+  wire [6:0] row_offset = {1'b0, pos_y} - {2'b00, tile_y};
+  wire       row_in_tile = ~row_offset[6] & (row_offset[5:0] < 6'd40);
+  wire       row_done = row_in_tile & (pos_x == tile_x_last);
+  wire       row_blocked = row_done & (row_offset >= corr_row_free);
+
+  // MAP WORD
+  reg        word_pending;
+  reg        word_last;
+  reg        map_wr_en;
+  reg [7:0]  map_wr_addr;
+  reg [31:0] map_wr_data;
+
+  wire word_done = (pos_x[4:0] == 5'd31);
+  wire word_blocked = word_done & word_pending;
+
+  // STALL
+  assign stall = head_pixel & (word_blocked | row_blocked);
+
+  wire advance = head_pixel & ~stall;
+  wire word_load = advance & word_done;
+  wire row_write = advance & row_done;
+
+  assign frame_close = advance & frame_last;
+  assign frame_request = row_write & (row_offset[5:0] == 6'd39);
+
+  // FRAME STATE
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_open <= 1'b0;
+      frame_half <= 1'b1;
+      frame_readout_interval <= 8'd8;
+    end else begin
+      if (frame_start)
+        frame_open <= 1'b1;
+      else if (frame_close || frame_drop)
+        frame_open <= 1'b0;
+      if (frame_start) begin
+        frame_half <= ~frame_half;
+        frame_readout_interval <= cfg_readout_interval;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (frame_start) begin
+      pos_x <= 6'd1;
+      pos_y <= 6'd0;
+      tile_x_last <= {1'b0, cfg_tile_x} + 6'd39;
+      tile_y <= cfg_tile_y;
+      frame_accept_threshold <= cfg_accept_threshold;
+      frame_hist_shift <= cfg_hist_shift;
+    end else if (advance) begin
+      pos_x <= pos_x + 6'd1;
+      if (pos_x == 6'd63)
+        pos_y <= pos_y + 6'd1;
+    end
+  end
+
+  // PACKERS
+  // Both shift on every pixel of the frame. A map word is complete at x mod 32 = 31
+  // and a tile row at x = TILE_X + 39, when the last 40 pixels are the row's columns.
+  reg [30:0] pack_bits;
+  reg [38:0] tile_bits;
+
+  always @(posedge clk) begin
+    if (frame_start || advance) begin
+      pack_bits <= {head_photon, pack_bits[30:1]};
+      tile_bits <= {head_photon, tile_bits[38:1]};
+    end
+  end
+
+  // TILE ROW WRITE
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      tile_wr_en <= 1'b0;
+    else
+      tile_wr_en <= row_write;
+  end
+
+  always @(posedge clk) begin
+    if (row_write) begin
+      tile_wr_row <= row_offset[5:0];
+      tile_wr_data <= {head_photon, tile_bits};
+    end
+  end
+
+  // MAP WORD WRITE
+  // A complete word waits in the write registers until the previous frame of its
+  // half has released it. The release is checked a cycle after the load. A word of
+  // a dropped frame is still written. That is harmless, because every later frame
+  // of the half writes the word again before it can be read.
+  wire       write_half = map_wr_addr[7];
+  wire [7:0] write_word = {1'b0, map_wr_addr[6:0]};
+  wire       write_claimed = ext_busy & (ext_half == write_half) & (write_word >= ext_pass);
+  wire       write_released = ~map_held[write_half] & ~write_claimed;
+
+  always @(posedge clk) begin
+    if (word_load) begin
+      map_wr_addr <= {frame_half, pos_y, pos_x[5]};
+      map_wr_data <= {head_photon, pack_bits};
+      word_last <= frame_last;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_pending <= 1'b0;
+      map_wr_en <= 1'b0;
+    end else if (word_load) begin
+      word_pending <= 1'b1;
+      map_wr_en <= 1'b0;
+    end else if (word_pending && write_released) begin
+      word_pending <= 1'b0;
+      map_wr_en <= 1'b1;
+    end else begin
+      map_wr_en <= 1'b0;
+    end
+  end
+
+  assign frame_written = map_wr_en & word_last;
+
+  // MAP SRAM
+  twine_sram_map u_map_sram (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .wr_en   (map_wr_en),
+    .wr_addr (map_wr_addr),
+    .wr_data (map_wr_data),
+    .rd_en   (map_rd_en),
+    .rd_addr (map_rd_addr),
+    .rd_data (map_rd_data)
+  );
+
+endmodule
