@@ -1,6 +1,6 @@
 // Lucky-imaging frame selector and shift-and-add stacker.
 module twine_lis #(
-  parameter LANES = 8
+  parameter LANES = 12
 ) (
   input  wire        core_clk,
   input  wire        core_rst_n,

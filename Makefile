@@ -1,0 +1,184 @@
+DESIGN := twine_lis
+BUILD ?= build/$(DESIGN)
+KIT ?= build/kit
+
+# SOURCES
+RTL_FILES ?= $(sort $(wildcard rtl/*.v))
+SDC_FUNC := constraints/$(DESIGN)_func.sdc
+SDC_SHIFT := constraints/$(DESIGN)_shift.sdc
+SCAN_OUTPUTS := scan_out
+
+# KIT
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+CELL_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+CELL_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+LIB_SLOW := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+LIB_TYPICAL := $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
+LIB_FAST := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+RC_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_LIBS := $(SRAMS:%=$(KIT)/%.lib)
+SRAM_LEFS := $(SRAMS:%=$(KIT)/%.lef)
+
+# Probe and power-domain cells stay out, and so do flops without a scan twin of the same speed.
+DONT_USE := sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_* \
+  sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__edfxbp_* sky130_fd_sc_hd__dlclkp_* \
+  sky130_fd_sc_hd__dlrtp_* sky130_fd_sc_hd__dlrtn_* sky130_fd_sc_hd__dlrbp_* sky130_fd_sc_hd__dlrbn_* \
+  sky130_fd_sc_hd__dlxtp_* sky130_fd_sc_hd__dlxbp_* sky130_fd_sc_hd__dlxbn_*
+
+# STAGE FILES
+SYNTH_NETLIST := $(BUILD)/1_synth.v
+FLOORPLAN_DB := $(BUILD)/2_floorplan.odb
+SCAN_DB := $(BUILD)/3_1_scan.odb
+GLOBAL_DB := $(BUILD)/3_2_global.odb
+REPAIR_DB := $(BUILD)/3_3_repair.odb
+PLACE_DB := $(BUILD)/3_4_place.odb
+CTS_DB := $(BUILD)/4_2_cts.odb
+ROUTE_DB := $(BUILD)/5_route.odb
+FINAL_DB := $(BUILD)/6_final.odb
+CI_NETLIST := $(BUILD)/3_2_global.v
+
+include tools/tools.mk
+
+export DESIGN BUILD THREADS RTL_FILES SDC_FUNC SDC_SHIFT DONT_USE SYNTH_NETLIST
+export TECH_LEF CELL_LEF LIB_SLOW LIB_TYPICAL LIB_FAST RC_RULES SRAM_LIBS SRAM_LEFS
+
+.DEFAULT_GOAL := place
+.PHONY: kit synth floorplan place cts route final gds ci-flow equiv early picture check-floorplan clean
+.DELETE_ON_ERROR:
+
+# RUN-TIME VIEWS
+# The macros' Liberty loses its 0.04 ns slew limit on address and mask pins, which no cell meets;
+# the SDC's limit holds those pins instead. Their LEF gains a gate area on every input pin, which
+# the kit leaves out, so that antenna repair protects the nets into them.
+kit: $(SRAM_LIBS) $(SRAM_LEFS)
+
+$(KIT)/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
+	@mkdir -p $(KIT)
+	sed -e '/max_transition *: *0\.04 *;/d' $< > $@
+
+$(KIT)/%.lef: $(SRAM_DIR)/lef/%.lef
+	@mkdir -p $(KIT)
+	sed -e '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+
+# SYNTHESIS
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) $(SRAM_LIBS) $(SRAM_LEFS)
+	@mkdir -p $(BUILD)/logs
+	rm -rf $(BUILD)/1_synth.stages
+	SYNTH_STAGES=$(BUILD)/1_synth.stages $(SYNTHESIZE) > $(BUILD)/logs/1_synth.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/1_synth.log; exit 1; }
+	@$(SYNTH_SUMMARY) $(BUILD)/logs/1_synth.log || true
+
+# LAYOUT
+# Each step starts from the database of the step before it and leaves its own, with a DEF beside it.
+LAYOUT_INPUTS := flow/setup.tcl $(SDC_FUNC) $(SDC_SHIFT)
+define layout_step
+$(PLACE_AND_ROUTE) $(1) > $(BUILD)/logs/$(2).log 2>&1 || { tail -20 $(BUILD)/logs/$(2).log; exit 1; }
+endef
+
+floorplan: $(FLOORPLAN_DB)
+
+$(FLOORPLAN_DB): $(SYNTH_NETLIST) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(LAYOUT_INPUTS)
+	$(call layout_step,flow/floorplan.tcl,2_floorplan)
+
+place: $(PLACE_DB) $(BUILD)/reports/3_4_place.rpt
+
+$(SCAN_DB): $(FLOORPLAN_DB) flow/global_place_scan.tcl flow/scan_stitch.tcl $(LAYOUT_INPUTS)
+	$(call layout_step,flow/global_place_scan.tcl,3_1_scan)
+
+$(GLOBAL_DB): $(SCAN_DB) flow/global_place.tcl $(LAYOUT_INPUTS)
+	$(call layout_step,flow/global_place.tcl,3_2_global)
+
+$(CI_NETLIST): $(GLOBAL_DB) ;
+
+$(REPAIR_DB): $(GLOBAL_DB) flow/repair.tcl $(LAYOUT_INPUTS)
+	$(call layout_step,flow/repair.tcl,3_3_repair)
+
+$(PLACE_DB): $(REPAIR_DB) flow/detail_place.tcl $(LAYOUT_INPUTS)
+	$(call layout_step,flow/detail_place.tcl,3_4_place)
+
+# REPORTS
+# Slack by clock and mode, the worst paths, design rules and a global route for congestion.
+$(BUILD)/reports/3_4_place.rpt: $(PLACE_DB) flow/report.tcl
+	@mkdir -p $(BUILD)/reports
+	REPORT_STAGE=3_4_place $(call layout_step,flow/report.tcl,3_4_place.report)
+	@sed -n '1,/^Startpoint/p' $@ | grep -v '^Startpoint'
+
+# CI
+# Synthesis through global placement, then the checks of constraints, macros and supplies.
+ci-flow: $(BUILD)/3_2_global.checked
+
+$(BUILD)/3_2_global.checked: $(GLOBAL_DB) flow/ci_checks.tcl
+	CHECK_STAGE=3_2_global $(PLACE_AND_ROUTE) flow/ci_checks.tcl > $(BUILD)/logs/3_2_global.checks.log 2>&1 \
+	  || { grep CHECK $(BUILD)/logs/3_2_global.checks.log; exit 1; }
+	@grep CHECK $(BUILD)/logs/3_2_global.checks.log
+	touch $@
+
+equiv: $(EQUIV_DIR)/pass
+
+# FLOORPLAN CHECK
+# The placed layout against the floorplan and scan targets, in the open tool from the DEF.
+check-floorplan: $(PLACE_DB) flow/check_floorplan.tcl
+	CHECK_DEF=$(PLACE_DB:.odb=.def) openroad -no_init -exit flow/check_floorplan.tcl \
+	  > $(BUILD)/logs/check_floorplan.log 2>&1 \
+	  || { grep FLOORPLAN $(BUILD)/logs/check_floorplan.log; tail -3 $(BUILD)/logs/check_floorplan.log; exit 1; }
+	@grep -B1 'FLOORPLAN PASS' $(BUILD)/logs/check_floorplan.log
+
+# EARLY SIGN-OFF
+# Constraints and taps judged on the DEF of the last CI step, before any routing.
+EARLY_DEF ?= $(GLOBAL_DB:.odb=.def)
+early: $(GLOBAL_DB)
+	signoff run signoff/$(DESIGN).toml --early $(EARLY_DEF)
+
+# PICTURE
+# The placed layout and its estimated congestion, drawn by the open tool from the DEF.
+PICTURE := $(BUILD)/$(DESIGN)_placed.png
+CONGESTION_PICTURE := $(BUILD)/$(DESIGN)_congestion.png
+picture: $(PICTURE)
+
+$(PICTURE): $(PLACE_DB) flow/picture.tcl
+	PICTURE_DEF=$(PLACE_DB:.odb=.def) PICTURE=$@ CONGESTION_PICTURE=$(CONGESTION_PICTURE) \
+	  PICTURE_WIDTH=1600 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1 \
+	  || { tail -5 $(BUILD)/logs/picture.log; exit 1; }
+	@echo $@ $(CONGESTION_PICTURE)
+
+# LATER STAGES
+# Clock tree, timing repair on the tree, routing with antenna repair, fill and the GDS merge. They
+# run end to end but are not yet tuned for sign-off (clock slew and a few data slews are open).
+cts: $(CTS_DB)
+route: $(ROUTE_DB)
+final: $(FINAL_DB)
+
+$(BUILD)/4_1_cts.odb: $(PLACE_DB) flow/cts.tcl $(LAYOUT_INPUTS)
+	$(call layout_step,flow/cts.tcl,4_1_cts)
+
+$(CTS_DB): $(BUILD)/4_1_cts.odb flow/cts_repair.tcl $(LAYOUT_INPUTS)
+	$(call layout_step,flow/cts_repair.tcl,4_2_cts)
+
+$(ROUTE_DB): $(CTS_DB) flow/route.tcl $(LAYOUT_INPUTS)
+	@mkdir -p $(BUILD)/reports
+	$(call layout_step,flow/route.tcl,5_route)
+
+$(FINAL_DB): $(ROUTE_DB) flow/finish.tcl $(LAYOUT_INPUTS)
+	$(call layout_step,flow/finish.tcl,6_final)
+
+# GDS
+# The routed DEF with the layouts of the cells and SRAMs, merged by the open tool.
+GDS := $(BUILD)/6_final.gds
+CELL_GDS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds
+SRAM_GDS := $(SRAMS:%=$(SRAM_DIR)/gds/%.gds)
+gds: $(GDS)
+
+$(GDS): $(FINAL_DB) flow/merge_gds.py
+	klayout -zz -r flow/merge_gds.py -rd lyt=$(PLATFORM_DIR)/sky130hd.lyt -rd design=$(DESIGN) \
+	  -rd def_file=$(FINAL_DB:.odb=.def) -rd out=$@ \
+	  -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS))" -rd gds_files="$(CELL_GDS) $(SRAM_GDS)" \
+	  > $(BUILD)/logs/6_gds.log 2>&1 || { tail -5 $(BUILD)/logs/6_gds.log; exit 1; }
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,64 @@
+# CLOCKS
+# The tester drives one 20 MHz scan clock into all three clock pins, so the clocks share period
+# and phase here and every path between them is timed.
+create_clock -name core_clk -period 50.0 [get_ports core_clk]
+create_clock -name fs_clk -period 50.0 [get_ports fs_clk]
+create_clock -name reg_clk -period 50.0 [get_ports reg_clk]
+
+set_clock_uncertainty -setup 0.40 [get_clocks core_clk]
+set_clock_uncertainty -setup 0.30 [get_clocks fs_clk]
+set_clock_uncertainty -setup 1.2 [get_clocks reg_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks {core_clk fs_clk reg_clk}]
+
+# TEST PINS
+# Shift mode: every flop takes its scan input and every clock gate is held open.
+set_case_analysis 1 [get_ports scan_en]
+# Shift mode: the reset pins drive the reset trees directly, past the synchronizers.
+set_case_analysis 1 [get_ports test_mode]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# The macros' tables end at 0.04 ns of input slew, far below any cell, so the whole block is held
+# to 1 ns to keep their read of a slow edge from straying far past the tables.
+set_max_transition 1.0 [current_design]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAMs have a typical view only, which stands in at the slow and fast corners with twice the margin.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/sky130_sram_2kbyte_1rw1r_32x512_8 */sky130_sram_1kbyte_1rw1r_32x256_8}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/sky130_sram_2kbyte_1rw1r_32x512_8 */sky130_sram_1kbyte_1rw1r_32x256_8}]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set fs_outside [at_mean_arrival fs_clk]
+set reg_outside [at_mean_arrival reg_clk]
+set tester_delay [expr {0.4 * [get_property [get_clocks core_clk] period]}]
+
+# core_clk ports
+set core_inputs [get_ports {core_rst_n pix_valid pix_sof pix_data[*] stk_ready scan_en test_mode scan_in[*]}]
+set core_outputs [get_ports {pix_ready stk_valid stk_last stk_data[*] scan_out[*]}]
+set_input_delay {*}$core_outside -max $tester_delay $core_inputs
+set_input_delay {*}$core_outside -min 0.0 $core_inputs
+set_output_delay {*}$core_outside -max $tester_delay $core_outputs
+set_output_delay {*}$core_outside -min 0.0 $core_outputs
+
+# fs_clk ports
+set fs_inputs [get_ports {fs_rst_n fs_in[*]}]
+set_input_delay {*}$fs_outside -max $tester_delay $fs_inputs
+set_input_delay {*}$fs_outside -min 0.0 $fs_inputs
+set_output_delay {*}$fs_outside -max $tester_delay [get_ports {fs_out[*]}]
+set_output_delay {*}$fs_outside -min 0.0 [get_ports {fs_out[*]}]
+
+# reg_clk ports
+set reg_inputs [get_ports {reg_rst_n reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_input_delay {*}$reg_outside -max $tester_delay $reg_inputs
+set_input_delay {*}$reg_outside -min 0.0 $reg_inputs
+set_output_delay {*}$reg_outside -max $tester_delay [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay {*}$reg_outside -min 0.0 [get_ports {reg_ack reg_rdata[*]}]

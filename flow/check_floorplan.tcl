@@ -1,0 +1,296 @@
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+foreach lef $::env(SRAM_LEFS) {
+  read_lef $lef
+}
+read_def $::env(CHECK_DEF)
+source flow/setup.tcl
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set failures 0
+proc check {ok text} {
+  global failures
+  if {!$ok} {
+    puts "FLOORPLAN FAIL: $text"
+    incr failures
+  }
+}
+proc um {value} {
+  global units
+  expr {double($value) / $units}
+}
+
+# OUTLINE
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set ratio [expr {double([$die dx]) / [$die dy]}]
+check [expr {abs($ratio - 1.6) < 0.002}] [format "die is %.4f:1, not 1.6:1" $ratio]
+foreach {side gap} [list west [um [expr {[$core xMin] - [$die xMin]}]] east [um [expr {[$die xMax] - [$core xMax]}]] \
+    south [um [expr {[$core yMin] - [$die yMin]}]] north [um [expr {[$die yMax] - [$core yMax]}]]] {
+  check [expr {$gap >= 28 && $gap <= 40}] [format "ring margin on the %s is %.1f um, not about 30" $side $gap]
+}
+
+# UTILIZATION
+set used 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL}} continue
+  set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set utilization [expr {100 * $used / ([um [$core dx]] * [um [$core dy]])}]
+check [expr {$utilization >= 42 && $utilization <= 48}] [format "utilization is %.1f%%, not near 45%%" $utilization]
+
+# MACROS
+# Accumulators in two rows of four, bank b in column b, north row R0 and south row MX, with the
+# central channel between them and vertical channels between the columns. The other SRAMs R0.
+set accumulators {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set name [$inst getName]
+  if {[regexp {^u_bank(\d)\.u_acc_([ns])\.u_macro$} $name -> bank side]} {
+    dict set accumulators $bank $side $inst
+    set wanted [expr {$side eq "n" ? "R0" : "MX"}]
+  } else {
+    set wanted R0
+  }
+  check [expr {[$inst getOrient] eq $wanted}] "macro $name is [$inst getOrient], not $wanted"
+}
+check [expr {[dict size $accumulators] == 4}] "found [dict size $accumulators] banks of accumulators, not 4"
+for {set bank 0} {$bank < [dict size $accumulators]} {incr bank} {
+  set north [[dict get $accumulators $bank n] getBBox]
+  set south [[dict get $accumulators $bank s] getBBox]
+  set channel [um [expr {[$north yMin] - [$south yMax]}]]
+  check [expr {$channel >= 225 && $channel <= 275}] [format "central channel at bank %d is %.1f um, not about 250" $bank $channel]
+  check [expr {[$north xMin] == [$south xMin]}] "bank $bank's macros are not in one column"
+  check [expr {[um [expr {[$die yMax] - [$north yMax]}]] < 120}] "bank $bank's north macro is not at the north of the core"
+  if {$bank > 0} {
+    set west [[dict get $accumulators [expr {$bank - 1}] n] getBBox]
+    set gap [um [expr {[$north xMin] - [$west xMax]}]]
+    check [expr {$gap >= 70 && $gap <= 90}] [format "channel west of bank %d is %.1f um, not about 80" $bank $gap]
+  }
+}
+
+# KEEP-OUTS
+# No cell within the halo of a macro, and the read-data channels keep their soft blockages.
+set halo [expr {round(5 * $units) - 1}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+set crowding 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+  set box [$inst getBBox]
+  foreach macro $macro_boxes {
+    if {[$box xMax] > [$macro xMin] - $halo && [$box xMin] < [$macro xMax] + $halo
+        && [$box yMax] > [$macro yMin] - $halo && [$box yMin] < [$macro yMax] + $halo} {
+      incr crowding
+      if {$crowding <= 5} {
+        check 0 "cell [$inst getName] lies within 5 um of a macro"
+      }
+    }
+  }
+}
+set soft 0
+foreach blockage [$block getBlockages] {
+  incr soft [$blockage isSoft]
+}
+check [expr {$soft >= 10}] "only $soft soft blockages over the channels"
+
+# PINS
+proc side_of {bterm} {
+  global die
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  if {[$box xMin] <= [$die xMin]} { return west }
+  if {[$box xMax] >= [$die xMax]} { return east }
+  if {[$box yMin] <= [$die yMin]} { return south }
+  if {[$box yMax] >= [$die yMax]} { return north }
+  return inside
+}
+set central_low [[dict get $accumulators 0 s] getBBox]
+set central_high [[dict get $accumulators 0 n] getBBox]
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  switch -glob $name {
+    pix_* { set wanted west }
+    fs_out* { set wanted east }
+    fs_* { set wanted west }
+    default { set wanted south }
+  }
+  set side [side_of $bterm]
+  check [expr {$side eq $wanted}] "pin $name is on the $side edge, not the $wanted"
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  if {[string match fs_* $name]} {
+    check [expr {[$box yMin] > [$central_low yMax] && [$box yMax] < [$central_high yMin]}] \
+      "pin $name is not at the height of the central channel"
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach shape [$bpin getBoxes] {
+      set layer [[$shape getTechLayer] getName]
+      check [expr {$layer in {met1 met2 met3 met4}}] "pin $name is on $layer, above met4"
+    }
+  }
+}
+
+# ROUTING LAYERS
+check [expr {$signal_layers eq "met1-met4"}] "the flow routes signals on $signal_layers, not met1-met4"
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  foreach shape [$wire getShapes] {
+    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 4} {
+      check 0 "net [$net getName] has wire on [[$shape getTechLayer] getName]"
+      break
+    }
+  }
+}
+
+# SCAN CHAINS
+# Each chain is followed from its scan input through scan data pins and lockup latches to its scan
+# output. The clock of a flop is found by walking its clock net back through buffers and gates.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+proc clock_root {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    set ports [$net getBTerms]
+    if {[llength $ports]} { return [[lindex $ports 0] getName] }
+    set driver [driver_of $net]
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    set iterm ""
+    foreach pin {CLK A} {
+      set candidate [$inst findITerm $pin]
+      if {$candidate ne "NULL"} {
+        set iterm $candidate
+        break
+      }
+    }
+    if {$iterm eq ""} { return "" }
+  }
+  return ""
+}
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return ""
+}
+
+# What a chain net feeds: scan data pins, lockup latches and ports, also behind the buffers and
+# pairs of inverters that placement and repair may have put on it.
+proc chain_loads {net} {
+  set found {}
+  set nets [list $net 0]
+  for {set depth 0} {$depth < 12 && [llength $nets]} {incr depth} {
+    set further {}
+    foreach {net inverted} $nets {
+      if {$net eq ""} continue
+      foreach bterm [$net getBTerms] {
+        lappend found port [$bterm getName] $inverted
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [[$iterm getMTerm] getName]
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {$pin eq "SCD" || ($pin eq "D" && [string match scan_lockup_* [$inst getName]])} {
+          lappend found inst $inst $inverted
+        } elseif {[regexp {__(buf|bufbuf|clkbuf|clkdlybuf\w*|dlygate\w*|dlymetal\w*)_\d+$} $master]} {
+          lappend further [output_of $inst] $inverted
+        } elseif {[regexp {__(inv|clkinv|bufinv)_\d+$} $master]} {
+          lappend further [output_of $inst] [expr {!$inverted}]
+        }
+      }
+    }
+    set nets $further
+  }
+  return $found
+}
+set flop_count 0
+foreach inst [$block getInsts] {
+  incr flop_count [expr {[$inst findITerm SCD] ne "NULL"}]
+}
+set lengths {}
+set seen 0
+for {set chain 0} {$chain < 6} {incr chain} {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  set out [$block findBTerm "scan_out\[$chain\]"]
+  if {$bterm eq "NULL" || $out eq "NULL" || [$bterm getNet] eq "NULL"} {
+    check 0 "chain $chain has no scan ports"
+    continue
+  }
+  set net [$bterm getNet]
+  set length 0
+  set previous ""
+  set last ""
+  set ending {}
+  while {1} {
+    set loads [chain_loads $net]
+    set next {}
+    set ending {}
+    foreach {kind object inverted} $loads {
+      if {$kind eq "inst"} {
+        lappend next $object
+      } elseif {[string match scan_out* $object]} {
+        lappend ending $object
+      } else {
+        continue
+      }
+      check [expr {!$inverted}] "chain $chain is inverted before [expr {$kind eq "inst" ? [$object getName] : $object}]"
+    }
+    if {[llength $next] != 1} {
+      check [expr {[llength $next] == 0}] "chain $chain forks at [$net getName]"
+      break
+    }
+    set inst [lindex $next 0]
+    if {[string match scan_lockup_* [$inst getName]]} {
+      check [expr {$previous ne "" && [clock_root [$inst findITerm GATE_N]] eq [clock_root [$previous findITerm CLK]]}] \
+        "lockup latch [$inst getName] is not on the clock of the flop before it"
+    } else {
+      if {$previous ne "" && ![string match scan_lockup_* [$last getName]]} {
+        check [expr {[clock_root [$inst findITerm CLK]] eq [clock_root [$previous findITerm CLK]]}] \
+          "chain $chain changes clock at [$inst getName] without a lockup latch"
+      }
+      set previous $inst
+      incr length
+    }
+    set last $inst
+    set net [[$inst findITerm Q] getNet]
+    if {$length > $flop_count} {
+      check 0 "chain $chain loops"
+      break
+    }
+  }
+  check [expr {$ending eq [list "scan_out\[$chain\]"]}] "chain $chain ends on {$ending}, not scan_out\[$chain\]"
+  check [expr {$previous eq "" || ![regexp {(^|\.)first_stage(\[\d+\])?\$} [$previous getName]]}] \
+    "chain $chain ends on a synchronizer's first stage"
+  lappend lengths $length
+  incr seen $length
+}
+if {[llength $lengths]} {
+  set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+  check [expr {[llength $lengths] == 6 && $spread <= 1}] "chains are $lengths flops long, not balanced within one"
+}
+check [expr {$seen == $flop_count}] "the chains hold $seen of $flop_count scan flops"
+
+puts [format "floorplan: die %.1f x %.1f um (%.4f:1), utilization %.1f%%, chains %s" \
+  [um [$die dx]] [um [$die dy]] $ratio $utilization $lengths]
+if {$failures} {
+  puts "FLOORPLAN FAIL: $failures problems in $::env(CHECK_DEF)"
+  exit 1
+}
+puts "FLOORPLAN PASS: $::env(CHECK_DEF)"

@@ -1,0 +1,11 @@
+source flow/setup.tcl
+open_stage 3_3_repair
+
+# DETAILED PLACEMENT
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+optimize_mirroring
+check_placement
+
+save_stage 3_4_place
+write_verilog $build/3_4_place.v

@@ -1,0 +1,132 @@
+set design $::env(DESIGN)
+set build $::env(BUILD)
+set_thread_count $::env(THREADS)
+
+# CORNERS
+# Setup is closed at the slow corner and hold at the fast one; the typical corner is for clock slew.
+# Each corner's wires take the extraction rules that sign-off extracts it with.
+set corners [dict create \
+  ss_100C_1v60 [list $::env(LIB_SLOW) $::env(RC_RULES).max.calibre] \
+  tt_025C_1v80 [list $::env(LIB_TYPICAL) $::env(RC_RULES).nom.calibre] \
+  ff_n40C_1v95 [list $::env(LIB_FAST) $::env(RC_RULES).min.calibre]]
+set modes [dict create func $::env(SDC_FUNC) shift $::env(SDC_SHIFT)]
+
+set signal_layers met1-met4
+set clock_layers met3-met4
+set dont_use $::env(DONT_USE)
+
+# Routing tracks: x offset, x pitch, y offset, y pitch (um)
+set tracks [dict create \
+  li1 {0.23 0.46 0.17 0.34} \
+  met1 {0.17 0.34 0.17 0.34} \
+  met2 {0.23 0.46 0.23 0.46} \
+  met3 {0.34 0.68 0.34 0.68} \
+  met4 {0.46 0.92 0.46 0.92} \
+  met5 {1.70 3.40 1.70 3.40}]
+
+# Resistance and capacitance per micron of each routing layer, from the rules' tables for a
+# wire of least width between two neighbours one track away, over the substrate.
+proc layer_rc_from_rules {rules} {
+  global tracks
+  set names {1 li1 2 met1 3 met2 4 met3 5 met4 6 met5}
+  set channel [open $rules]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set found {}
+  set table ""
+  foreach line $lines {
+    if {[regexp {^Metal (\d) (RESOVER|OVER) 0$} $line -> level kind]} {
+      set table [list $level $kind]
+      continue
+    }
+    if {$table eq "" || ![regexp {^[0-9.e+-]+( [0-9.e+-]+){3}$} $line]} {
+      if {[string match "END*" $line]} { set table "" }
+      continue
+    }
+    lassign $table level kind
+    lassign $line distance coupling ground resistance
+    set layer [dict get $names $level]
+    if {$kind eq "RESOVER"} {
+      if {![dict exists $found $layer resistance]} { dict set found $layer resistance $resistance }
+      continue
+    }
+    set technology [[ord::get_db] getTech]
+    set routing [$technology findLayer $layer]
+    set units [$technology getDbUnitsPerMicron]
+    lassign [dict get $tracks $layer] x_offset x_pitch y_offset y_pitch
+    set pitch [expr {[$routing getDirection] eq "HORIZONTAL" ? $y_pitch : $x_pitch}]
+    set gap [expr {$pitch - double([$routing getWidth]) / $units}]
+    if {![dict exists $found $layer capacitance] && $distance >= $gap - 1e-6} {
+      dict set found $layer capacitance [expr {$ground + 2.0 * $coupling}]
+    }
+  }
+  return $found
+}
+
+# VIEWS
+proc read_libraries {} {
+  global corners dont_use
+  dict for {corner views} $corners {
+    read_liberty [lindex $views 0]
+  }
+  foreach sram $::env(SRAM_LIBS) {
+    read_liberty $sram
+  }
+  set_dont_use $dont_use
+}
+
+proc read_constraints {} {
+  global corners modes signal_layers clock_layers
+  dict for {mode sdc} $modes {
+    read_sdc -mode $mode $sdc
+  }
+  dict for {corner views} $corners {
+    set libraries [concat [list [lindex $views 0]] $::env(SRAM_LIBS)]
+    dict for {mode sdc} $modes {
+      define_scene ${mode}_$corner -mode $mode -liberty $libraries
+    }
+  }
+
+  # WIRES
+  dict for {corner views} $corners {
+    dict for {layer rc} [layer_rc_from_rules [lindex $views 1]] {
+      dict for {mode sdc} $modes {
+        set_layer_rc -corner ${mode}_$corner -layer $layer \
+          -resistance [dict get $rc resistance] -capacitance [dict get $rc capacitance]
+      }
+    }
+  }
+  foreach {via ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+    set_layer_rc -via $via -resistance [expr {$ohms / 1000.0}]
+  }
+  set_wire_rc -signal -layers {met2 met3}
+  set_wire_rc -clock -layers {met3 met4}
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+# Repair leaves the nets of constant ports unbuffered, and scan_en and test_mode are held constant
+# in both modes; they are freed for the repairs, which then also time them as signals.
+proc free_test_pins {} {
+  global modes
+  dict for {mode sdc} $modes {
+    set_mode $mode
+    unset_case_analysis [get_ports {scan_en test_mode}]
+  }
+}
+
+# STAGES
+# Behind the clock tree the port budgets count from the tree's mean arrival, which the SDC reads
+# once clock_tree_built is set.
+proc open_stage {name {tree_built 0}} {
+  global build
+  set ::clock_tree_built $tree_built
+  read_db $build/$name.odb
+  read_libraries
+  read_constraints
+}
+
+proc save_stage {name} {
+  global build
+  write_db $build/$name.odb
+  write_def $build/$name.def
+}
