@@ -36,3 +36,10 @@ $(EQUIV_DIR)/pass: $(CI_NETLIST) $(RTL_FILES) $(EQUIV_JOB)
 	  || { tail -20 eqcheck.out; exit 1; }
 	@tail -3 $(EQUIV_DIR)/eqcheck.out
 	touch $@
+
+# TOOL CHECK
+.PHONY: tools-present
+tools-present:
+	@for tool in gatesyn laypnr eqcheck poppy; do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
