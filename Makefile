@@ -182,3 +182,25 @@ $(GDS): $(FINAL_DB) flow/merge_gds.py
 
 clean:
 	rm -rf $(BUILD)
+
+# CHECKS FOR EVERY LANDING
+# The test command of the README runs these one by one (.ci/run). Each sign-off run gets its own
+# output folder, because a run empties its folder first.
+SIGNOFF_JOBS ?= 8
+CI_CHECKS ?= lock,design,bench
+
+.PHONY: ci ci-signoff ci-early
+ci: ci-signoff ci-flow equiv check-floorplan ci-early
+
+ci-signoff:
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --only $(CI_CHECKS) --out build/signoff/ci
+
+ci-early: $(GLOBAL_DB)
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --early $(EARLY_DEF) --out build/signoff/early
+
+# DOCUMENT PICTURE
+# The small picture of the routed layout in the README, drawn from the final DEF.
+doc/twine_lis_layout.png: $(FINAL_DB) flow/picture.tcl
+	PICTURE_DEF=$(FINAL_DB:.odb=.def) PICTURE=$@ PICTURE_WIDTH=640 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/picture.tcl > $(BUILD)/logs/doc_picture.log 2>&1 \
+	  || { tail -5 $(BUILD)/logs/doc_picture.log; exit 1; }

@@ -15,13 +15,16 @@ name = "shift"
 sdc = ["constraints/twine_lis_shift.sdc"]
 
 # The layout was made with these copies of the SRAM LEFs, which add a gate area to each input pin.
+# The models are quiet behavioural ones that give X for a read and a write of one word on one edge.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 [[timing.macro_pin]]
 name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
