@@ -271,10 +271,14 @@ with one access outstanding:
    holds all four until reg_ack rises.
 2. The block raises reg_ack. For a read, reg_rdata is valid while reg_ack is 1.
 3. The host lowers reg_req.
-4. The block lowers reg_ack at the first edge that samples reg_req at 0.
+4. The block lowers reg_ack at the first edge that samples reg_req at 0 once
+   the core side has withdrawn its own acknowledge.
 
-The host may raise reg_req again as soon as reg_ack is 0. reg_rdata has no
-meaning while reg_ack is 0.
+The host may raise reg_req again as soon as reg_ack is 0, and the block takes it
+once three further reg_clk cycles have passed. reg_rdata has no meaning while
+reg_ack is 0. The internal request falls as soon as the core's acknowledge
+arrives, so an access that has been answered is never carried out again, even
+when a core reset follows at once.
 
 Edges in the table are reg_clk rising edges, counted from the edge a at which
 the block takes the request (the first edge that samples reg_req at 1 once the
@@ -293,12 +297,13 @@ no metastability, reg_ack rises at a + 3 or a + 4.
    * - reg_ack rises
      - a + 3 to a + 5 (120 to 200 ns)
    * - reg_ack falls
-     - the first edge that samples reg_req at 0
+     - the first edge that samples reg_req at 0 after the core's acknowledge
+       has fallen, about three edges after reg_ack rose
    * - next request taken, at the earliest
-     - 3 to 5 edges after reg_ack rose
+     - 4 edges after reg_ack fell
 
-With a host that answers at the next edge, one access takes 6 to 10 reg_clk
-cycles (240 to 400 ns).
+With a host that answers at the next edge, one access takes about 10 to 13
+reg_clk cycles (400 to 520 ns).
 
 A write updates its register, or issues its commands, in one core_clk cycle
 between the request and the acknowledge. A read returns the register's value in
