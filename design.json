@@ -27,28 +27,79 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 13.333, "target_ns": 13.333},
-    {"port": "fs_clk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "reg_clk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "core_clk",
+      "period_ns": 13.333,
+      "target_ns": 13.333
+    },
+    {
+      "port": "fs_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "fs_rst_n", "active": "low", "sync": false},
-    {"port": "reg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "fs_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "twine_lis_tb",
-    "files": ["tb/twine_model.sv", "tb/twine_lis_tb.sv"],
+    "files": [
+      "tb/twine_model.sv",
+      "tb/twine_frames.sv",
+      "tb/twine_lis_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=hazard",
+      "+test=resets",
+      "+test=origin",
+      "+test=reject",
+      "+test=framing",
+      "+test=dense",
+      "+test=readout"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "tb/twine_model.sv",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8",
+    "sky130_sram_1kbyte_1rw1r_32x256_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "Makefile", "sdc": ["constraints/twine_lis_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/twine_lis_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
