@@ -36,7 +36,8 @@ GLOBAL_DB := $(BUILD)/3_2_global.odb
 REPAIR_DB := $(BUILD)/3_3_repair.odb
 PLACE_DB := $(BUILD)/3_4_place.odb
 CTS_DB := $(BUILD)/4_2_cts.odb
-ROUTE_DB := $(BUILD)/5_route.odb
+ROUTE_DB := $(BUILD)/5_1_route.odb
+ECO_DB := $(BUILD)/5_2_eco.odb
 FINAL_DB := $(BUILD)/6_final.odb
 CI_NETLIST := $(BUILD)/3_2_global.v
 
@@ -46,7 +47,7 @@ export DESIGN BUILD THREADS RTL_FILES SDC_FUNC SDC_SHIFT DONT_USE SYNTH_NETLIST
 export TECH_LEF CELL_LEF LIB_SLOW LIB_TYPICAL LIB_FAST RC_RULES SRAM_LIBS SRAM_LEFS
 
 .DEFAULT_GOAL := place
-.PHONY: kit synth floorplan place cts route final gds ci-flow equiv early picture check-floorplan clean
+.PHONY: kit synth floorplan place cts route eco final gds ci-flow equiv early picture check-floorplan clean
 .DELETE_ON_ERROR:
 
 # RUN-TIME VIEWS
@@ -148,10 +149,11 @@ $(PICTURE): $(PLACE_DB) flow/picture.tcl
 	@echo $@ $(CONGESTION_PICTURE)
 
 # LATER STAGES
-# Clock tree, timing repair on the tree, routing with antenna repair, fill and the GDS merge. They
-# run end to end but are not yet tuned for sign-off (clock slew and a few data slews are open).
+# Clock tree, timing repair on the tree, routing with antenna repair, a repair of slew and load on
+# the extracted wires with the touched nets routed again, fill and the GDS merge.
 cts: $(CTS_DB)
 route: $(ROUTE_DB)
+eco: $(ECO_DB)
 final: $(FINAL_DB)
 
 $(BUILD)/4_1_cts.odb: $(PLACE_DB) flow/cts.tcl $(LAYOUT_INPUTS)
@@ -162,9 +164,12 @@ $(CTS_DB): $(BUILD)/4_1_cts.odb flow/cts_repair.tcl $(LAYOUT_INPUTS)
 
 $(ROUTE_DB): $(CTS_DB) flow/route.tcl $(LAYOUT_INPUTS)
 	@mkdir -p $(BUILD)/reports
-	$(call layout_step,flow/route.tcl,5_route)
+	$(call layout_step,flow/route.tcl,5_1_route)
 
-$(FINAL_DB): $(ROUTE_DB) flow/finish.tcl $(LAYOUT_INPUTS)
+$(ECO_DB): $(ROUTE_DB) flow/eco.tcl $(LAYOUT_INPUTS)
+	$(call layout_step,flow/eco.tcl,5_2_eco)
+
+$(FINAL_DB): $(ECO_DB) flow/finish.tcl $(LAYOUT_INPUTS)
 	$(call layout_step,flow/finish.tcl,6_final)
 
 # GDS
@@ -187,7 +192,7 @@ clean:
 # The test command of the README runs these one by one (.ci/run). Each sign-off run gets its own
 # output folder, because a run empties its folder first.
 SIGNOFF_JOBS ?= 8
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-signoff ci-early
 ci: ci-signoff ci-flow equiv check-floorplan ci-early

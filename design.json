@@ -78,7 +78,8 @@
       "+test=reject",
       "+test=framing",
       "+test=dense",
-      "+test=readout"
+      "+test=readout",
+      "+test=reject +reg_period_ns=25"
     ]
   },
   "spec": "doc/spec.rst",

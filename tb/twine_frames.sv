@@ -1,3 +1,4 @@
+// Frame builders for the testbench, with their own fixed-seed generator.
 package twine_frames;
   import twine_model::*;
 

@@ -1,3 +1,4 @@
+// Self-checking top-level testbench of twine_lis against the reference model.
 module twine_lis_tb;
   import twine_model::*;
   import twine_frames::*;
@@ -116,6 +117,7 @@ module twine_lis_tb;
 
   // CLOCKS
   real core_period;
+  real reg_period;     // 40 ns unless a run moves it against core_clk
   int  core_cycle;
 
   always @(posedge core_clk)
@@ -1312,6 +1314,18 @@ module twine_lis_tb;
     set_accept_threshold(int'(frame_decision.peak) + 1);
     judge();
     queue_frame(FATE_DECIDED, FRAME_PIXELS, FRAME_IDLE, 0);
+
+    // A threshold with bit 9 clear that is met by less than 512, so every
+    // threshold bit takes part in one decision.
+    make_star_frame(0, 10, 30, 1'b0);
+    if (frame_decision.peak[9])
+      set_accept_threshold((int'(frame_decision.peak) & ~32'h3ff) | 32'h1ff);
+    else
+      set_accept_threshold(int'(frame_decision.peak));
+    judge();
+    if (!frame_decision.accept)
+      fail("bench: frame above a threshold with bit 9 clear not accepted by the model");
+    queue_frame(FATE_DECIDED, FRAME_PIXELS, FRAME_IDLE, 0);
   endtask
 
   // COMMON SETUP
@@ -2158,6 +2172,9 @@ module twine_lis_tb;
     chain_valid = 0;
 
     core_period = 13.333;
+    reg_period = 40.0;
+    if ($value$plusargs("reg_period_ns=%f", reg_period))
+      $display("register clock period %0.3f ns", reg_period);
     if ($value$plusargs("period_ns=%f", core_period))
       ;
     verbose = $test$plusargs("verbose");
@@ -2168,7 +2185,7 @@ module twine_lis_tb;
     fork
       forever #(core_period / 2.0) core_clk = ~core_clk;
       forever #5.0 fs_clk = ~fs_clk;
-      forever #20.0 reg_clk = ~reg_clk;
+      forever #(reg_period / 2.0) reg_clk = ~reg_clk;
     join_none
 
     if (self_test() != 0)

@@ -1,3 +1,4 @@
+// Bit-exact reference model of the frame selector and stacker.
 package twine_model;
 
   // SIZES
