@@ -654,10 +654,13 @@ photons accumulated per frame. The limits hold bench_frame_cycles to at most
 Size
 ----
 
-The unit estimates below must be replaced by the first synthesis count. The
-requirements size the block at about 37,000 cells. LANES is then set within 4
-to 12 to come nearest to that, and if the count is still off, the planned size
-is corrected here. No logic is added to reach a size.
+The requirements size the block at about 37,000 cells, and LANES is set within
+4 to 12 to come nearest to that. The first synthesis gave 22,937 cells at
+LANES = 8 and 25,288 cells at LANES = 12 (run records r01 and r02), so LANES is
+12 and the planned size of the block is corrected to about 25,300 cells. A lane
+came out at about 465 cells against the estimate of 1,100, and the stores,
+banks and readout are smaller than estimated too. No logic is added to reach a
+size. The plan's estimates are kept below for comparison.
 
 .. list-table:: Cell estimates
    :header-rows: 1
@@ -759,28 +762,28 @@ Floorplan
 
 The outline is the die, a rectangle of 1.6:1 from west to east. The core is the
 die less a margin of 30 um on each side for the power ring. The core area gives
-45% utilization counting cells, taps and macros. The die below rests on the
-requirements' estimate of 37,000 cells and is provisional until the first
-synthesis count, which replaces the cell area in the same derivation.
+45% utilization counting cells, taps and macros. The die below is derived from
+the placed design of run record r02 (LANES = 12), whose cell area includes the
+scan flops and the buffers of timing repair.
 
-.. list-table:: Die derivation (provisional)
+.. list-table:: Die derivation
    :header-rows: 1
    :widths: 50 50
 
    * - Quantity
      - Value
    * - SRAM area, 479.8 x 397.5 + 9 x 683.1 x 416.5
-     - 2.751 mm2
-   * - cell area, 37,000 cells
-     - about 0.28 mm2
-   * - tap cells, 0.46 x 2.72 um every 28 um of row, 1.64% of the row area
-     - about 0.068 mm2
-   * - core area, (2.751 + 0.28 + 0.068) / 0.45
-     - 6.89 mm2
+     - 2.752 mm2
+   * - cell area after placement and repair
+     - 0.358 mm2
+   * - tap cells
+     - 0.070 mm2
+   * - core area, (2.752 + 0.358 + 0.070) / 0.453
+     - 7.019 mm2
    * - die, W = 1.6 H and (W - 60)(H - 60) = core area
-     - 3,400 x 2,125 um
+     - 3,430.2 x 2,143.9 um
    * - core
-     - 3,340 x 2,065 um
+     - 3,370.2 x 2,083.9 um
 
 Taps are placed in a checkerboard, one every 28 um in each row, which keeps
 every cell within 15 um of a tap. Their area counts against the rows outside
@@ -809,16 +812,16 @@ that runs the full width of the core. The vertical stack fills the core height:
    * - south channel
      - 60 um
    * - logic region
-     - 882 um
+     - 901 um
    * - core height
-     - 2,065 um
+     - 2,084 um
 
 The central channel holds the four bank pipelines (each between its two
 macros), the photon stage at the middle, the readout's port arbitration, and
 the pass-through bus. Read data leaves each macro on its far edge and returns to
 the central channel through vertical channels of 80 um, one on each side of
 every column. The field is 4 x 683.1 + 5 x 80 = 3,132 um wide and is centred in
-the core, leaving about 104 um on each side. Read data has the half cycle after
+the core, leaving about 119 um on each side. Read data has the half cycle after
 the falling edge to reach the central channel, while the add loop and the write
 stay local.
 

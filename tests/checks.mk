@@ -1,0 +1,104 @@
+include tools/sim.mk
+
+# PROJECT CHECKS
+CHECK_DIR ?= /var/cache/twine/checks
+CHECK_THREADS ?= 4
+FINAL_NETLIST ?= $(firstword $(wildcard $(BUILD)/6_final.v) build/signoff/ec2/layout/final.v)
+FINAL_DEF ?= $(firstword $(wildcard $(FINAL_DB:.odb=.def)) build/signoff/ec2/layout/final.def)
+CHAIN_LIST ?= $(BUILD)/scan_chains.txt
+
+CELL_MODEL_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+CELL_MODELS := $(CELL_MODEL_DIR)/primitives.v $(CELL_MODEL_DIR)/sky130_fd_sc_hd.v
+SRAM_MODELS := $(SRAMS:%=tb/models/%.v)
+RTL_MODELS := $(wildcard tb/models/*.v)
+BENCH_FILES := tb/twine_model.sv tb/twine_frames.sv tb/twine_lis_tb.sv
+
+.PHONY: checks scan-shift xcheck traces targets
+checks: scan-shift xcheck traces targets
+
+# SCAN SHIFT
+# Chain lengths come from the list that scan stitching writes, which must hold every scan flop
+# of the netlist.
+SCAN_NETLIST ?= $(FINAL_NETLIST)
+SCAN_LOG = $(CHECK_DIR)/scan/shift.log
+
+scan-shift: SIM_TOP := twine_scan_tb
+scan-shift: $(SCAN_NETLIST) $(CHAIN_LIST) tests/twine_scan_tb.sv
+	@mkdir -p $(CHECK_DIR)/scan
+	@flops=$$(grep -c '\.SCD(' $(SCAN_NETLIST)); listed=$$(grep -c ' flop ' $(CHAIN_LIST)); \
+	  test "$$flops" -eq "$$listed" \
+	  || { echo "SCAN FAIL: $(SCAN_NETLIST) has $$flops scan flops, $(CHAIN_LIST) lists $$listed"; exit 1; }; \
+	  echo "scan: $$flops scan flops in the netlist and in the chain list"
+	$(SIMULATE) $(SIM_NETLIST) $(CELL_MODELS) $(SRAM_MODELS) $(SCAN_NETLIST) tests/twine_scan_tb.sv \
+	  $$(awk '$$2 == "flop" { count[$$1]++ } END { for (chain in count) printf "+chain_length%d=%d ", chain, count[chain] }' \
+	  $(CHAIN_LIST)) > $(SCAN_LOG) 2>&1 || { grep -E '^scan:|SCAN' $(SCAN_LOG) || tail -20 $(SCAN_LOG); exit 1; }
+	@grep -E '^scan:|SCAN PASS' $(SCAN_LOG) && grep -q 'SCAN PASS' $(SCAN_LOG)
+
+# UNKNOWNS AFTER RESET
+XCHECK_LOG = $(CHECK_DIR)/xcheck/xcheck.log
+
+xcheck: SIM_TOP := twine_xcheck_tb
+xcheck: $(RTL_FILES) $(RTL_MODELS) tests/twine_xcheck_tb.sv
+	@mkdir -p $(CHECK_DIR)/xcheck
+	$(SIMULATE) $(RTL_MODELS) $(RTL_FILES) tests/twine_xcheck_tb.sv > $(XCHECK_LOG) 2>&1 \
+	  || { grep -E '^xcheck:|XCHECK' $(XCHECK_LOG) || tail -20 $(XCHECK_LOG); exit 1; }
+	@grep 'XCHECK PASS' $(XCHECK_LOG)
+
+# PORT TRACES
+# The bench's workload and hazard runs on the RTL and on the netlist, traced and compared cycle
+# by cycle. Every run is repeated, so that no trace of an earlier netlist is ever compared.
+TRACE_NETLIST ?= $(FINAL_NETLIST)
+TRACE_RUNS := workload hazard
+TRACE_DIR = $(CHECK_DIR)/traces
+bench_passed = grep -q '^BENCH PASS' $(1) && ! grep -q 'BENCH FAIL' $(1)
+
+traces: SIM_TOP := twine_trace_tb
+traces: $(TRACE_NETLIST) $(RTL_FILES) $(RTL_MODELS) $(BENCH_FILES) tests/twine_trace_tb.sv tests/compare_traces.tcl
+	@mkdir -p $(TRACE_DIR)
+	@rm -f $(TRACE_DIR)/*.trace $(TRACE_DIR)/*.log
+	@failed=0; \
+	for run in $(TRACE_RUNS); do \
+	  $(SIMULATE) $(RTL_MODELS) $(RTL_FILES) $(BENCH_FILES) tests/twine_trace_tb.sv \
+	    +test=$$run +trace=$(TRACE_DIR)/rtl_$$run.trace > $(TRACE_DIR)/rtl_$$run.log 2>&1; \
+	  $(call bench_passed,$(TRACE_DIR)/rtl_$$run.log) || { echo "traces: RTL $$run run fails"; failed=1; }; \
+	  $(SIMULATE) $(SIM_NETLIST) $(CELL_MODELS) $(SRAM_MODELS) $(TRACE_NETLIST) $(BENCH_FILES) tests/twine_trace_tb.sv \
+	    +test=$$run +trace=$(TRACE_DIR)/netlist_$$run.trace > $(TRACE_DIR)/netlist_$$run.log 2>&1; \
+	  $(call bench_passed,$(TRACE_DIR)/netlist_$$run.log) || { echo "traces: netlist $$run run fails"; failed=1; }; \
+	  tclsh tests/compare_traces.tcl $$run $(TRACE_DIR)/rtl_$$run.trace $(TRACE_DIR)/netlist_$$run.trace || failed=1; \
+	done; \
+	test $$failed -eq 0 && echo "TRACES PASS: $(TRACE_NETLIST)" || { echo "TRACES FAIL: $(TRACE_NETLIST)"; exit 1; }
+
+# CLOCK TREES AND ROUTING LAYERS
+TARGETS_DEF ?= $(FINAL_DEF)
+TARGETS_LOG = $(CHECK_DIR)/targets/targets.log
+TOP_SIGNAL_LAYER := met4
+
+targets: $(TARGETS_DEF) tests/layout_targets.tcl $(SDC_FUNC) $(SRAM_LIBS) $(SRAM_LEFS)
+	@mkdir -p $(CHECK_DIR)/targets
+	CHECK_DEF=$(TARGETS_DEF) TOP_SIGNAL_LAYER=$(TOP_SIGNAL_LAYER) \
+	  openroad -no_init -exit -threads $(CHECK_THREADS) tests/layout_targets.tcl > $(TARGETS_LOG) 2>&1 \
+	  || { grep -E '^clock |^layers:|TARGETS' $(TARGETS_LOG) || tail -20 $(TARGETS_LOG); exit 1; }
+	@grep -E '^clock |^layers:|TARGETS PASS' $(TARGETS_LOG)
+
+# BAD INPUTS
+# Each check is run on a spoiled copy of its input, and this target passes only when all four fail.
+CASE_DIR = $(CHECK_DIR)/cases
+expect_failure = if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(1) CHECK_DIR=$(CASE_DIR) \
+  > $(CASE_DIR)/$(firstword $(1)).log 2>&1; then echo "$(firstword $(1)) passes a bad input"; exit 1; fi; \
+  grep -E 'FAIL|first difference|^xcheck:|^scan: chain [0-9] bit' $(CASE_DIR)/$(firstword $(1)).log | grep -v '^make' | head -4
+
+.PHONY: check-cases
+check-cases: $(SCAN_NETLIST) $(CHAIN_LIST) $(TRACE_NETLIST) $(TARGETS_DEF)
+	@rm -rf $(CASE_DIR) && mkdir -p $(CASE_DIR)/rtl
+	@sh tests/cases/break_scan_chain.sh $(CHAIN_LIST) $(SCAN_NETLIST) $(CASE_DIR)/broken_chain.v
+	@$(call expect_failure,scan-shift SCAN_NETLIST=$(CASE_DIR)/broken_chain.v)
+	@for file in $(RTL_FILES); do sed -f tests/cases/remove_reset.sed $$file > $(CASE_DIR)/rtl/$$(basename $$file); done
+	@$(call expect_failure,xcheck RTL_FILES="$(addprefix $(CASE_DIR)/rtl/,$(notdir $(RTL_FILES)))")
+	@sh tests/cases/change_gate.sh $(TRACE_NETLIST) $(CASE_DIR)/changed_gate.v
+	@$(call expect_failure,traces TRACE_NETLIST=$(CASE_DIR)/changed_gate.v)
+	@SPOIL_DEF=$(TARGETS_DEF) SPOIL_COPY=$(CASE_DIR)/spoiled.def \
+	  openroad -no_init -exit tests/cases/spoil_routed_def.tcl > $(CASE_DIR)/spoil.log 2>&1 \
+	  || { tail -5 $(CASE_DIR)/spoil.log; exit 1; }
+	@grep '^moved' $(CASE_DIR)/spoil.log
+	@$(call expect_failure,targets TARGETS_DEF=$(CASE_DIR)/spoiled.def)
+	@echo "CASES PASS: every check fails on its bad input"
