@@ -209,3 +209,12 @@ doc/twine_lis_layout.png: $(FINAL_DB) flow/picture.tcl
 	PICTURE_DEF=$(FINAL_DB:.odb=.def) PICTURE=$@ PICTURE_WIDTH=640 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/picture.tcl > $(BUILD)/logs/doc_picture.log 2>&1 \
 	  || { tail -5 $(BUILD)/logs/doc_picture.log; exit 1; }
+
+# FULL SIGN-OFF
+# Every stage to GDS, the whole sign-off run and the project's own checks. It runs outside CI.
+.PHONY: signoff
+signoff: $(GDS)
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS)
+	$(MAKE) checks check-cases
+
+include tests/checks.mk

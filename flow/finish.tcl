@@ -1,5 +1,5 @@
 source flow/setup.tcl
-open_stage 5_route 1
+open_stage 5_2_eco 1
 
 # FILL
 filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}

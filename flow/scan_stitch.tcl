@@ -146,6 +146,63 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend chains $members
 }
 
+# SYNCHRONIZER PAIRS
+# A first stage may feed nothing but its own second stage, so in shift mode too its scan output
+# goes only there: the second stage is swapped into the place right after it, wherever it was.
+proc base_name {inst} {
+  regsub {\$.*$} [$inst getName] {} name
+  return $name
+}
+
+set position [dict create]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set at 0
+  foreach member [lindex $chains $chain] {
+    dict set position [base_name $member] [list $chain $at $member]
+    incr at
+  }
+}
+set swaps 0
+dict for {name place} $position {
+  if {![regexp {^(.*)first_stage(\[\d+\])?$} $name -> prefix bit]} continue
+  set partner ""
+  foreach candidate [list ${prefix}second_stage$bit ${prefix}q$bit] {
+    if {[dict exists $position $candidate]} {
+      set partner $candidate
+      break
+    }
+  }
+  if {$partner eq ""} {
+    error "scan: no second stage found for $name"
+  }
+  set place [dict get $position $name]
+  lassign $place chain at first
+  set members [lindex $chains $chain]
+  if {$at + 1 >= [llength $members]} {
+    error "scan: $name ends chain $chain"
+  }
+  set follower [lindex $members [expr {$at + 1}]]
+  if {[base_name $follower] eq $partner} continue
+  lassign [dict get $position $partner] partner_chain partner_at partner_inst
+  lset chains $chain [expr {$at + 1}] $partner_inst
+  lset chains $partner_chain $partner_at $follower
+  dict set position $partner [list $chain [expr {$at + 1}] $partner_inst]
+  dict set position [base_name $follower] [list $partner_chain $partner_at $follower]
+  incr swaps
+}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set members [lindex $chains $chain]
+  for {set at 0} {$at < [llength $members]} {incr at} {
+    set name [base_name [lindex $members $at]]
+    if {![regexp {^(.*)first_stage(\[\d+\])?$} $name -> prefix bit]} continue
+    set follower [base_name [lindex $members [expr {$at + 1}]]]
+    if {$follower ni [list ${prefix}second_stage$bit ${prefix}q$bit]} {
+      error "scan: $name is followed by $follower in chain $chain"
+    }
+  }
+}
+puts "scan: $swaps second stages moved next to their first stages"
+
 # STITCH
 set latches 0
 set report [open $build/scan_chains.txt w]

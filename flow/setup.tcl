@@ -11,6 +11,9 @@ set corners [dict create \
   ff_n40C_1v95 [list $::env(LIB_FAST) $::env(RC_RULES).min.calibre]]
 set modes [dict create func $::env(SDC_FUNC) shift $::env(SDC_SHIFT)]
 
+# Resistance of one cut (ohm), for estimates and extraction
+set via_ohms {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
+
 set signal_layers met1-met4
 set clock_layers met3-met4
 set dont_use $::env(DONT_USE)
@@ -76,7 +79,7 @@ proc read_libraries {} {
 }
 
 proc read_constraints {} {
-  global corners modes signal_layers clock_layers
+  global corners modes signal_layers clock_layers via_ohms
   dict for {mode sdc} $modes {
     read_sdc -mode $mode $sdc
   }
@@ -96,12 +99,28 @@ proc read_constraints {} {
       }
     }
   }
-  foreach {via ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+  dict for {via ohms} $via_ohms {
     set_layer_rc -via $via -resistance [expr {$ohms / 1000.0}]
   }
   set_wire_rc -signal -layers {met2 met3}
   set_wire_rc -clock -layers {met3 met4}
   set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+# Routed wires are extracted corner by corner with the kit's rules and handed to the timer.
+proc read_extracted_parasitics {name} {
+  global build corners modes via_ohms
+  dict for {via ohms} $via_ohms {
+    [[ord::get_db_tech] findLayer $via] setResistance $ohms
+  }
+  dict for {corner views} $corners {
+    define_process_corner -ext_model_index 0 $corner
+    extract_parasitics -ext_model_file [lindex $views 1]
+    write_spef $build/$name.$corner.spef
+    dict for {mode sdc} $modes {
+      read_spef -corner ${mode}_$corner $build/$name.$corner.spef
+    }
+  }
 }
 
 # Repair leaves the nets of constant ports unbuffered, and scan_en and test_mode are held constant

@@ -6,7 +6,7 @@ module twine_clock_gate (
   output wire gclk
 );
 
-  sky130_fd_sc_hd__sdlclkp_2 u_cell (
+  sky130_fd_sc_hd__sdlclkp_4 u_cell (
     .CLK  (clk),
     .GATE (enable),
     .SCE  (scan_en),

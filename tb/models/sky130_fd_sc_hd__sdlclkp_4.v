@@ -1,5 +1,5 @@
 // Behavioural model of the scan clock-gate cell for simulation.
-module sky130_fd_sc_hd__sdlclkp_2 (
+module sky130_fd_sc_hd__sdlclkp_4 (
   input  CLK,
   input  GATE,
   input  SCE,
