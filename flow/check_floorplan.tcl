@@ -138,18 +138,8 @@ foreach bterm [$block getBTerms] {
 }
 
 # ROUTING LAYERS
+# The placed layout has no wires yet; the routed one is held to met4 by the layout target check.
 check [expr {$signal_layers eq "met1-met4"}] "the flow routes signals on $signal_layers, not met1-met4"
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 4} {
-      check 0 "net [$net getName] has wire on [[$shape getTechLayer] getName]"
-      break
-    }
-  }
-}
 
 # SCAN CHAINS
 # Each chain is followed from its scan input through scan data pins and lockup latches to its scan
