@@ -757,6 +757,15 @@ top of the east edge. The bottom edge thus carries everything but the read
 data, and the floorplan turns the bottom edges toward the logic.
 
 
+RTL freeze
+----------
+
+The RTL is frozen at commit f74f76e, with LANES = 12 and 25,378 cells after
+synthesis. The outline that 45% utilization gives on a 1.6:1 die is then fixed
+at 3430.5 x 2144.1 um (core 3370.5 x 2084.1 um). A later change of the RTL needs
+a reason from a report, a review finding or a failing test.
+
+
 Floorplan
 ---------
 

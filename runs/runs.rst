@@ -1,0 +1,21 @@
+Runs
+====
+
+One row a run that decided something, newest last. Slack is sign-off's where
+the run reached it (r03 onwards), else the flow's report at ss_100C_1v60 for
+setup and ff_n40C_1v95 for hold. Overflow is that of global route, DRC the
+router's violations, area the cell area without taps and macros.
+
+====  ====================  ============  ==========  ======  ==========  ========  ===  ===========  ================
+Run   Change                Stage         WNS (ns)    TNS     Hold (ns)   Overflow  DRC  Area (um2)   Record
+====  ====================  ============  ==========  ======  ==========  ========  ===  ===========  ================
+r01   LANES = 8             placement     +3.420      0       +0.104      0         -    269,000      r01_first_placement
+r02   LANES = 12            placement     +1.436      0       +0.140      0         -    358,387      r02_twelve_lanes
+r02   LANES = 12            route         +1.083      0       +0.089      0         0    374,631      r02_twelve_lanes
+r03   slew stage, scan fix  route, ECO    +1.144      0       +0.091      0         0    -            r03_slew_closure
+r04   whole sign-off        GDS           +0.685      0       +0.078      0         0    402,144      r04_full_signoff
+====  ====================  ============  ==========  ======  ==========  ========  ===  ===========  ================
+
+r01's cell area is synthesis's; the others are after placement and repair.
+Shift-mode hold before the clock tree (r01, r02) read -0.142 and -0.124 ns on
+reset removal; both were met after the tree.
