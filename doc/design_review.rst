@@ -30,8 +30,9 @@ cycles) and one against a read and a write of the same word on one edge.
        sum register stays for the one-cycle loop. Issue to write is four
        cycles and one hold makes five. Readout reads are at least three
        cycles apart, so no photon is held twice.
-     - Latency assertion in every run, the workload run, and the edge-case
-       run with full-rate readout while stacking.
+     - Assertion in the photon stage that no photon is held twice (so issue
+       to write is at most five cycles), active in every run, the workload run,
+       and the readout run with the interval at 1 while stacking.
    * - DR-2
      - With the write at edge 5, a photon three behind on the same word, whose
        read had been suppressed, needed a sum that had already left the sum
@@ -40,8 +41,9 @@ cycles) and one against a read and a write of the same word on one edge.
      - Removed by DR-1. Only the one-ahead and two-ahead forwards remain, and
        both come from the sum register.
      - Hazard run with photons on one word 1 to 4 cycles apart, with and
-       without a hold between. Formal proof of the bank pipeline against a
-       sum model. Same-word assertion.
+       without a hold between, and the same-word assertion in the bank. The
+       formal proof of the bank pipeline against a sum model has not been
+       written yet.
    * - DR-3
      - At TILE_Y = 0 and 12 lanes the decision came near cycle 3,450, before
        map words 113 to 127 were written. The extractor read the previous
@@ -149,7 +151,10 @@ cycles) and one against a read and a write of the same word on one edge.
      - The budget counts the extractor's cycles within 4,160 a frame and keeps
        it ahead of the front end, so 4 to 12 lanes all sustain 2,048 photons
        at interval 8.
-     - Workload run at LANES 4 and 12 as well as the chosen value.
+     - Workload run at LANES = 12, the chosen value. The testbench cannot
+       override LANES, so runs at 4 and 8 lanes have not been made at the top
+       level; the frame-control unit was run at the correlation times of 4 and
+       12 lanes with a stand-in correlator.
    * - DR-15
      - An asynchronous core reset in a write's setup window could write a sum
        to a half-changed address.
