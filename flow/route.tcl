@@ -1,6 +1,40 @@
 source flow/setup.tcl
 open_stage 4_2_cts 1
 
+# SRAM DATA BUFFERS
+# One adder drives the data pins of both macros of its bank, about 100 and 150 um away across
+# the channel on met4. The macros' inputs carry so little gate area that such a stub breaks the
+# met4 antenna rule many times over, and a diode cannot make up for it. Every data pin of an
+# accumulator macro therefore gets its own buffer beside the pin, so that only a few microns of
+# wire reach the macro.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set data_buffers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sky130_sram_2kbyte_1rw1r_32x512_8"} continue
+  if {![string match "u_bank*" [$inst getName]]} continue
+  set macro_box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![string match "din0*" $pin]} continue
+    if {[$iterm getNet] eq "NULL"} continue
+    set pin_box [$iterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $units}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $units}]
+    if {abs($y - [$macro_box yMax] / double($units)) < abs($y - [$macro_box yMin] / double($units))} {
+      set y [expr {[$macro_box yMax] / double($units) + 4.0}]
+    } else {
+      set y [expr {[$macro_box yMin] / double($units) - 4.0}]
+    }
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -load_pins [get_pins "[$inst getName]/$pin"] \
+      -location [list $x $y] -buffer_name sram_data -net_name sram_data
+    incr data_buffers
+  }
+}
+puts "route: $data_buffers buffers at accumulator data pins"
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+
 # GLOBAL ROUTE
 # Lower layers are kept partly free for pin access; the macros' channels set the real limit.
 set_global_routing_layer_adjustment met1 0.45
