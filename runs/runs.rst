@@ -14,7 +14,12 @@ r02   LANES = 12            placement     +1.436      0       +0.140      0     
 r02   LANES = 12            route         +1.083      0       +0.089      0         0    374,631      r02_twelve_lanes
 r03   slew stage, scan fix  route, ECO    +1.144      0       +0.091      0         0    -            r03_slew_closure
 r04   whole sign-off        GDS           +0.685      0       +0.078      0         0    402,144      r04_full_signoff
+r05   data-pin buffers      GDS           +0.853      0       +0.080      0         0    403,653      r05_antenna_buffers
+r06   pending row removed   GDS           +0.853      0       +0.080      0         0    403,653      r06_signoff
 ====  ====================  ============  ==========  ======  ==========  ========  ===  ===========  ================
+
+runs/signoff.csv is written by the sign-off command's ``--record`` option in the
+run of r05, and the record check holds later runs to it.
 
 r01's cell area is synthesis's; the others are after placement and repair.
 Shift-mode hold before the clock tree (r01, r02) read -0.142 and -0.124 ns on
