@@ -97,3 +97,9 @@ max = 4160
 [[goal]]
 figure = "bench_photons_per_frame"
 min = 2048
+
+# Outline fixed at RTL freeze: 45% starting utilization on a 1.6:1 die
+[[goal]]
+figure = "die_area_um2"
+min = 7354000
+max = 7356000
