@@ -172,6 +172,12 @@ $(ECO_DB): $(ROUTE_DB) flow/eco.tcl $(LAYOUT_INPUTS)
 $(FINAL_DB): $(ECO_DB) flow/finish.tcl $(LAYOUT_INPUTS)
 	$(call layout_step,flow/finish.tcl,6_final)
 
+# WORST PATHS
+# The ten worst setup and hold paths of each clock in each mode, on the final wires.
+.PHONY: paths
+paths: $(FINAL_DB) flow/paths.tcl
+	PATHS_STAGE=6_final PATHS_SPEF=$(BUILD)/5_2_eco $(call layout_step,flow/paths.tcl,6_final.paths)
+
 # GDS
 # The routed DEF with the layouts of the cells and SRAMs, merged by the open tool.
 GDS := $(BUILD)/6_final.gds

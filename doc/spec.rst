@@ -654,13 +654,18 @@ photons accumulated per frame. The limits hold bench_frame_cycles to at most
 Size
 ----
 
-The requirements size the block at about 37,000 cells, and LANES is set within
-4 to 12 to come nearest to that. The first synthesis gave 22,937 cells at
+The requirements estimate the block at about 37,000 cells, and LANES is set
+within 4 to 12 to come nearest to that. The first synthesis gave 22,937 cells at
 LANES = 8 and 25,288 cells at LANES = 12 (run records r01 and r02), so LANES is
 12 and the planned size of the block is corrected to about 25,300 cells. A lane
 came out at about 465 cells against the estimate of 1,100, and the stores,
 banks and readout are smaller than estimated too. No logic is added to reach a
 size. The plan's estimates are kept below for comparison.
+
+The cell limit of the specification is a ceiling of 74,000 cells, twice the
+estimate, because synthesis settings alone move the count by about half. The
+sign-off size check holds the synthesized cells to at most 1.5 times that
+ceiling. The frozen RTL synthesizes to 25,378 cells, well inside it.
 
 .. list-table:: Cell estimates
    :header-rows: 1
