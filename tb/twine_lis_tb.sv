@@ -86,7 +86,12 @@ module twine_lis_tb;
   logic [5:0]  scan_in;
   wire  [5:0]  scan_out;
 
+  // TWINE_LANES builds the bench at another lane count for runs outside sign-off.
+`ifdef TWINE_LANES
+  twine_lis #(.LANES(`TWINE_LANES)) dut (
+`else
   twine_lis dut (
+`endif
     .core_clk   (core_clk),
     .core_rst_n (core_rst_n),
     .fs_clk     (fs_clk),
@@ -1355,13 +1360,21 @@ module twine_lis_tb;
     bit [31:0] photons;
     real frame_cycles;
     int start;
+    int tile_y;
+    int total;
     frames = 6;
-    setup_run(32'h0800, 12, 12, 9, 8, template_cone);
+    tile_y = 12;
+    total = 2048;
+    if ($value$plusargs("tile_y=%d", tile_y))
+      note($sformatf("tile origin (12, %0d)", tile_y));
+    if ($value$plusargs("photons=%d", total))
+      note($sformatf("%0d photons a frame", total));
+    setup_run(32'h0800, 12, tile_y, 9, 8, template_cone);
     set_control(1'b1, 1'b1);
     checker_enabled = 1;
     gap_floor = 8;
     for (int f = 0; f < frames; f++) begin
-      make_star_frame(2048, 20, 0, 1'b1);
+      make_star_frame(total, 20, 0, 1'b1);
       queue_frame(FATE_DECIDED, FRAME_PIXELS, FRAME_IDLE, 0);
     end
     wait_quiet("workload");
@@ -1371,8 +1384,8 @@ module twine_lis_tb;
     $display("FIGURE photons_per_frame %0.1f", real'(photons) / real'(frames));
     if (frame_cycles > real'(FRAME_PERIOD))
       fail($sformatf("frames came %0.1f cycles apart, over %0d", frame_cycles, FRAME_PERIOD));
-    if (photons != 32'(2048 * frames))
-      fail($sformatf("PHOTON_COUNT %0d after %0d frames of 2048 photons", photons, frames));
+    if (photons != 32'(total * frames))
+      fail($sformatf("PHOTON_COUNT %0d after %0d frames of %0d photons", photons, frames, total));
     if (ready_low_cycles != 0)
       note($sformatf("pix_ready was low for %0d cycles", ready_low_cycles));
 
@@ -2083,6 +2096,86 @@ module twine_lis_tb;
     end_run();
   endtask
 
+`ifdef TWINE_PRESET_COUNTERS
+  // TEST: COUNTER CARRY AND WRAP
+  // No port brings a 32-bit counter near full scale in a short run, so this run deposits a
+  // value straight into each counter register of the design at a quiet point. It reaches
+  // inside the design, which a sign-off run must not, and is built only with this define.
+  task automatic preset_counters(input bit [31:0] value);
+    @(negedge core_clk);
+    dut.u_frame_ctrl.cnt_frames <= value;
+    dut.u_frame_ctrl.cnt_accept <= value;
+    dut.u_frame_ctrl.cnt_reject <= value;
+    dut.u_frame_ctrl.cnt_short <= value;
+    dut.u_frame_ctrl.cnt_extra <= value;
+    dut.u_extractor.cnt_photons <= value;
+    @(negedge core_clk);
+    clear_counter_expectations();
+  endtask
+
+  task automatic test_counters();
+    bit [31:0] preset;
+    bit [31:0] value;
+    int total;
+    int accept_low;
+    int accept_high;
+    int start;
+    setup_run(32'h1234, 12, 0, 6, 3, template_cone);
+    wide_stars = 1;
+    set_control(1'b1, 1'b0);
+
+    // Just below the carry into bit 31, then just below the wrap
+    for (int phase = 0; phase < 2; phase++) begin
+      preset = phase == 0 ? 32'h7fff_ffff : 32'hffff_ffff;
+      preset_counters(preset);
+      for (bit [9:0] address = ADDR_FRAME_COUNT; address <= ADDR_PHOTON_COUNT; address++)
+        reg_expect(address, preset, "counter after its preset");
+
+      // extra pixels, short frames, one accepted and one rejected frame
+      make_noise_pixels();
+      queue_frame(FATE_EXTRA, 3, 4, 0);
+      for (int f = 0; f < 3; f++) begin
+        make_star_frame(0, 10, 30, 1'b1);
+        queue_frame(FATE_DROPPED, 100 + 50 * f, 0, 0);
+      end
+      make_star_frame(0, 10, 30, 1'b1);
+      queue_frame(FATE_DECIDED, FRAME_PIXELS, FRAME_IDLE, 0);
+      make_border_frame(1'b1);
+      queue_frame(FATE_DECIDED, FRAME_PIXELS, FRAME_IDLE, 0);
+      wait_stream_idle();
+
+      // wait for both decisions and the last photon
+      start = core_cycle;
+      do begin
+        repeat (100) @(negedge core_clk);
+        reg_read(ADDR_REJECT_COUNT, value);
+        total = int'(value - preset);
+        reg_read(ADDR_ACCEPT_COUNT, value);
+        total += int'(value - preset);
+        reg_read(ADDR_PHOTON_COUNT, value);
+        value -= preset;
+        if (core_cycle - start > 20000)
+          fail("the counter run never settled");
+      end while ((total < 2 || longint'(value) < expect_photons_high) && core_cycle - start <= 20000);
+
+      decided_range(total, accept_low, accept_high);
+      reg_expect(ADDR_FRAME_COUNT, preset + 32'(expect_frames), "FRAME_COUNT past its preset");
+      reg_expect(ADDR_ACCEPT_COUNT, preset + 32'(accept_low), "ACCEPT_COUNT past its preset");
+      reg_expect(ADDR_REJECT_COUNT, preset + 32'(total - accept_low), "REJECT_COUNT past its preset");
+      reg_expect(ADDR_SHORT_COUNT, preset + 32'(expect_short), "SHORT_COUNT past its preset");
+      reg_expect(ADDR_EXTRA_PIXEL_COUNT, preset + 32'(expect_extra), "EXTRA_PIXEL_COUNT past its preset");
+      reg_expect(ADDR_PHOTON_COUNT, preset + 32'(expect_photons_high), "PHOTON_COUNT past its preset");
+      if (accept_low != 1 || total != 2 || expect_short != 3 || expect_photons_high < 2)
+        fail("bench: the counter run did not make its events");
+      note($sformatf("counters from %h: %0d frames, %0d short, %0d extra pixels, %0d photons", preset,
+                     expect_frames, expect_short, expect_extra, expect_photons_high));
+    end
+    for (int i = reset_base; i < records; i++)
+      record_must_see[i] = 0;
+    end_run();
+  endtask
+`endif
+
   // MAIN
   initial begin
     int watchdog_cycles;
@@ -2211,6 +2304,9 @@ module twine_lis_tb;
       "framing": test_framing();
       "dense": test_dense();
       "readout": test_readout();
+`ifdef TWINE_PRESET_COUNTERS
+      "counters": test_counters();
+`endif
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;
