@@ -14,50 +14,23 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set units [$block getDbUnitsPerMicron]
 
-# SIZE
-# The core holds cells, taps and macros at 45%. Flops are counted at their scan twin's area,
-# since the swap comes after the outline is fixed. Taps stand one every 28 um of row.
-set utilization 0.45
-set tap_master [$db findMaster sky130_fd_sc_hd__tapvpwrvgnd_1]
-set tap_distance 14
-set tap_share [expr {double([$tap_master getWidth]) / $units / (2 * $tap_distance)}]
-set macro_area 0.0
-set cell_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set twin [$db findMaster [regsub {^sky130_fd_sc_hd__df} [$master getName] sky130_fd_sc_hd__sdf]]
-  if {$twin ne "NULL"} {
-    set master $twin
-  }
-  set area [expr {double([$master getWidth]) * [$master getHeight] / $units / $units}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
-  }
-}
-set core_area [expr {($macro_area * (1 - $tap_share) + $cell_area) / ($utilization - $tap_share)}]
-
-# The die is 1.6:1 and the core is the die less the ring margin, about 30 um on each side. The
-# core's corner lies on the site grid (0.46 um) and the met1 tracks (0.34 um), so that cells sit
-# on their tracks, and the core holds whole rows (2.72 um).
-set ratio 1.6
+# OUTLINE
+# The outline was fixed at RTL freeze, when 45% utilization of cells, taps and macros gave this
+# 1.6:1 die, and later netlists keep it. The core is the die less the ring margin, about 30 um on
+# each side. Its corner lies on the site grid (0.46 um) and the met1 tracks (0.34 um), so that
+# cells sit on their tracks, and it holds whole rows (2.72 um).
+set die_width 3430.48
+set die_height 2144.05
 set site_width 0.46
 set row_height 2.72
 set margin_x [expr {66 * $site_width}]
 set margin_y [expr {88 * 0.34}]
-set a [expr {1.0 / $ratio}]
-set b [expr {-2.0 * $margin_x - 2.0 * $margin_y / $ratio}]
-set c [expr {4.0 * $margin_x * $margin_y - $core_area}]
-set die_height [expr {0.025 * round((-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a) / $ratio / 0.025)}]
-set die_width [expr {$ratio * $die_height}]
 set core_width [expr {$site_width * floor(($die_width - 2 * $margin_x) / $site_width)}]
 set core_height [expr {$row_height * floor(($die_height - 2 * $margin_y) / $row_height)}]
 initialize_floorplan -site unithd \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
-puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um, cells %.0f um2, macros %.0f um2" \
-  $die_width $die_height $core_width $core_height $cell_area $macro_area]
+puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
 
 # TRACKS
 dict for {layer grid} $tracks {
@@ -116,26 +89,41 @@ for {set bank 0} {$bank < 4} {incr bank} {
   place_macro -macro_name [dict get $accumulators $bank s] -location [list $x $south_y] -orientation MX -exact
 }
 
-# The logic region below holds, west to east, the front end, the tile and template stores with
-# the lanes, the score SRAM with the selector, and the map SRAM under the middle of the field.
-# The middle vertical channel (between columns 1 and 2) carries photons from the extractor, which
-# sits between that channel and the map SRAM.
+# The logic region follows the data flow from the pixel pins on the west: front end, tile and
+# template stores with the lanes, the score SRAM with the selector, and the map SRAM centred under
+# the middle vertical channel (between columns 1 and 2). The map SRAM's read port faces north, so
+# the extractor sits at the mouth of that channel and its photons go straight up to the photon
+# stage. The selector and frame control fill the gap between the two SRAMs.
 set middle_channel [expr {$field_left + 2 * $macro_width + 1.5 * $vertical_channel}]
 set logic_middle [expr {($core_bottom + $logic_top) / 2}]
+set selector_gap 150
+set map_sram ""
+set score_sram ""
 foreach name [dict keys $others] {
-  set master [[$block findInst $name] getMaster]
-  set width [expr {double([$master getWidth]) / $units}]
-  set height [expr {double([$master getHeight]) / $units}]
-  set y [snap [expr {$logic_middle - $height / 2}] $row_height $core_bottom]
-  if {[string match u_correlator.* $name]} {
-    set x [snap [expr {$middle_channel - 150 - $width}] $site_width $core_left]
-  } elseif {[string match u_frontend.* $name]} {
-    set x [snap [expr {$middle_channel + 150}] $site_width $core_left]
+  if {[string match u_frontend.* $name]} {
+    set map_sram $name
+  } elseif {[string match u_correlator.* $name]} {
+    set score_sram $name
   } else {
     error "floorplan: no place planned for macro $name"
   }
-  place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
 }
+if {$map_sram eq "" || $score_sram eq ""} {
+  error "floorplan: expected the map and score SRAMs, found [dict keys $others]"
+}
+proc logic_macro {name left} {
+  global block units row_height site_width core_left core_bottom logic_middle
+  set master [[$block findInst $name] getMaster]
+  set height [expr {double([$master getHeight]) / $units}]
+  set x [snap $left $site_width $core_left]
+  set y [snap [expr {$logic_middle - $height / 2}] $row_height $core_bottom]
+  place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
+  return $x
+}
+set map_width [expr {double([[[$block findInst $map_sram] getMaster] getWidth]) / $units}]
+set score_width [expr {double([[[$block findInst $score_sram] getMaster] getWidth]) / $units}]
+set map_left [logic_macro $map_sram [expr {$middle_channel - $map_width / 2}]]
+logic_macro $score_sram [expr {$map_left - $selector_gap - $score_width}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     $inst setPlacementStatus FIRM
@@ -164,7 +152,9 @@ foreach {stage share} {u_fs_stage1 0.333 u_fs_stage2 0.667} {
 }
 
 # TAPS
-# Rows stop 5 um short of every macro, which keeps its pins reachable.
+# Taps stand one every 28 um of row, in a checkerboard. Rows stop 5 um short of every macro, which
+# keeps its pins reachable.
+set tap_distance 14
 set macro_halo 5
 tapcell -distance $tap_distance -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
@@ -219,5 +209,23 @@ set_io_pin_constraint -pin_names $pass_out_pins \
   -region [format "right:%.2f-%.2f" [expr {$central_bottom + 20}] [expr {$north_y - 20}]]
 set_io_pin_constraint -pin_names $south_pins -region bottom:*
 place_pins -hor_layers met3 -ver_layers met2 -corner_avoidance 40 -min_distance 2 -min_distance_in_tracks
+
+# FRONT END REGION
+# The front end's registers are held within 250 um of the west edge, level with the pixel pins,
+# and its logic follows them. Left free, the placer drew the front end 1.5 mm east toward the
+# map SRAM.
+set frontend_width 250
+set frontend_height 500
+set region [odb::dbRegion_create $block u_frontend]
+odb::dbBox_create $region [expr {round($core_left * $units)}] \
+  [expr {round(($logic_middle - $frontend_height / 2) * $units)}] \
+  [expr {round(($core_left + $frontend_width) * $units)}] \
+  [expr {round(($logic_middle + $frontend_height / 2) * $units)}]
+set group [odb::dbGroup_create $region u_frontend]
+foreach inst [$block getInsts] {
+  if {[string match u_frontend.* [$inst getName]] && ![[$inst getMaster] isBlock]} {
+    $group addInst $inst
+  }
+}
 
 save_stage 2_floorplan
