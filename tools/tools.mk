@@ -11,6 +11,9 @@ SYNTH_SUMMARY = grep -E 'FLOW-040|PROOF-001'
 # The layout steps are plain OpenROAD scripts, which this tool runs as they are.
 PLACE_AND_ROUTE = laypnr -exit
 
+# The tree builder's own limit on the slew at register clock pins, which leaves the trunk free.
+export CTS_ARGS := -max_sink_slew 0.150
+
 # EQUIVALENCE
 # The netlist of the last CI step is proved against the RTL in functional mode: scan_en is held
 # at 0 and the scan outputs, which the RTL ties low, are taken off both designs.
