@@ -172,11 +172,20 @@ $(ECO_DB): $(ROUTE_DB) flow/eco.tcl $(LAYOUT_INPUTS)
 $(FINAL_DB): $(ECO_DB) flow/finish.tcl $(LAYOUT_INPUTS)
 	$(call layout_step,flow/finish.tcl,6_final)
 
-# WORST PATHS
-# The ten worst setup and hold paths of each clock in each mode, on the final wires.
-.PHONY: paths
+# WORST PATHS AND CLOCK TREES
+# The ten worst setup and hold paths of each clock in each mode, and each clock tree at each
+# corner, on the final wires.
+CLOCK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+.PHONY: paths clocks
 paths: $(FINAL_DB) flow/paths.tcl
 	PATHS_STAGE=6_final PATHS_SPEF=$(BUILD)/5_2_eco $(call layout_step,flow/paths.tcl,6_final.paths)
+
+clocks: $(CLOCK_CORNERS:%=$(BUILD)/reports/6_final.clocks.%.rpt)
+	@cat $^
+
+$(BUILD)/reports/6_final.clocks.%.rpt: $(FINAL_DB) flow/clocks.tcl
+	CLOCKS_STAGE=6_final CLOCKS_CORNER=$* CLOCKS_SPEF=$(BUILD)/5_2_eco \
+	  $(call layout_step,flow/clocks.tcl,6_final.clocks.$*)
 
 # GDS
 # The routed DEF with the layouts of the cells and SRAMs, merged by the open tool.

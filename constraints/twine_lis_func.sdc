@@ -18,9 +18,10 @@ set_case_analysis 0 [get_ports test_mode]
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
-# The macros' tables end at 0.04 ns of input slew, far below any cell, so the whole block is held
-# to 1 ns to keep their read of a slow edge from straying far past the tables.
-set_max_transition 1.0 [current_design]
+# The macros' tables end at 0.04 ns of input slew, which the kit's strongest buffer misses at the
+# slow corner. Their views hold every other pin to 0.5 ns, and the timer takes a pin limit only
+# from Liberty, so the whole block is held to that 0.5 ns to cover the address and mask pins too.
+set_max_transition 0.5 [current_design]
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay

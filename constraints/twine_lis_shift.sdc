@@ -20,9 +20,10 @@ set_case_analysis 1 [get_ports test_mode]
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
-# The macros' tables end at 0.04 ns of input slew, far below any cell, so the whole block is held
-# to 1 ns to keep their read of a slow edge from straying far past the tables.
-set_max_transition 1.0 [current_design]
+# The macros' tables end at 0.04 ns of input slew, which the kit's strongest buffer misses at the
+# slow corner. Their views hold every other pin to 0.5 ns, and the timer takes a pin limit only
+# from Liberty, so the whole block is held to that 0.5 ns to cover the address and mask pins too.
+set_max_transition 0.5 [current_design]
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
@@ -62,3 +63,12 @@ set_input_delay {*}$reg_outside -max $tester_delay $reg_inputs
 set_input_delay {*}$reg_outside -min 0.0 $reg_inputs
 set_output_delay {*}$reg_outside -max $tester_delay [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$reg_outside -min 0.0 [get_ports {reg_ack reg_rdata[*]}]
+
+# FUNCTIONAL CROSSINGS
+# scan_en = 1 selects every flop's scan input, so a path from one clock to a D pin of another
+# carries nothing here, and its hold check against the other tree's latency would only put delay
+# cells into the functional path. Functional mode bounds these paths as crossings.
+set core_data_pins [get_pins -of_objects [all_registers -edge_triggered -clock core_clk] -filter "lib_pin_name == D"]
+set reg_data_pins [get_pins -of_objects [all_registers -edge_triggered -clock reg_clk] -filter "lib_pin_name == D"]
+set_false_path -hold -from [get_clocks reg_clk] -to $core_data_pins
+set_false_path -hold -from [get_clocks core_clk] -to $reg_data_pins
