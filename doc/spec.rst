@@ -750,8 +750,11 @@ after the falling edge of the cycle after the address is latched and is
 registered at the next rising edge, in the central channel behind nothing but
 the 2:1 forward select. The macros have typical timing views only, so sign-off
 derates them by 10% and every figure that rests on their timing is an estimate.
-Their 0.04 ns slew limit on address and mask pins is met by no cell, so those
-pins are listed with that reason.
+Their 0.04 ns slew limit on address and mask pins, the last point of their
+tables, is missed at the slow corner even by a 16x buffer beside the pin, so
+every pin of the block, those pins included, is held to 0.5 ns, the views' own
+limit on their other pins. Timing through the SRAM pins thus extrapolates the
+views' tables and is an estimate.
 
 Each macro has pins on all four edges. On the unrotated macro the bottom edge
 carries port 0's data and mask pins and two of its address bits, with its other
@@ -839,17 +842,37 @@ the core, leaving about 119 um on each side. Read data has the half cycle after
 the falling edge to reach the central channel, while the add loop and the write
 stay local.
 
-The logic region holds, from west to east, the front end beside the pixel pins,
-the tile and template stores with the correlator lanes, the score SRAM with the
-selector, and the map SRAM under the middle of the field with the extractor
-beside it. The extractor feeds the photon stage through the vertical channel
-between columns 1 and 2. The register block sits at the south edge by the
-register pins and the stack FIFO by the stack pins. The tile, template and
-lanes are the most congested area and get a placement density limit of their
-own, and the placement density around each bank's adder is kept low enough for
-the saturating change. We check these choices at the first placement
-(congestion map, worst paths, layout picture) and move what they show to be
-wrong.
+The logic region follows the data flow east from the pixel pins:
+
+* The front end's registers are held in a region at the west edge, 250 um wide
+  and 500 um high, level with the pixel pins.
+* The tile and template stores and the lanes fill the rows from there to the
+  score SRAM, whose write port (bottom and west edges) faces them.
+* The score SRAM stands 150 um west of the map SRAM. The selector, the
+  histogram and frame control fill that gap and the rows above it.
+* The map SRAM is centred under the vertical channel between columns 1 and 2.
+  Its read port faces north, so the extractor sits at the mouth of that channel
+  and feeds the photon stage through it.
+
+The register port sits at the south edge by its pins, and the stack FIFO stays
+with the readout in the central channel. Nothing in the data flow lies east of
+the map SRAM, so the east third of the logic region holds no logic.
+
+No unit has a placement density limit of its own. A limit of 70% or 85% of the
+sites over the stores and lanes lowered their density at placement but
+lengthened the global route by 4 to 9%, with no gain in slack or congestion
+(run record r07). Each bank's sum register keeps four free sites
+on each side of every bit during placement, so that the saturating change finds
+room beside it.
+
+The floorplan check holds the placed layout to these rules, besides the outline,
+macros, pins and keep-outs above:
+
+* the centre of the map SRAM lies within 10 um of the centre of the middle
+  vertical channel, and the score SRAM ends at least 100 um west of it,
+* the mean place of the front end's cells lies within 400 um of the pixel pins,
+* within 50 um of each bank's sum register at least 2,000 sites are free and
+  at most 40% of the row area is used.
 
 The pass-through bus crosses the core in the central channel. Its two stages
 sit near x = W/3 and x = 2W/3, so each of the three segments is about 1.13 mm.
