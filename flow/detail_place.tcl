@@ -3,6 +3,8 @@ open_stage 3_3_repair
 
 # DETAILED PLACEMENT
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# Each bank's sum register keeps free sites on both sides for the saturating change.
+set_placement_padding -instances [get_cells u_bank*.sum_value*] -left 4 -right 4
 detailed_placement
 optimize_mirroring
 check_placement
