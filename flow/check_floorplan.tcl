@@ -71,6 +71,106 @@ for {set bank 0} {$bank < [dict size $accumulators]} {incr bank} {
   }
 }
 
+# LOGIC REGION
+# The map SRAM is centred under the vertical channel between columns 1 and 2, and the score SRAM
+# stands west of it with room for the selector between them. Both lie below the south channel.
+set map_sram [$block findInst u_frontend.u_map_sram.u_macro]
+set score_sram [$block findInst u_correlator.u_score_sram.u_macro]
+if {$map_sram eq "NULL" || $score_sram eq "NULL" || [dict size $accumulators] != 4} {
+  check 0 "the map SRAM, the score SRAM or the accumulator field is missing"
+} else {
+  set map_box [$map_sram getBBox]
+  set score_box [$score_sram getBBox]
+  set channel_middle [um [expr {([[[dict get $accumulators 1 s] getBBox] xMax] + [[[dict get $accumulators 2 s] getBBox] xMin]) / 2}]]
+  set map_middle [um [expr {([$map_box xMin] + [$map_box xMax]) / 2}]]
+  check [expr {abs($map_middle - $channel_middle) <= 10}] \
+    [format "map SRAM is centred at x = %.1f um, not under the middle channel at %.1f um" $map_middle $channel_middle]
+  set gap [um [expr {[$map_box xMin] - [$score_box xMax]}]]
+  check [expr {$gap >= 100}] [format "score SRAM ends %.1f um west of the map SRAM, not 100 um or more" $gap]
+  set south_row [um [[[dict get $accumulators 0 s] getBBox] yMin]]
+  foreach inst [list $map_sram $score_sram] {
+    check [expr {[um [[$inst getBBox] yMax]] <= $south_row - 50}] "macro [$inst getName] is not in the logic region"
+  }
+}
+
+# FRONT END
+# The mean place of the front end's registers lies within 400 um of the pixel pins.
+set pin_x 0.0
+set pin_y 0.0
+set pins 0
+foreach bterm [$block getBTerms] {
+  if {![string match pix_* [$bterm getName]]} continue
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set pin_x [expr {$pin_x + [um [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+  set pin_y [expr {$pin_y + [um [expr {([$box yMin] + [$box yMax]) / 2}]]}]
+  incr pins
+}
+set cell_x 0.0
+set cell_y 0.0
+set cells 0
+foreach inst [$block getInsts] {
+  if {![string match u_frontend.* [$inst getName]] || [[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set cell_x [expr {$cell_x + [um [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+  set cell_y [expr {$cell_y + [um [expr {([$box yMin] + [$box yMax]) / 2}]]}]
+  incr cells
+}
+set distance -1
+if {$pins == 0 || $cells == 0} {
+  check 0 "found $pins pixel pins and $cells front end cells"
+} else {
+  set distance [expr {hypot($cell_x / $cells - $pin_x / $pins, $cell_y / $cells - $pin_y / $pins)}]
+  check [expr {$distance <= 400}] [format "front end lies %.0f um from the pixel pins, not within 400 um" $distance]
+}
+
+# ROOM FOR THE SATURATING CHANGE
+# Within 50 um of each bank's sum register at least 2,000 sites are free and at most 40% of the
+# row area is used, so that the change's gates and flag flop can be placed beside it.
+set row_boxes [lmap row [$block getRows] { $row getBBox }]
+proc overlap {box left bottom right top} {
+  set width [expr {min([$box xMax], $right) - max([$box xMin], $left)}]
+  set height [expr {min([$box yMax], $top) - max([$box yMin], $bottom)}]
+  expr {$width > 0 && $height > 0 ? double($width) * $height : 0.0}
+}
+set site [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set reach [expr {50 * $units}]
+set rooms {}
+for {set bank 0} {$bank < 4} {incr bank} {
+  set left 1e12
+  set bottom 1e12
+  set right -1e12
+  set top -1e12
+  set sums 0
+  foreach inst [$block getInsts] {
+    if {![string match u_bank$bank.sum_value* [$inst getName]]} continue
+    set box [$inst getBBox]
+    set left [expr {min($left, [$box xMin] - $reach)}]
+    set bottom [expr {min($bottom, [$box yMin] - $reach)}]
+    set right [expr {max($right, [$box xMax] + $reach)}]
+    set top [expr {max($top, [$box yMax] + $reach)}]
+    incr sums
+  }
+  if {$sums != 32} {
+    check 0 "bank $bank has $sums sum register bits, not 32"
+    continue
+  }
+  set rows_area 0.0
+  foreach box $row_boxes {
+    set rows_area [expr {$rows_area + [overlap $box $left $bottom $right $top]}]
+  }
+  set used_area 0.0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set used_area [expr {$used_area + [overlap [$inst getBBox] $left $bottom $right $top]}]
+  }
+  set free [expr {max(0, round(($rows_area - $used_area) / $site / $row_height))}]
+  set density [expr {$rows_area > 0 ? 100 * $used_area / $rows_area : 100}]
+  lappend rooms [format "bank %d %d sites %.0f%%" $bank $free $density]
+  check [expr {$free >= 2000 && $density <= 40}] \
+    [format "bank %d's sum register has %d free sites and %.0f%% density within 50 um" $bank $free $density]
+}
+
 # KEEP-OUTS
 # No cell within the halo of a macro, and the read-data channels keep their soft blockages.
 set halo [expr {round(5 * $units) - 1}]
@@ -279,6 +379,7 @@ check [expr {$seen == $flop_count}] "the chains hold $seen of $flop_count scan f
 
 puts [format "floorplan: die %.1f x %.1f um (%.4f:1), utilization %.1f%%, chains %s" \
   [um [$die dx]] [um [$die dy]] $ratio $utilization $lengths]
+puts [format "floorplan: front end %.0f um from the pixel pins; room beside the sum registers: %s" $distance [join $rooms {, }]]
 if {$failures} {
   puts "FLOORPLAN FAIL: $failures problems in $::env(CHECK_DEF)"
   exit 1
