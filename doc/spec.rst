@@ -848,22 +848,24 @@ The logic region follows the data flow east from the pixel pins:
   and 500 um high, level with the pixel pins.
 * The tile and template stores and the lanes fill the rows from there to the
   score SRAM, whose write port (bottom and west edges) faces them.
-* The score SRAM stands 150 um west of the map SRAM. The selector, the
-  histogram and frame control fill that gap and the rows above it.
+* The score SRAM stands 150 um west of the map SRAM. The selector and the
+  register block fill that gap, and the histogram and frame control sit north
+  of it, beside the extractor.
 * The map SRAM is centred under the vertical channel between columns 1 and 2.
   Its read port faces north, so the extractor sits at the mouth of that channel
   and feeds the photon stage through it.
 
-The register port sits at the south edge by its pins, and the stack FIFO stays
-with the readout in the central channel. Nothing in the data flow lies east of
-the map SRAM, so the east third of the logic region holds no logic.
+The register port sits at the south end of that gap, toward its pins, and the
+stack FIFO sits in the central channel beside the readout. Nothing in the data
+flow lies east of the map SRAM, so the east third of the logic region holds no
+logic.
 
 No unit has a placement density limit of its own. A limit of 70% or 85% of the
 sites over the stores and lanes lowered their density at placement but
 lengthened the global route by 4 to 9%, with no gain in slack or congestion
-(run record r07). Each bank's sum register keeps four free sites
-on each side of every bit during placement, so that the saturating change finds
-room beside it.
+(run record r07). Each bank's sum register keeps four free sites on each side
+of every bit during placement, so that the saturating change finds room beside
+it.
 
 The floorplan check holds the placed layout to these rules, besides the outline,
 macros, pins and keep-outs above:

@@ -93,7 +93,7 @@ for {set bank 0} {$bank < 4} {incr bank} {
 # template stores with the lanes, the score SRAM with the selector, and the map SRAM centred under
 # the middle vertical channel (between columns 1 and 2). The map SRAM's read port faces north, so
 # the extractor sits at the mouth of that channel and its photons go straight up to the photon
-# stage. The selector, the histogram and frame control fill the gap between the two SRAMs.
+# stage. The selector and the register block fill the gap between the two SRAMs.
 set middle_channel [expr {$field_left + 2 * $macro_width + 1.5 * $vertical_channel}]
 set logic_middle [expr {($core_bottom + $logic_top) / 2}]
 set selector_gap 150
