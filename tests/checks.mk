@@ -35,12 +35,13 @@ scan-shift: $(SCAN_NETLIST) $(CHAIN_LIST) tests/twine_scan_tb.sv
 	@grep -E '^scan:|SCAN PASS' $(SCAN_LOG) && grep -q 'SCAN PASS' $(SCAN_LOG)
 
 # UNKNOWNS AFTER RESET
+XCHECK_ARGS ?=
 XCHECK_LOG = $(CHECK_DIR)/xcheck/xcheck.log
 
 xcheck: SIM_TOP := twine_xcheck_tb
 xcheck: $(RTL_FILES) $(RTL_MODELS) tests/twine_xcheck_tb.sv
 	@mkdir -p $(CHECK_DIR)/xcheck
-	$(SIMULATE) $(RTL_MODELS) $(RTL_FILES) tests/twine_xcheck_tb.sv > $(XCHECK_LOG) 2>&1 \
+	$(SIMULATE) $(RTL_MODELS) $(RTL_FILES) tests/twine_xcheck_tb.sv $(XCHECK_ARGS) > $(XCHECK_LOG) 2>&1 \
 	  || { grep -E '^xcheck:|XCHECK' $(XCHECK_LOG) || tail -20 $(XCHECK_LOG); exit 1; }
 	@grep 'XCHECK PASS' $(XCHECK_LOG)
 
@@ -102,3 +103,19 @@ check-cases: $(SCAN_NETLIST) $(CHAIN_LIST) $(TRACE_NETLIST) $(TARGETS_DEF)
 	@grep '^moved' $(CASE_DIR)/spoil.log
 	@$(call expect_failure,targets TARGETS_DEF=$(CASE_DIR)/spoiled.def)
 	@echo "CASES PASS: every check fails on its bad input"
+
+# SATURATING REVISION
+# The same checks on the saturating layout: its scan chains with the new flops, its patched RTL
+# after each reset, its final netlist against the frozen RTL on the workload and hazard runs, and
+# its clock trees and routing layers.
+SAT_CHECK_DIR = $(CHECK_DIR)/sat
+SAT_MODELS = $(addprefix $(SAT_SRC)/,$(RTL_MODELS))
+
+.PHONY: sat-checks
+sat-checks: $(SAT_FINAL_DB) $(SAT_SRC)/patched
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(SAT_BUILD)/6_final.v \
+	  CHAIN_LIST=$(SAT_BUILD)/scan_chains.txt CHECK_DIR=$(SAT_CHECK_DIR)
+	$(MAKE) --no-print-directory xcheck RTL_FILES="$(SAT_RTL_FILES)" RTL_MODELS="$(SAT_MODELS)" \
+	  XCHECK_ARGS=+id=544c0002 CHECK_DIR=$(SAT_CHECK_DIR)
+	$(MAKE) --no-print-directory traces TRACE_NETLIST=$(SAT_BUILD)/6_final.v CHECK_DIR=$(SAT_CHECK_DIR)
+	$(MAKE) --no-print-directory targets TARGETS_DEF=$(SAT_BUILD)/6_final.def CHECK_DIR=$(SAT_CHECK_DIR)

@@ -8,7 +8,9 @@ module twine_xcheck_tb;
   localparam int  FS_RESET_CYCLES = 3;
   localparam int  REG_RESET_CYCLES = 3;
   localparam int  RUN_CYCLES = 300;
-  localparam bit [31:0] ID_VALUE = 32'h544c_0001;
+  // The revision's ID, 544c0001 unless +id= gives another
+  logic [31:0] id_value = 32'h544c_0001;
+  initial void'($value$plusargs("id=%h", id_value));
 
   // PORTS
   logic        core_clk;
@@ -179,7 +181,7 @@ module twine_xcheck_tb;
   task automatic accesses(input string after);
     logic [31:0] result;
     access(0, 10'h000, 0, result);
-    if (result !== ID_VALUE) begin
+    if (result !== id_value) begin
       $display("xcheck: ID reads %h after %s", result, after);
       access_errors++;
     end
