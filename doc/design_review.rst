@@ -5,7 +5,10 @@ The plan was reviewed before design work by reviewers who had no part in it and
 were given only the requirements and the plan. They worked concrete cases
 through it and reported only faults that they could show. DR-1 to DR-16 are
 their findings. A second review of the unit boundaries added R2-1 to R2-5. The
-fixes are part of Twine-LIS specification and Twine-LIS interface.
+fixes are part of Twine-LIS specification and Twine-LIS interface. A read of
+the signed-off base revision (specification, floorplan script, constraints,
+run records and layout picture) added R3-1 to R3-11, which concern closure
+rather than function.
 
 The runs named below are runs of the top-level testbench: the workload run,
 the hazard run, the resets run, and edge-case runs. The accumulator pipeline
@@ -41,9 +44,14 @@ cycles) and one against a read and a write of the same word on one edge.
      - Removed by DR-1. Only the one-ahead and two-ahead forwards remain, and
        both come from the sum register.
      - Hazard run with photons on one word 1 to 4 cycles apart, with and
-       without a hold between, and the same-word assertion in the bank. The
-       formal proof of the bank pipeline against a sum model has not been
-       written yet.
+       without a hold between, and the same-word assertion in the bank. A
+       formal proof of the bank (make proof) checks every macro write, every
+       zero write, write_hit and every readout word against a model that
+       applies each accepted update in order, wrapping in the base revision
+       and saturating, with the sticky flag, in the saturating one. It passes
+       bounded to 10 cycles and by k-induction on both revisions, and fails
+       with a counterexample on a distance-1 forward that ignores the macro
+       select (make proof-case).
    * - DR-3
      - At TILE_Y = 0 and 12 lanes the decision came near cycle 3,450, before
        map words 113 to 127 were written. The extractor read the previous
@@ -151,10 +159,10 @@ cycles) and one against a read and a write of the same word on one edge.
      - The budget counts the extractor's cycles within 4,160 a frame and keeps
        it ahead of the front end, so 4 to 12 lanes all sustain 2,048 photons
        at interval 8.
-     - Workload run at LANES = 12, the chosen value. The testbench cannot
-       override LANES, so runs at 4 and 8 lanes have not been made at the top
-       level; the frame-control unit was run at the correlation times of 4 and
-       12 lanes with a stand-in correlator.
+     - Workload run at LANES = 12, the chosen value. Workload (TILE_Y 12 and
+       24, 2,048 and 2,400 photons) and hazard runs on the RTL at LANES = 4, 8
+       and 12 (make lanes, run record r09) give 4,160-cycle frames at every
+       lane count with pix_ready never low.
    * - DR-15
      - An asynchronous core reset in a write's setup window could write a sum
        to a half-changed address.
@@ -170,8 +178,9 @@ cycles) and one against a read and a write of the same word on one edge.
      - minor
      - None. The requirements size the block at 37,000 cells and accept 4 to
        12 lanes, so the first synthesis count decides LANES and any remaining
-       gap corrects the planned size. The correlator region has its own
-       density limit.
+       gap corrects the planned size. The correlator region got no density
+       limit in the end: at 70% and 85% of its sites it lengthened the global
+       route by 8.7% and 3.6% with no gain in slack (run record r07).
      - First synthesis count and the congestion map of the first placement.
    * - R2-1
      - A reset of one clock domain cleared live flops of the other. A reg
@@ -217,3 +226,75 @@ cycles) and one against a read and a write of the same word on one edge.
        writes apply only while STOPPED.
      - Edge-case runs with RUN cleared during a correlation and with template
        writes while running.
+   * - R3-1
+     - The outline was derived from the synthesized area at each run, so a
+       later netlist would have moved it away from the outline fixed at RTL
+       freeze.
+     - serious
+     - The floorplan script sets the frozen die (3430.48 x 2144.05 um), and
+       the specification's limits hold die_area_um2 to 7,354,000 to 7,356,000.
+     - The die-area goal of every sign-off run.
+   * - R3-2
+     - The pending list held the cell count as a miss, though 74,000 cells is
+       a ceiling.
+     - minor
+     - The row is removed, and the Size section states the ceiling and the
+       corrected planned size.
+     - The size check of every sign-off run.
+   * - R3-3
+     - The score and map SRAMs stood 150 um either side of the middle channel,
+       so the placer gathered the logic around them, the front end sat about
+       1.5 mm from the pixel pins and the density and room rules of the
+       specification were not applied.
+     - serious
+     - Data-flow floorplan: map SRAM under the middle channel, score SRAM west
+       of it, front end held beside the pixel pins, four free sites beside
+       every sum register bit. The stores' density limit was tried and
+       dropped.
+     - Run record r07 and the floorplan check's rules on SRAM places, front
+       end distance and room beside each bank.
+   * - R3-4
+     - The worst setup path (r04) was not analysed: six delay cells from
+       shift-mode hold repair sat on every access_wdata bit.
+     - serious
+     - Shift-mode hold checks across clocks into D pins, which scan_en leaves
+       unused, are dropped. The delay cells fell from 262 to 2.
+     - Run record r11 (ten worst paths per clock and mode).
+   * - R3-5
+     - The SRAM pin exception said no cell drives 0.04 ns, which is met at tt,
+       and left those pins at 1.0 ns.
+     - minor
+     - The block is held to 0.5 ns, and the exception gives the Liberty
+       figures and the measured slews.
+     - Run record r11 (SRAM pin slews at each corner).
+   * - R3-6
+     - Bit 31 of the short-frame counter stuck at 0 survives the mutants.
+     - minor
+     - A counter run presets all six counters through the bench and checks the
+       carry into bit 31 and the wrap on the register port. It kills the
+       mutant (make counter-wrap), but sign-off forbids a bench that reaches
+       into the design, so the survivor stays in the sign-off count.
+     - make counter-wrap and its bad input (make lanes-cases).
+   * - R3-7
+     - The bench could not set LANES, so 4 and 8 lanes were never run at the
+       top level.
+     - minor
+     - A bench define sets LANES.
+     - make lanes, run record r09.
+   * - R3-8
+     - DR-2's proof was not run.
+     - minor
+     - SBY proof of one bank against an in-order sum model, both revisions.
+     - make proof and make proof-case.
+   * - R3-9
+     - The core_clk tree took 19 levels and fs_clk ten levels for 139 sinks.
+     - minor
+     - The 150 ps slew limit holds the register clock pins only, which
+       spaces the trunk repeaters further. fs_clk has 5 levels, core_clk 18.
+     - Run record r11 (trees at each corner) and the clocks check.
+   * - R3-10
+     - The README named bash .ci/run as the test command, which ran the
+       README's test command.
+     - minor
+     - The README names make ci, which .ci/run calls after installing.
+     - CI.
