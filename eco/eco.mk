@@ -1,0 +1,78 @@
+# SATURATING REVISION
+# The ECO of the saturating accumulators, built beside the frozen base revision. The patched RTL
+# and bench are copies under the revision's own folder, and the layout starts from the base's
+# final database.
+SAT_DESIGN := twine_lis_sat
+SAT_BUILD := build/$(SAT_DESIGN)
+SAT_SRC := $(SAT_BUILD)/src
+SAT_BASE ?= build/$(DESIGN)
+SAT_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
+SAT_RTL_FILES := $(addprefix $(SAT_SRC)/,$(RTL_FILES))
+SAT_SYNTH_NETLIST := $(SAT_BUILD)/1_synth.v
+SAT_ECO_DB := $(SAT_BUILD)/5_2_eco.odb
+SAT_FINAL_DB := $(SAT_BUILD)/6_final.odb
+SAT_GDS := $(SAT_BUILD)/6_final.gds
+
+.PHONY: sat-source sat-synth sat-eco sat-final sat-gds sat-signoff
+
+# SOURCES
+sat-source: $(SAT_SRC)/patched $(SAT_BUILD)/design.json
+
+$(SAT_SRC)/patched: $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.v) $(SAT_PATCHES)
+	rm -rf $(SAT_SRC) && mkdir -p $(SAT_SRC)
+	cp -r rtl tb $(SAT_SRC)/
+	for patch in $(SAT_PATCHES); do patch -p1 -s -d $(SAT_SRC) < $$patch || exit 1; done
+	touch $@
+
+$(SAT_RTL_FILES): $(SAT_SRC)/patched ;
+
+# The base description with every RTL and bench file taken from the patched copies, and the
+# bench's saturation run added.
+$(SAT_BUILD)/design.json: design.json $(SAT_SRC)/patched
+	python3 -c 'import json, sys; \
+	  design = json.load(open("design.json")); \
+	  moved = lambda path: sys.argv[1] + "/" + path if path.split("/")[0] in ("rtl", "tb") else path; \
+	  design["files"] = [moved(path) for path in design["files"]]; \
+	  design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]; \
+	  design["model"] = moved(design["model"]); \
+	  design["bench"]["plusargs"].append("+test=saturate"); \
+	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(SAT_SRC) $@
+
+# SYNTHESIS
+# The same script and settings as the base revision, on the patched RTL.
+sat-synth: $(SAT_SYNTH_NETLIST)
+
+$(SAT_SYNTH_NETLIST): $(SAT_RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) $(SRAM_LIBS) $(SRAM_LEFS)
+	@mkdir -p $(SAT_BUILD)/logs
+	rm -rf $(SAT_BUILD)/1_synth.stages
+	BUILD=$(SAT_BUILD) RTL_FILES="$(SAT_RTL_FILES)" SYNTH_NETLIST=$@ SYNTH_STAGES=$(SAT_BUILD)/1_synth.stages \
+	  $(SYNTHESIZE) > $(SAT_BUILD)/logs/1_synth.log 2>&1 || { tail -20 $(SAT_BUILD)/logs/1_synth.log; exit 1; }
+	@$(SYNTH_SUMMARY) $(SAT_BUILD)/logs/1_synth.log || true
+
+# ECO ON THE ROUTED DATABASE
+# The patch goes into the base's final database, and the stage writes the chain list with the new
+# flops. The base is named through its DEF, which has no rule, so that nothing here can start a
+# rebuild of the base revision.
+sat-eco: $(SAT_ECO_DB)
+sat-final: $(SAT_FINAL_DB)
+sat-gds: $(SAT_GDS)
+
+$(SAT_ECO_DB) $(SAT_FINAL_DB): BUILD := $(SAT_BUILD)
+
+$(SAT_ECO_DB): $(SAT_BASE)/6_final.def $(SAT_SYNTH_NETLIST) flow/saturate.tcl $(LAYOUT_INPUTS)
+	@mkdir -p $(SAT_BUILD)/logs $(SAT_BUILD)/reports
+	ECO_START=$(SAT_BASE)/6_final.odb ECO_NETLIST=$(SAT_SYNTH_NETLIST) \
+	  $(call layout_step,flow/saturate.tcl,5_2_eco)
+
+$(SAT_FINAL_DB): $(SAT_ECO_DB) flow/finish.tcl $(LAYOUT_INPUTS)
+	$(call layout_step,flow/finish.tcl,6_final)
+
+$(SAT_GDS): $(SAT_FINAL_DB) flow/merge_gds.py
+	klayout -zz -r flow/merge_gds.py -rd lyt=$(PLATFORM_DIR)/sky130hd.lyt -rd design=$(DESIGN) \
+	  -rd def_file=$(SAT_FINAL_DB:.odb=.def) -rd out=$@ \
+	  -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS))" -rd gds_files="$(CELL_GDS) $(SRAM_GDS)" \
+	  > $(SAT_BUILD)/logs/6_gds.log 2>&1 || { tail -5 $(SAT_BUILD)/logs/6_gds.log; exit 1; }
+
+# SIGN-OFF
+sat-signoff: $(SAT_GDS) $(SAT_BUILD)/design.json
+	signoff run signoff/$(SAT_DESIGN).toml -j $(SIGNOFF_JOBS) --out build/signoff/sat_full
