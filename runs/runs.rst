@@ -16,11 +16,16 @@ r03   slew stage, scan fix  route, ECO    +1.144      0       +0.091      0     
 r04   whole sign-off        GDS           +0.685      0       +0.078      0         0    402,144      r04_full_signoff
 r05   data-pin buffers      GDS           +0.853      0       +0.080      0         0    403,653      r05_antenna_buffers
 r06   pending row removed   GDS           +0.853      0       +0.080      0         0    403,653      r06_signoff
+r08   saturating ECO, r06   ECO, GDS      +0.548      0       +0.080      -         0    405,453      r08_saturating_eco
+r08   saturating ECO, r07   ECO, GDS      +0.317      0       +0.047      -         0    449,914      r08_saturating_eco
 ====  ====================  ============  ==========  ======  ==========  ========  ===  ===========  ================
 
 runs/signoff.csv is written by the sign-off command's ``--record`` option in the
 run of r05, and the record check holds later runs to it.
 
 r01's cell area is synthesis's; the others are after placement and repair.
+The two r08 rows are the saturating revision, built by its ECO on the layout of
+r06 and on a private rebuild of the base with the floorplan of r07 and the
+constraints of that time.
 Shift-mode hold before the clock tree (r01, r02) read -0.142 and -0.124 ns on
 reset removal; both were met after the tree.
