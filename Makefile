@@ -226,10 +226,26 @@ doc/twine_lis_layout.png: $(FINAL_DB) flow/picture.tcl
 	  || { tail -5 $(BUILD)/logs/doc_picture.log; exit 1; }
 
 # FULL SIGN-OFF
-# Every stage to GDS, the whole sign-off run and the project's own checks. It runs outside CI.
+# Both revisions from a clean checkout: the base to GDS, then the saturating revision by its ECO
+# on the base's final database, a release run of the sign-off command on each, and the project's
+# own checks and proofs. It runs outside CI.
 .PHONY: signoff
-signoff: $(GDS)
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS)
-	$(MAKE) checks check-cases
+signoff:
+	$(MAKE) gds
+	$(MAKE) sat-gds sat-source
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --release
+	signoff run signoff/$(SAT_DESIGN).toml -j $(SIGNOFF_JOBS) --release
+	$(MAKE) checks check-cases sat-checks proof proof-case counter-wrap
 
+# HAND-OFF
+# The views of both revisions, each read back by another tool.
+.PHONY: handoff
+handoff:
+	$(MAKE) views views-check
+	$(MAKE) views views-check BUILD=$(SAT_BUILD)
+
+include eco/eco.mk
+include flow/views.mk
 include tests/checks.mk
+include tests/formal.mk
+include tests/lanes.mk

@@ -31,7 +31,7 @@ model = ["build/twine_lis_sat/src/tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"
 
 [[timing.macro_pin]]
 name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
-reason = "The SRAM views limit the slew at address and mask pins to 0.04 ns, faster than any cell of the kit drives; these pins are held to the SDC's 1 ns limit instead."
+reason = "The SRAM views limit the slew at address and mask pins to 0.04 ns, the last point of their tables. The kit's Liberty gives sky130_fd_sc_hd__buf_16 with only the pin's 6.9 fF as load 0.046 ns at ss and 0.029 ns at tt, so the limit is missed at ss even by the strongest buffer beside the pin, and at tt it would take such a buffer at each of the 218 address and mask pins, whose nets also run to the logic. The pins are held to the SDC's 0.5 ns instead, the views' own limit on their other pins; the worst measured slew there is 0.42 ns at ss, 0.25 ns at tt and 0.17 ns at ff (run record r11), so timing through these pins extrapolates the views' tables."
 
 [[inserted]]
 hold = { scan_en = 0 }
