@@ -329,7 +329,8 @@ and writes to them are ignored. Writes to read-only registers are ignored.
      - ID
      - RO
      - 0x544C0001
-     - block and revision
+     - block and revision: 0x544C0001 in the base revision, 0x544C0002 in
+       the saturating one
    * - 0x001
      - CONTROL
      - RW
@@ -453,6 +454,13 @@ STOPPED is defined in Twine-LIS specification (Frame control) and is 1 after
 reset. CLEAR_BUSY is 1 from the CLEAR_STACK command until the last zero write.
 TEMPLATE_ERROR is set by a template write that is not applied and cleared by
 writing 1 to bit 2 or by a core reset.
+
+SAT_FLAGS exist in the saturating revision only and read 0 in the base one.
+Bit 4 + b is set by an update of bank b whose sum would pass 2^32 - 1, on the
+edge that writes the clamped word, and stays set. Every zero write of a stack
+clear clears all four, so they read 0 once CLEAR_BUSY reads 0 after
+CLEAR_STACK. A core reset clears them, and a register reset alone leaves them.
+Writes to bits 7:4 are ignored.
 
 Counters
 ~~~~~~~~

@@ -909,6 +909,102 @@ wrapper, test enable on scan_en). fs_clk enters on the west edge and reaches
 only the two pass-through stages. reg_clk enters on the south edge and reaches
 the port side of the register block.
 
+Each clock has one balanced tree of clkbuf cells rooted beside its pin. The
+tree builder holds the register clock pins to 150 ps, with four fifths of it as
+its aim, and leaves the trunk to the libraries' pace. core_clk's insertion is
+set by its farthest sinks, about 3.7 mm from the pin along the rows, since the
+balance pads every branch to them. The trees of the closed base layout (run
+record r11; insertion includes the 5% derates, and cells count buffers and
+clock gates):
+
+.. list-table:: Clock trees
+   :header-rows: 1
+   :widths: 12 8 16 8 8 20 10 18
+
+   * - Clock
+     - Corner
+     - Root (um)
+     - Levels
+     - Cells
+     - Insertion (ns)
+     - Skew (ns)
+     - Clock-pin slew (ps)
+   * - core_clk
+     - ss
+     - (1571, 57)
+     - 18
+     - 1,297
+     - 4.614 to 5.625
+     - 1.011
+     - 245
+   * - core_clk
+     - tt
+     -
+     -
+     -
+     - 2.520 to 3.083
+     - 0.564
+     - 140
+   * - core_clk
+     - ff
+     -
+     -
+     -
+     - 1.673 to 2.046
+     - 0.373
+     - 98
+   * - fs_clk
+     - ss
+     - (132, 1480)
+     - 5
+     - 22
+     - 1.930 to 2.209
+     - 0.279
+     - 151
+   * - fs_clk
+     - tt
+     -
+     -
+     -
+     - 1.078 to 1.242
+     - 0.163
+     - 94
+   * - fs_clk
+     - ff
+     -
+     -
+     -
+     - 0.716 to 0.828
+     - 0.112
+     - 69
+   * - reg_clk
+     - ss
+     - (1415, 54)
+     - 3
+     - 7
+     - 0.810 to 0.999
+     - 0.189
+     - 146
+   * - reg_clk
+     - tt
+     -
+     -
+     -
+     - 0.452 to 0.565
+     - 0.114
+     - 94
+   * - reg_clk
+     - ff
+     -
+     -
+     -
+     - 0.306 to 0.387
+     - 0.081
+     - 71
+
+The clock-pin slew is the flow's reading. Sign-off reads 134.2 ps at tt
+against its 150 ps limit.
+
 .. list-table:: Timing targets
    :header-rows: 1
    :widths: 30 23 23 24
@@ -984,9 +1080,12 @@ Saturating accumulation
 After netlist freeze, one change on the routed database makes the accumulators
 saturate. A sum that would pass 2^32 - 1 is held at 2^32 - 1 and sets a sticky
 flag for its bank. The sum register, and so every forwarded value, carries the
-clamped sum. The flags read in STATUS[7:4], bit 4 + b for bank b, and are
-cleared by CLEAR_STACK and by a core reset. ID reads 0x544C0002 in that
-revision.
+clamped sum. The flags read in STATUS[7:4], bit 4 + b for bank b. Every zero
+write of a stack clear clears them, so they read 0 once CLEAR_BUSY falls after
+CLEAR_STACK, and so does a core reset. ID reads 0x544C0002 in that revision.
+The weight is below 2^17, so an update passes full scale exactly when the
+addend's bit 31 is 1 and the sum's bit 31 is 0, which costs a select and one
+gate a bank in place of a carry chain.
 
 The change touches only the add stage of each bank (the carry out, the clamp and
 one flag flop) and the register read path, about 140 gates and four flops in
