@@ -122,6 +122,19 @@ the patched RTL on the workload (69,615 cycles) and hazard (60,132 cycles) runs
 of the patched bench. Sign-off's design and bench groups pass on the patched
 RTL and bench, the saturation run included.
 
+The whole sign-off then ran on the r06 build, from a copy of the checkout with
+the constraints of that time, in 30 minutes on eight cores::
+
+    figures: ... cell_area_um2=4.0545e+05 wire_length_um=2.8707e+06 power_mw=114.52
+      period_ns=13.333 setup_slack_ns=0.54838 hold_slack_ns=0.079853 ... eco_cells=268
+    SIGNOFF FAIL twine_lis-sat (not signed off): 29 passed; failed: record;
+      not applicable: lock, rebuilt, levels, faults
+
+Every check of the design passed, DRC, LVS, antennas, IR drop, gate-level
+simulation, coverage and mutants included. The record check failed because
+runs/signoff.csv has no row for twine_lis-sat yet, and the lock check had no
+locked files to compare in that copy.
+
 What failed on the way
 ----------------------
 
@@ -148,7 +161,8 @@ Open points
   nets took the added and moved cells to 398 in a trial. The saturating revision
   must be built again once the base is, and is then expected to match the r07
   column.
-* The whole sign-off of the saturating revision has not been run: coverage,
-  mutants, gate-level simulation, the layout groups, DRC, LVS, goals and the
-  record check are unchecked. The SRAM paths rest on typical-only views and
-  are estimates.
+* The whole sign-off ran only on the r06 build under the constraints of that
+  time. Its record row is not written, because the figures that it would hold
+  must come from the base that the current constraints build. On the r07 base
+  only the logic, frozen and timing groups, the scan shift and the port traces
+  ran. The SRAM paths rest on typical-only views and are estimates.
