@@ -1062,9 +1062,11 @@ The pass-through has no crossing. Nothing else crosses between clocks.
 Scan and test
 -------------
 
-Full scan uses six chains whose lengths differ by at most one flop. Flops are
-swapped to scan flops after the floorplan, and the chains are stitched by
-location after the first global placement, so the scan ports are placeholders
+Full scan uses six chains whose lengths differ by at most one flop in the base
+revision. The saturating revision's ECO puts its four flag flops into chain 5,
+the only chain that passes the four banks, which is then three flops longer
+than the others. Flops are swapped to scan flops after the floorplan, and the
+chains are stitched by location after the first global placement, so the scan ports are placeholders
 in the RTL (Twine-LIS interface, Scan). A chain that passes from the flops of
 one clock to those of another does so through a lockup latch. No chain ends on
 the first stage of a synchronizer. Shift runs at 20 MHz in the shift mode (see

@@ -1,0 +1,261 @@
+Twine-LIS integration notes
+===========================
+
+Twine-LIS is a flat hard block of 3430.48 x 2144.05 um on sky130_fd_sc_hd with
+ten SRAM macros. It is delivered in two revisions from one layout: the base
+revision, whose accumulators wrap, and the saturating revision, made from the
+base's routed database by one functional ECO. The two have the same outline,
+pins, pin order, macros, pass-through stages and clock tree, so the chip can
+take either without a change at the top.
+
+These notes cover what the chip needs to place, connect, time and power the
+block. The port behaviour is given in Twine-LIS interface and the design in
+Twine-LIS specification.
+
+Views
+-----
+
+``make views`` writes the hand-off views of the base revision under
+``build/twine_lis/views/``, and ``make views BUILD=build/twine_lis_sat`` those
+of the saturating revision under ``build/twine_lis_sat/views/``. They are built,
+not committed.
+
+.. list-table:: Hand-off views
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Contents
+   * - twine_lis.gds
+     - merged layout, with every pin shape drawn on its metal layer too
+   * - twine_lis.lef
+     - abstract: 287 signal pins, both supplies with every met4 and met5
+       shape of the grid as ports, obstructions on met1 to met4
+   * - twine_lis.v, twine_lis.pwr.v
+     - final netlist, without and with supply pins
+   * - twine_lis.CORNER.spef
+     - extracted parasitics at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+   * - twine_lis.CORNER.lib
+     - timing model at each corner, each written with only that corner
+       loaded, from the functional constraints without driving cells
+   * - twine_lis.func.sdc, twine_lis.shift.sdc
+     - the constraints of each mode with the port budgets as figures, which
+       source no helper
+
+Pins
+----
+
+Every signal pin is on met2 (south edge) or met3 (west and east edges), at the
+die edge. Both revisions have exactly these pins and positions (in um from the
+die's lower left corner). Budgets count from the mean clock arrival at the block's port
+registers, and every output is driven from a register.
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+   :widths: 22 8 10 22 16 22
+
+   * - Pins
+     - Edge
+     - Layer
+     - Position (um)
+     - Clock
+     - Budget in and out
+   * - pix_valid, pix_sof, pix_data[15:0], pix_ready
+     - west
+     - met3
+     - y 522 to 578
+     - core_clk
+     - 5.3 ns
+   * - fs_clk, fs_rst_n, fs_in[67:0]
+     - west
+     - met3
+     - y 1467 to 1561
+     - fs_clk
+     - 4.5 ns
+   * - fs_out[67:0]
+     - east
+     - met3
+     - y 1468 to 1560
+     - fs_clk
+     - 4.5 ns
+   * - stk_valid, stk_last, stk_data[31:0], stk_ready
+     - south
+     - met2
+     - x 1417 to 2464
+     - core_clk
+     - 6.0 ns
+   * - reg_req, reg_we, reg_addr[9:0], reg_wdata[31:0], reg_ack, reg_rdata[31:0]
+     - south
+     - met2
+     - x 1357 to 1460
+     - reg_clk
+     - 18 ns
+   * - core_clk, core_rst_n
+     - south
+     - met2
+     - x 1553, 1671
+     - core_clk
+     - reset: one period
+   * - reg_clk, reg_rst_n
+     - south
+     - met2
+     - x 1406, 1421
+     - reg_clk
+     - reset: one period
+   * - test_mode, scan_en, scan_out[5:0]
+     - south
+     - met2
+     - x 1507 to 1757
+     - core_clk
+     - 40% of the period
+   * - scan_in[5:0]
+     - south
+     - met2
+     - x 40 to 45
+     - core_clk
+     - 40% of the period
+   * - vccd1, vssd1
+     - all
+     - met4, met5
+     - ring and straps to the die edge
+     -
+     -
+
+The inputs are timed with a sky130_fd_sc_hd__buf_4 as driver and the outputs
+with 20 fF of load. A chip that drives harder or loads more must time the port
+paths again with the Liberty models.
+
+Clocks and resets
+-----------------
+
+The three clocks are asynchronous to each other, and each has a tree of its
+own, rooted beside its pin. The Liberty models carry the insertion delays
+below in their clock-to-output and setup figures.
+
+=========  ==============  ==============  ==============
+Clock      ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
+=========  ==============  ==============  ==============
+core_clk   4.61 to 5.63    2.52 to 3.08    1.67 to 2.05
+fs_clk     1.93 to 2.21    1.08 to 1.24    0.72 to 0.83
+reg_clk    0.81 to 1.00    0.45 to 0.57    0.31 to 0.39
+=========  ==============  ==============  ==============
+
+Insertion delays in ns, from the clock pin to the register clock pins, on the
+base revision's final layout with the 5% derates (run record r11). The
+saturating revision keeps the same tree and adds four sinks to core_clk leaves.
+
+Each clock domain has its own active-low reset, asserted asynchronously and
+released through a two-flop synchronizer in the block. The minimum lengths are
+12 core_clk cycles (160 ns) for core_rst_n, 3 reg_clk cycles (120 ns) for
+reg_rst_n and 3 fs_clk cycles (30 ns) for fs_rst_n. A reset of one domain alone
+does this:
+
+* core_rst_n returns the core to its power-up state apart from the memories,
+  stops the pixel and stack streams (pix_ready and stk_valid are 0) and clears
+  the saturation flags of the saturating revision. The stack is undefined until
+  the host clears it.
+* reg_rst_n returns the port side of the register handshake to idle. An access
+  that meets it completes at most once, as Twine-LIS interface says.
+* fs_rst_n clears the two pass-through stages, so fs_out is 0, and touches
+  nothing else.
+
+The resets may be asserted and released together in any order.
+
+Pass-through bus
+----------------
+
+The frame-store controller's 68-bit bus enters on the west edge (fs_in) and
+leaves on the east edge (fs_out) through two register stages on fs_clk, near a
+third and two thirds of the width, in the channel between the two rows of
+accumulator SRAMs. The latency is exactly two fs_clk cycles: the value on fs_in
+at edge j drives fs_out after edge j + 1 and is taken by the east neighbour at
+edge j + 2. The west neighbour must launch fs_in from fs_clk and the east
+neighbour capture fs_out on fs_clk, each within the 4.5 ns budget. The bus
+shares nothing with the rest of the block but the scan chains.
+
+Power
+-----
+
+The block has one supply pair, vccd1 and vssd1, for the cells and the SRAMs.
+Its grid has met1 rails, met4 vertical straps (1.6 um at 55.2 um) and met5
+horizontal straps (3.2 um at 54.4 um), a met4 and met5 ring 6 um inside the
+core, and straps that run out to the die edge. The chip connects on met5 (and
+may on met4) over the whole area or at the ring. The met5 straps cross every
+SRAM and join its own met4 ring.
+
+On the sustained workload the block draws 113.9 mW in the base revision and
+114.0 mW in the saturating one at tt (whole sign-off runs of run record r12),
+of which the ten SRAMs take about 90 mW by their typical view. The static drop
+inside the block, fed at its edge, is 7.8 mV (0.44%) on each rail at that
+power, with 5 mW counted for each SRAM. The 3% limit of the specification
+covers the chip's grid and the block's together, since the drops add, so the
+chip's grid may drop at most 2.56% up to the block's edge.
+
+Keep-outs
+---------
+
+The block uses met1 to met4 for signals and met4 and met5 for its grid, so the
+chip routes nothing over it on those layers apart from its connection to the
+met5 straps. The LEF abstract carries the obstructions. There is no halo
+requirement outside the die: the core lies about 30 um inside every die edge,
+and the pins sit on the die edge. Inside, each SRAM has a 5 um halo free of
+rows and a 2 um halo in its power grid.
+
+Revisions
+---------
+
+.. list-table:: Revisions
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Revision
+     - ID register
+     - Accumulation
+   * - base
+     - 0x544C0001
+     - Sums wrap at 2^32. STATUS[7:4] read 0.
+   * - saturating
+     - 0x544C0002
+     - A sum that would pass 2^32 - 1 holds at 2^32 - 1 and sets its bank's
+       flag in STATUS[7:4] (bit 4 + b for bank b). CLEAR_STACK and a core reset
+       clear the flags.
+
+Software tells the revisions apart by reading ID at address 0x000. Both have the
+same outline, pins, timing budgets and views, so the chip may take either one.
+
+.. list-table:: Sign-off figures of the two revisions (run record r12)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Base
+     - Saturating
+   * - setup slack, func at ss_100C_1v60
+     - +1.397 ns
+     - +0.317 ns
+   * - hold slack, func at ff_n40C_1v95
+     - +0.081 ns
+     - +0.047 ns
+   * - register clock-pin slew at tt
+     - 134.2 ps
+     - 140.4 ps
+   * - port register skew
+     - 0.229 ns
+     - 0.255 ns
+   * - cells added and moved by the ECO
+     -
+     - 334 and 8 (limit 400)
+
+The saturating revision's worst setup path is the SRAM write data behind the
+clamp. Its scan chain 5 takes the four flag flops and is 1,228 flops long,
+three more than the other chains.
+
+Estimates
+---------
+
+The SRAM macros have typical views only. Every figure that depends on their
+timing or power is an estimate: paths into and out of the SRAMs at the slow and
+fast corners (derated by 10% from the typical view), the SRAM share of power,
+and the IR drop, which counts 5 mW for each SRAM. The slew at the SRAM address
+and mask pins (0.40 ns at most at ss) lies past the 0.04 ns at which their
+tables end, so timing through those pins extrapolates the view.
