@@ -15,10 +15,10 @@ Twine-LIS specification.
 Views
 -----
 
-``make views`` writes the hand-off views of the base revision under
-``build/twine_lis/views/``, and ``make views BUILD=build/twine_lis_sat`` those
-of the saturating revision under ``build/twine_lis_sat/views/``. They are built,
-not committed.
+``make handoff`` writes the hand-off views of both revisions from their final
+databases, under ``build/twine_lis/views/`` and ``build/twine_lis_sat/views/``,
+and reads each view back in a tool other than the one that wrote it (run record
+r10). They are built, not committed.
 
 .. list-table:: Hand-off views
    :header-rows: 1
