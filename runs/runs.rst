@@ -16,8 +16,12 @@ r03   slew stage, scan fix  route, ECO    +1.144      0       +0.091      0     
 r04   whole sign-off        GDS           +0.685      0       +0.078      0         0    402,144      r04_full_signoff
 r05   data-pin buffers      GDS           +0.853      0       +0.080      0         0    403,653      r05_antenna_buffers
 r06   pending row removed   GDS           +0.853      0       +0.080      0         0    403,653      r06_signoff
+r07   data-flow floorplan   GDS           +1.397      0       +0.081      0         0    447,687      r07_floorplan
 r08   saturating ECO, r06   ECO, GDS      +0.548      0       +0.080      -         0    405,453      r08_saturating_eco
 r08   saturating ECO, r07   ECO, GDS      +0.317      0       +0.047      -         0    449,914      r08_saturating_eco
+r09   LANES 4, 8, 12        RTL bench     -           -       -           -         -    -            r09_lane_range
+r10   hand-off views        views         -           -       -           -         -    -            r10_handoff_views
+r11   shift hold, slew, CTS GDS           +1.397      0       +0.081      0         0    447,687      r11_paths_slews_trees
 ====  ====================  ============  ==========  ======  ==========  ========  ===  ===========  ================
 
 runs/signoff.csv is written by the sign-off command's ``--record`` option in the
