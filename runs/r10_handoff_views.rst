@@ -156,3 +156,27 @@ Not done
 - Only OpenROAD read the abstract. Magic and KLayout did not.
 - The SRAM macros have a typical view only, so every SRAM arc of the three
   models, and the SRAM paths in the table above, are estimates.
+
+Views of the released layouts
+-----------------------------
+
+``make handoff THREADS=4`` wrote and read back the views of both revisions
+again on the closed base layout (r07, r11) and on its saturating ECO (r08),
+the layouts that run record r12 signs off. Every read-back passed on both
+(7 min 35 s for the two). The flat timing of the final netlist with the
+standalone SDC and the flow's SPEF, and the block's own timing models in a
+wrapper, read (ns):
+
+======================  =================  =================
+Timing                  base               saturating
+======================  =================  =================
+func setup, ss          +1.208             +0.098
+func hold, ff           +0.094             +0.069
+shift setup, ss         +18.333            +18.332
+model setup, ss         +6.367             +6.307
+model hold, ss          +0.646             +0.646
+======================  =================  =================
+
+The flat readings use the flow's own extraction and lie 0.19 to 0.22 ns below
+sign-off's on the core clock (+1.397 and +0.317 ns). The models' figures are
+those of the wrapper's own paths to and from the block's ports.
