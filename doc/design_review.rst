@@ -298,3 +298,9 @@ cycles) and one against a read and a write of the same word on one edge.
      - minor
      - The README names make ci, which .ci/run calls after installing.
      - CI.
+   * - R3-11
+     - make signoff had never run as one command from a clean checkout.
+     - minor
+     - make signoff builds both revisions and runs a release run of the
+       sign-off command on each, then the project's checks and proofs.
+     - Run record r12: exit 0 in 74 minutes, SIGNOFF PASS on both.

@@ -21,7 +21,9 @@ r08   saturating ECO, r06   ECO, GDS      +0.548      0       +0.080      -     
 r08   saturating ECO, r07   ECO, GDS      +0.317      0       +0.047      -         0    449,914      r08_saturating_eco
 r09   LANES 4, 8, 12        RTL bench     -           -       -           -         -    -            r09_lane_range
 r10   hand-off views        views         -           -       -           -         -    -            r10_handoff_views
-r11   shift hold, slew, CTS GDS           +1.397      0       +0.081      0         0    447,687      r11_paths_slews_trees
+r11   hold, slew, trees     GDS           +1.397      0       +0.081      0         0    447,687      r11_paths_slews_trees
+r12   release, base         GDS           +1.397      0       +0.081      0         0    447,687      r12_release_signoff
+r12   release, saturating   ECO, GDS      +0.317      0       +0.047      0         0    449,914      r12_release_signoff
 ====  ====================  ============  ==========  ======  ==========  ========  ===  ===========  ================
 
 runs/signoff.csv is written by the sign-off command's ``--record`` option in the
