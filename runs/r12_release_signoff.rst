@@ -69,7 +69,7 @@ The clock trees of the saturating layout, read by ``flow/clocks.tcl`` in one
 session a corner on the same final database (excerpts/r12_saturating_clock_trees.txt),
 keep the base's root, levels and 1,297 cells. Its worst register clock-pin slew
 at tt is 140.4 ps, against 140.1 ps on the base, and its insertion and skew
-differ from the base's by 4 ps at most.
+differ from the base's by 5 ps at most.
 
 Not run here: the hand-off views (``make handoff``, run record r10, on the same
 layouts) and the lane runs (``make lanes``, r09). CI's checks (.ci/run: the
