@@ -103,3 +103,8 @@ min = 2048
 figure = "die_area_um2"
 min = 7354000
 max = 7356000
+
+# Workload power of release 1.1
+[[goal]]
+figure = "power_mw"
+max = 75
