@@ -1,11 +1,17 @@
 include tools/sim.mk
 
 # PROJECT CHECKS
-CHECK_DIR ?= /var/cache/twine/checks
+CHECK_DIR ?= $(BUILD)/checks
 CHECK_THREADS ?= 4
-FINAL_NETLIST ?= $(firstword $(wildcard $(BUILD)/6_final.v) build/signoff/ec2/layout/final.v)
-FINAL_DEF ?= $(firstword $(wildcard $(FINAL_DB:.odb=.def)) build/signoff/ec2/layout/final.def)
+FINAL_NETLIST ?= $(BUILD)/6_final.v
+FINAL_DEF ?= $(FINAL_DB:.odb=.def)
 CHAIN_LIST ?= $(BUILD)/scan_chains.txt
+
+# Arguments: check and input files. The inputs have no rule here, so a missing one fails the check
+# by name and nothing stands in for it.
+need_files = for file in $(2); do \
+  test -f $$file || { echo "$(1) FAIL: $$file is missing"; exit 1; }; \
+done
 
 CELL_MODEL_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 CELL_MODELS := $(CELL_MODEL_DIR)/primitives.v $(CELL_MODEL_DIR)/sky130_fd_sc_hd.v
@@ -23,7 +29,8 @@ SCAN_NETLIST ?= $(FINAL_NETLIST)
 SCAN_LOG = $(CHECK_DIR)/scan/shift.log
 
 scan-shift: SIM_TOP := twine_scan_tb
-scan-shift: $(SCAN_NETLIST) $(CHAIN_LIST) tests/twine_scan_tb.sv
+scan-shift: tests/twine_scan_tb.sv
+	@$(call need_files,SCAN,$(SCAN_NETLIST) $(CHAIN_LIST))
 	@mkdir -p $(CHECK_DIR)/scan
 	@flops=$$(grep -c '\.SCD(' $(SCAN_NETLIST)); listed=$$(grep -c ' flop ' $(CHAIN_LIST)); \
 	  test "$$flops" -eq "$$listed" \
@@ -53,13 +60,28 @@ TRACE_RUNS := workload hazard
 TRACE_DIR = $(CHECK_DIR)/traces
 bench_passed = grep -q '^BENCH PASS' $(1) && ! grep -q 'BENCH FAIL' $(1)
 
+# Both revisions are compared with the RTL of release 1.0, taken from the history, because rtl/
+# has changed since. A checkout without that commit fails here.
+TRACE_RTL_COMMIT ?= f74f76e
+TRACE_RTL_DIR ?= build/rtl_$(TRACE_RTL_COMMIT)
+
+$(TRACE_RTL_DIR)/taken:
+	@git rev-parse -q --verify '$(TRACE_RTL_COMMIT)^{commit}' > /dev/null \
+	  || { echo "TRACES FAIL: commit $(TRACE_RTL_COMMIT) is not in the history of this checkout"; exit 1; }
+	rm -rf $(TRACE_RTL_DIR) && mkdir -p $(TRACE_RTL_DIR)
+	git archive $(TRACE_RTL_COMMIT) rtl | tar -x -C $(TRACE_RTL_DIR)
+	@test -f $(TRACE_RTL_DIR)/rtl/$(DESIGN).v \
+	  || { echo "TRACES FAIL: no rtl/$(DESIGN).v at commit $(TRACE_RTL_COMMIT)"; exit 1; }
+	touch $@
+
 traces: SIM_TOP := twine_trace_tb
-traces: $(TRACE_NETLIST) $(RTL_FILES) $(RTL_MODELS) $(BENCH_FILES) tests/twine_trace_tb.sv tests/compare_traces.tcl
+traces: $(TRACE_RTL_DIR)/taken $(RTL_MODELS) $(BENCH_FILES) tests/twine_trace_tb.sv tests/compare_traces.tcl
+	@$(call need_files,TRACES,$(TRACE_NETLIST))
 	@mkdir -p $(TRACE_DIR)
 	@rm -f $(TRACE_DIR)/*.trace $(TRACE_DIR)/*.log
 	@failed=0; \
 	for run in $(TRACE_RUNS); do \
-	  $(SIMULATE) $(RTL_MODELS) $(RTL_FILES) $(BENCH_FILES) tests/twine_trace_tb.sv \
+	  $(SIMULATE) $(RTL_MODELS) $(TRACE_RTL_DIR)/rtl/*.v $(BENCH_FILES) tests/twine_trace_tb.sv \
 	    +test=$$run +trace=$(TRACE_DIR)/rtl_$$run.trace > $(TRACE_DIR)/rtl_$$run.log 2>&1; \
 	  $(call bench_passed,$(TRACE_DIR)/rtl_$$run.log) || { echo "traces: RTL $$run run fails"; failed=1; }; \
 	  $(SIMULATE) $(SIM_NETLIST) $(CELL_MODELS) $(SRAM_MODELS) $(TRACE_NETLIST) $(BENCH_FILES) tests/twine_trace_tb.sv \
@@ -74,7 +96,8 @@ TARGETS_DEF ?= $(FINAL_DEF)
 TARGETS_LOG = $(CHECK_DIR)/targets/targets.log
 TOP_SIGNAL_LAYER := met4
 
-targets: $(TARGETS_DEF) tests/layout_targets.tcl $(SDC_FUNC) $(SRAM_LIBS) $(SRAM_LEFS)
+targets: tests/layout_targets.tcl $(SDC_FUNC) $(SRAM_LIBS) $(SRAM_LEFS)
+	@$(call need_files,TARGETS,$(TARGETS_DEF))
 	@mkdir -p $(CHECK_DIR)/targets
 	CHECK_DEF=$(TARGETS_DEF) TOP_SIGNAL_LAYER=$(TOP_SIGNAL_LAYER) \
 	  openroad -no_init -exit -threads $(CHECK_THREADS) tests/layout_targets.tcl > $(TARGETS_LOG) 2>&1 \
@@ -82,14 +105,19 @@ targets: $(TARGETS_DEF) tests/layout_targets.tcl $(SDC_FUNC) $(SRAM_LIBS) $(SRAM
 	@grep -E '^clock |^layers:|TARGETS PASS' $(TARGETS_LOG)
 
 # BAD INPUTS
-# Each check is run on a spoiled copy of its input, and this target passes only when all four fail.
+# Each check is run on a spoiled copy of its input, or without it, and this target passes only
+# when every run fails. Arguments: the make goal with its settings, and the log name if the goal
+# has more than one case.
 CASE_DIR = $(CHECK_DIR)/cases
-expect_failure = if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(1) CHECK_DIR=$(CASE_DIR) \
-  > $(CASE_DIR)/$(firstword $(1)).log 2>&1; then echo "$(firstword $(1)) passes a bad input"; exit 1; fi; \
-  grep -E 'FAIL|first difference|^xcheck:|^scan: chain [0-9] bit' $(CASE_DIR)/$(firstword $(1)).log | grep -v '^make' | head -4
+expect_failure = log=$(CASE_DIR)/$(or $(2),$(firstword $(1))).log; \
+  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(1) CHECK_DIR=$(CASE_DIR) > $$log 2>&1; then \
+    echo "$(or $(2),$(firstword $(1))) passes a bad input"; exit 1; \
+  fi; \
+  grep -E 'FAIL|first difference|^xcheck:|^scan: chain [0-9] bit' $$log | grep -v '^make' | head -4
 
 .PHONY: check-cases
-check-cases: $(SCAN_NETLIST) $(CHAIN_LIST) $(TRACE_NETLIST) $(TARGETS_DEF)
+check-cases: $(SRAM_LIBS) $(SRAM_LEFS)
+	@$(call need_files,CASES,$(SCAN_NETLIST) $(CHAIN_LIST) $(TRACE_NETLIST) $(TARGETS_DEF))
 	@rm -rf $(CASE_DIR) && mkdir -p $(CASE_DIR)/rtl
 	@sh tests/cases/break_scan_chain.sh $(CHAIN_LIST) $(SCAN_NETLIST) $(CASE_DIR)/broken_chain.v
 	@$(call expect_failure,scan-shift SCAN_NETLIST=$(CASE_DIR)/broken_chain.v)
@@ -97,18 +125,21 @@ check-cases: $(SCAN_NETLIST) $(CHAIN_LIST) $(TRACE_NETLIST) $(TARGETS_DEF)
 	@$(call expect_failure,xcheck RTL_FILES="$(addprefix $(CASE_DIR)/rtl/,$(notdir $(RTL_FILES)))")
 	@sh tests/cases/change_gate.sh $(TRACE_NETLIST) $(CASE_DIR)/changed_gate.v
 	@$(call expect_failure,traces TRACE_NETLIST=$(CASE_DIR)/changed_gate.v)
+	@$(call expect_failure,traces TRACE_NETLIST=$(CASE_DIR)/missing.v,missing_netlist)
+	@$(call expect_failure,traces GIT_DIR=$(CASE_DIR)/no_history TRACE_RTL_DIR=$(CASE_DIR)/rtl_release,no_history)
 	@SPOIL_DEF=$(TARGETS_DEF) SPOIL_COPY=$(CASE_DIR)/spoiled.def \
 	  openroad -no_init -exit tests/cases/spoil_routed_def.tcl > $(CASE_DIR)/spoil.log 2>&1 \
 	  || { tail -5 $(CASE_DIR)/spoil.log; exit 1; }
 	@grep '^moved' $(CASE_DIR)/spoil.log
 	@$(call expect_failure,targets TARGETS_DEF=$(CASE_DIR)/spoiled.def)
+	@$(call expect_failure,targets TARGETS_DEF=$(CASE_DIR)/missing.def,missing_def)
 	@echo "CASES PASS: every check fails on its bad input"
 
 # SATURATING REVISION
 # The same checks on the saturating layout: its scan chains with the new flops, its patched RTL
-# after each reset, its final netlist against the frozen RTL on the workload and hazard runs, and
-# its clock trees and routing layers.
-SAT_CHECK_DIR = $(CHECK_DIR)/sat
+# after each reset, its final netlist against the RTL of release 1.0 on the workload and hazard
+# runs (which never saturate), and its clock trees and routing layers.
+SAT_CHECK_DIR = $(SAT_BUILD)/checks
 SAT_MODELS = $(addprefix $(SAT_SRC)/,$(RTL_MODELS))
 
 .PHONY: sat-checks
