@@ -8,8 +8,8 @@ base's routed database by one functional ECO. The two have the same outline,
 pins, pin order, macros, pass-through stages and clock tree, so the chip can
 take either without a change at the top.
 
-These notes cover what the chip needs to place, connect, time and power the
-block. The port behaviour is given in Twine-LIS interface and the design in
+These notes cover what the chip needs to place, connect, time, power and test
+the block. The port behaviour is given in Twine-LIS interface and the design in
 Twine-LIS specification.
 
 Views
@@ -201,6 +201,171 @@ requirement outside the die: the core lies about 30 um inside every die edge,
 and the pins sit on the die edge. Inside, each SRAM has a 5 um halo free of
 rows and a 2 um halo in its power grid.
 
+Test
+----
+
+In functional use the chip holds scan_en and test_mode at 0. Every flop of the
+block is a scan flop on one of six chains, and chain n runs from scan_in[n] to
+scan_out[n]. The chains are stitched by placement, so their order belongs to
+one layout, and the layout flow writes it to ``scan_chains.txt`` beside the
+final netlist. A test program must be built from the chain list of the release
+that it tests. The figures below are those of release 1.0, read from the chain
+lists and final netlists of both revisions in the build of run record r12.
+
+.. list-table:: Scan chains of release 1.0
+   :header-rows: 1
+   :widths: 7 15 15 10 12 16 25
+
+   * - Chain
+     - Scan in (x um)
+     - Scan out (x um)
+     - Flops, base
+     - Flops, saturating
+     - Clocks
+     - Lockup latches
+   * - 0
+     - scan_in[0] (40.25)
+     - scan_out[0] (1656.69)
+     - 1,225
+     - 1,225
+     - core_clk, reg_clk (83 flops)
+     - scan_lockup_0_0 (core_clk to reg_clk), scan_lockup_0_1 (reg_clk to
+       core_clk)
+   * - 1
+     - scan_in[1] (41.17)
+     - scan_out[1] (1643.81)
+     - 1,225
+     - 1,225
+     - core_clk
+     - none
+   * - 2
+     - scan_in[2] (42.09)
+     - scan_out[2] (1652.09)
+     - 1,225
+     - 1,225
+     - core_clk
+     - none
+   * - 3
+     - scan_in[3] (43.01)
+     - scan_out[3] (1651.17)
+     - 1,225
+     - 1,225
+     - core_clk
+     - none
+   * - 4
+     - scan_in[4] (43.93)
+     - scan_out[4] (1649.33)
+     - 1,225
+     - 1,225
+     - core_clk
+     - none
+   * - 5
+     - scan_in[5] (44.85)
+     - scan_out[5] (1641.05)
+     - 1,224
+     - 1,228
+     - core_clk, fs_clk (138 flops)
+     - scan_lockup_5_2 (core_clk to fs_clk), scan_lockup_5_3 (fs_clk to
+       core_clk)
+
+Every chain begins and ends on a core_clk flop, so scan_in and scan_out are
+timed on core_clk, and no chain ends on the first stage of a synchronizer.
+Chain 0 takes the reg_clk flops of the register port and its reset synchronizer
+as one run, and chain 5 takes the fs_clk flops of the pass-through stages and
+their reset synchronizer. The saturating revision's ECO adds its four bank
+flags to chain 5, which is then 1,228 flops long, three more than the other
+chains.
+
+A lockup latch (sky130_fd_sc_hd__dlxtn) stands wherever a chain changes clock.
+It is open while the clock of the flop before it is low, so it holds that
+flop's bit through the next rising edge, and the next flop cannot take a new
+bit early whatever the difference between the two trees. The latches add no
+shift cycle, so a chain of N flops is loaded in N tester clocks.
+
+.. list-table:: Test steps
+   :header-rows: 1
+   :widths: 16 10 12 62
+
+   * - Step
+     - scan_en
+     - test_mode
+     - Clocks and resets
+   * - functional use
+     - 0
+     - 0
+     - The three clocks at their own rates, asynchronous.
+   * - shift
+     - 1
+     - 1
+     - One 20 MHz tester clock on core_clk, fs_clk and reg_clk. The three
+       reset pins are held high.
+   * - capture
+     - 0
+     - 1
+     - Pulses of the tester clock, with core_clk and reg_clk pulsed apart or
+       their crossing flops masked (below).
+
+The two test pins act as follows:
+
+* scan_en at 1 makes every scan flop take its scan input, holds every clock
+  gate open through its test enable, and deselects both ports of every SRAM,
+  so that shift never changes the arrays. At 0 each gate follows its functional
+  enable, which the loaded state sets.
+* test_mode at 1 passes each reset pin straight to its reset tree, past the
+  two-flop synchronizer, so the tester sets and clears the resets without a
+  clock. A low reset pin therefore clears its flops at once, and the three
+  pins must stay high for the whole of a shift.
+
+The SRAM macros are not on the chains, and scan does not test them.
+
+Shift runs at 20 MHz (50 ns) with the one tester clock on all three clock
+pins, as the shift constraints (``twine_lis.shift.sdc``) define it, and the
+three clocks are timed together in that mode only. scan_in and scan_out are
+timed with 40% of the period (20 ns) outside the block. The longest chain takes
+1,225 tester clocks (61.25 us) in the base revision and 1,228 (61.4 us) in the
+saturating one.
+
+These capture paths are timed:
+
+* Within one clock, the functional constraints time every path into a D pin at
+  that clock's own period (13.333, 10 and 40 ns), all shorter than the
+  tester's 50 ns, for setup and hold at every corner. A capture pulse on one
+  clock is covered by them, apart from the reset pins, which reach the flops
+  directly while test_mode is 1 and are timed for recovery and removal in
+  shift mode.
+* Shift mode times every path against the one tester clock for setup and
+  hold, the scan paths through the lockup latches included, but it checks no
+  hold into a D pin between core_clk and reg_clk.
+* Functional mode bounds the register handshake between core_clk and reg_clk
+  by a maximum delay of one core_clk period and checks no hold there, since
+  the two clocks are asynchronous in use.
+* fs_clk shares no path with the other clocks apart from the scan chain.
+
+A capture pulse common to core_clk and reg_clk is thus untimed across them. The
+core_clk tree's insertion is about 4 ns longer than reg_clk's at ss (Clocks and
+resets), so a value launched on reg_clk can reach a core_clk flop before the
+same pulse does. The tester must capture one of the two domains at a time,
+with fs_clk free to go with either, or mask the captures of the 77 flops that
+take data from the other clock:
+
+* on core_clk, u_regfile.u_req_sync.first_stage, u_regfile.access_we,
+  u_regfile.access_addr[9:0] and u_regfile.access_wdata[31:0],
+* on reg_clk, u_regport.u_ack_sync.first_stage and u_regport.reg_rdata[31:0].
+
+.. list-table:: Shift mode slack of release 1.0 (release sign-off runs of run record r12)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Base
+     - Saturating
+   * - setup, ss_100C_1v60
+     - +18.263 ns
+     - +18.263 ns
+   * - hold, ff_n40C_1v95
+     - +0.081 ns
+     - +0.047 ns
+
 Revisions
 ---------
 
@@ -247,8 +412,7 @@ same outline, pins, timing budgets and views, so the chip may take either one.
      - 334 and 8 (limit 400)
 
 The saturating revision's worst setup path is the SRAM write data behind the
-clamp. Its scan chain 5 takes the four flag flops and is 1,228 flops long,
-three more than the other chains.
+clamp. Its four flag flops are on scan chain 5 (see Test).
 
 Estimates
 ---------

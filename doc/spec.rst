@@ -679,10 +679,10 @@ ceiling. The frozen RTL synthesizes to 25,378 cells, well inside it.
        release checks
      - 700
    * - tile store
-     - 40x40 bits in flops, 40 clock gates, two row buses
+     - 40x40 bits in flops, row clock gates, two row buses
      - 2,900
    * - template store
-     - 16x16x6 bits in flops, 16 clock gates, one row bus
+     - 16x16x6 bits in flops, word clock gates, one row bus
      - 2,300
    * - correlator
      - sequencer, score packing, and LANES lanes
@@ -745,6 +745,8 @@ Memories
      - bank reads, readout reads
 
 Every macro sits behind a wrapper that deselects both ports while scan_en is 1.
+From release 1.1 the wrapper also clocks each port through a clock gate of its
+own (Clocking and constraints).
 Port 0 is used only for writes with all four byte masks set. Read data appears
 after the falling edge of the cycle after the address is latched and is
 registered at the next rising edge, in the central channel behind nothing but
@@ -903,11 +905,59 @@ the supply on each rail, with 5 mW for each SRAM.
 Clocking and constraints
 ------------------------
 
-core_clk enters on the south edge and drives the largest tree, including the 56
-clock gates of the tile and template stores (sky130_fd_sc_hd__sdlclkp behind a
-wrapper, test enable on scan_en). fs_clk enters on the west edge and reaches
-only the two pass-through stages. reg_clk enters on the south edge and reaches
-the port side of the register block.
+core_clk enters on the south edge and drives the largest tree, including every
+clock gate of the block. fs_clk enters on the west edge and reaches only the
+two pass-through stages. reg_clk enters on the south edge and reaches the port
+side of the register block.
+
+Each clock gate is a sky130_fd_sc_hd__sdlclkp behind the twine_clock_gate
+wrapper, with its test enable on scan_en. They come in these groups:
+
+.. list-table:: Clock gates
+   :header-rows: 1
+   :widths: 20 38 14 28
+
+   * - Group
+     - Instances
+     - Gates
+     - Clock enabled on
+   * - tile store rows
+     - u_tile_store.g_row[r].u_gate
+     - 40
+     - a write of row r
+   * - tile store read
+     - u_tile_store.u_read_gate
+     - 1
+     - a read of the two row buses
+   * - template store words
+     - u_template_store.g_row[r].g_word[w].u_gate
+     - 48
+     - a register write of word w of row r (16 rows of three words)
+   * - template store read
+     - u_template_store.u_read_gate
+     - 1
+     - a row read for the lanes
+   * - correlator lanes
+     - u_correlator.g_lane[l].u_lane.u_gate
+     - LANES
+     - a template row in one of the lane's three stages
+   * - score serializer
+     - u_correlator.u_hold_gate
+     - 1
+     - a capture or shift of the finished scores
+   * - histogram bins
+     - u_histogram.g_bin[b].u_gate
+     - 32
+     - a clear, or an increment of bin b
+   * - SRAM ports
+     - u_write_gate and u_read_gate in each of the ten SRAM wrappers
+     - 20
+     - port 1 on a read, port 0 on a write or a read
+
+Release 1.0 has the first seven groups, 123 + LANES gates, that is 135 at
+LANES = 12. We counted them in its RTL (commit f74f76e) and as sdlclkp cells in
+its final netlist (run record r12). Release 1.1 adds the SRAM port gates
+(commit f57688d), which brings the count to 143 + LANES, 155 at LANES = 12.
 
 Each clock has one balanced tree of clkbuf cells rooted beside its pin. The
 tree builder holds the register clock pins to 150 ps, with four fifths of it as
