@@ -33,14 +33,14 @@ ACC_BANK_RTL=$(abspath $(2)) sby -f -j $(FORMAL_THREADS) --prefix $(FORMAL_DIR)/
 endef
 
 # BASE REVISION
-proof-base: $(FORMAL_JOB) rtl/twine_acc_bank.v rtl/twine_sram_word.v
+proof-base: $(FORMAL_JOB) rtl/twine_acc_bank.v rtl/twine_sram_word.v rtl/twine_clock_gate.v
 	@mkdir -p $(FORMAL_DIR)/base
 	@$(call run_proof,base,rtl/twine_acc_bank.v)
 
 # SATURATING REVISION
 # The ECO's RTL patch goes onto a copy of rtl/. A missing patch fails the target, because the
 # saturating revision ships too.
-proof-sat: $(FORMAL_JOB) rtl/twine_acc_bank.v rtl/twine_sram_word.v
+proof-sat: $(FORMAL_JOB) rtl/twine_acc_bank.v rtl/twine_sram_word.v rtl/twine_clock_gate.v
 	@test -f $(SAT_PATCH) || { echo "PROOF FAIL: sat ($(SAT_PATCH) is missing)"; exit 1; }
 	@rm -rf $(FORMAL_DIR)/sat/rtl && mkdir -p $(FORMAL_DIR)/sat
 	@cp -r rtl $(FORMAL_DIR)/sat/

@@ -30,22 +30,35 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
 
   // READ PORT
   // Read data follows in the cycle after the address is latched and holds until the next read.
+  // A gated port gets no edge between reads, so the word read is kept in a register.
   reg        read_q;
   reg [8:0]  read_addr_q;
-  reg [31:0] held;
+  reg [31:0] read_data_q;
 
   always @(posedge clk1) begin
     read_q <= !csb1;
     read_addr_q <= addr1;
-    held <= dout1;
+    if (!csb1)
+      read_data_q <= mem[addr1];
   end
 
-  assign dout1 = read_q ? mem[read_addr_q] : held;
+  assign dout1 = read_data_q;
 
-  // The macro leaves a read undefined when a write of the same address is latched on its edge.
-  always @(*) begin
-    if (write && !csb1)
-      read_during_write: assert (addr0 != addr1);
+  // READ AND WRITE OF ONE WORD
+  // The macro leaves a read undefined when the write last latched on port 0 is to the same
+  // address. The check runs at the falling edge of clk1, where the macro reads the array. As in
+  // simulation, a read on an edge that port 0 did not get is compared with an older write.
+  reg       write_q;
+  reg [8:0] write_addr_q;
+
+  always @(posedge clk0) begin
+    write_q <= write;
+    write_addr_q <= addr0;
+  end
+
+  always @(negedge clk1) begin
+    if (read_q)
+      read_during_write: assert (!(write_q && write_addr_q == read_addr_q));
   end
 
 endmodule

@@ -2,7 +2,6 @@
 module twine_acc_bank_proof #(
   parameter BANK = 3
 ) (
-  input         clk,
   input         rst_n,
   input         scan_en,
   input         acc_hold,
@@ -24,6 +23,29 @@ module twine_acc_bank_proof #(
 
   localparam COLUMN = BANK % 2;
   localparam ROW = BANK / 2;
+
+  // CLOCK
+  // The solver's global clock takes two steps to a cycle, so that a gated macro clock without a
+  // pulse is no edge. Inputs change only as clk rises, as they do from the flops of the photon
+  // stage and the readout.
+  wire clk;
+
+  twine_proof_clock u_clock (
+    .clk (clk)
+  );
+
+  wire [70:0] inputs = {rst_n, scan_en, acc_hold, photon_valid, photon_word, factor_x, factor_y,
+                        read_take, read_word, zero_write, zero_addr};
+  reg  [70:0] inputs_high;
+
+  always @(negedge clk) begin
+    inputs_high <= inputs;
+  end
+
+  always @(*) begin
+    if (!clk)
+      assume (inputs == inputs_high);
+  end
 
   wire        write_hit;
   wire [31:0] read_data;
