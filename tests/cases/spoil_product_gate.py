@@ -1,0 +1,66 @@
+#!/usr/bin/env python3
+import re
+import sys
+
+netlist, copy = sys.argv[1], sys.argv[2]
+register = sys.argv[3] if len(sys.argv) > 3 else "u_bank0.issue_weight[10]"
+
+# Each swap keeps the pins, so only the cell name and at most one output pin change.
+SWAPS = {
+    "nand2": ("nor2", None),
+    "nor2": ("nand2", None),
+    "and2": ("or2", None),
+    "or2": ("and2", None),
+    "a21oi": ("o21ai", None),
+    "o21ai": ("a21oi", None),
+    "a21o": ("o21a", None),
+    "o21a": ("a21o", None),
+    "xor2": ("xnor2", ("X", "Y")),
+    "xnor2": ("xor2", ("Y", "X")),
+}
+OUTPUTS = ("X", "Y", "Q", "Q_N", "SUM", "COUT")
+SINGLE_INPUT = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|inv|clkinv|dlygate\w*)_\d+$")
+CELL = re.compile(r"\s*(sky130_fd_sc_hd__\w+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$", re.S)
+PIN = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
+
+# NETLIST STATEMENTS
+statements = open(netlist).read().split(";")
+cells = []
+driver = {}
+for index, statement in enumerate(statements):
+    match = CELL.match(statement)
+    if not match:
+        continue
+    cell, instance, pins = match.groups()
+    connections = dict(PIN.findall(pins))
+    cells.append((index, cell, instance, connections))
+    for pin in OUTPUTS:
+        if pin in connections:
+            driver[connections[pin]] = (index, cell, instance, connections)
+
+# REGISTER
+flops = [c for c in cells if c[2].lstrip("\\").startswith(register + "$") and "D" in c[3]]
+if len(flops) != 1:
+    sys.exit(f"spoil: {len(flops)} flops named {register} in {netlist}")
+net = flops[0][3]["D"]
+
+# FIRST GATE OF THE CONE
+# Buffers and inverters are passed, because a changed buffer only moves the fault.
+while net in driver and SINGLE_INPUT.match(driver[net][1]):
+    net = driver[net][3]["A"]
+if net not in driver:
+    sys.exit(f"spoil: no gate drives {net} in the cone of {register}")
+index, cell, instance, connections = driver[net]
+kind = re.match(r"sky130_fd_sc_hd__(\w+?)_\d+$", cell).group(1)
+if kind not in SWAPS:
+    sys.exit(f"spoil: {instance} ({cell}) in the cone of {register} has no swap")
+
+# SWAP
+other, rename = SWAPS[kind]
+spoiled = statements[index].replace(cell, f"sky130_fd_sc_hd__{other}_1", 1)
+if rename:
+    output = re.compile(r"\.%s\((\s*%s\s*)\)" % (rename[0], re.escape(net)))
+    spoiled = output.sub(r".%s(\1)" % rename[1], spoiled, count=1)
+statements[index] = spoiled
+open(copy, "w").write(";".join(statements))
+print(f"spoil: {instance} ({cell}) driving {net} of {register} made {other}_1")
