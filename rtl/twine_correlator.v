@@ -133,7 +133,16 @@ module twine_correlator #(
   wire lane_enable = tmpl_rd_en || valid_2 || valid_3;
 
   // LANES
+  // Every lane takes its window position at row 0 of a round, through one shared gate.
   wire [13:0] lane_score [0:LANES-1];
+  wire        window_clk;
+
+  twine_clock_gate u_window_gate (
+    .clk     (clk),
+    .enable  (run && row == 4'h0),
+    .scan_en (scan_en),
+    .gclk    (window_clk)
+  );
 
   genvar l;
   generate
@@ -147,11 +156,9 @@ module twine_correlator #(
       reg [4:0] window_dx;
       reg       window_use_b;
 
-      always @(posedge clk) begin
-        if (run && row == 4'h0) begin
-          window_dx <= lane_wrap ? lane_sum[4:0] - 5'd25 : lane_sum[4:0];
-          window_use_b <= lane_wrap;
-        end
+      always @(posedge window_clk) begin
+        window_dx <= lane_wrap ? lane_sum[4:0] - 5'd25 : lane_sum[4:0];
+        window_use_b <= lane_wrap;
       end
 
       twine_corr_lane u_lane (
@@ -206,29 +213,42 @@ module twine_correlator #(
   assign score_last  = score_pos == 10'd624;
 
   always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       emit_count <= 4'h0;
+    else if (capture)
+      emit_count <= LANE_COUNT;
+    else if (emitting)
+      emit_count <= score_last ? 4'h0 : emit_count - 4'h1;
+  end
+
+  // A gate in front of flops with a reset also opens during reset. A simulator that
+  // starts with the reset already low sees no reset edge, and only a clock edge then
+  // resets those flops.
+  wire position_clk;
+
+  twine_clock_gate u_position_gate (
+    .clk     (clk),
+    .enable  (!rst_n || start || emitting),
+    .scan_en (scan_en),
+    .gclk    (position_clk)
+  );
+
+  always @(posedge position_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      score_pos <= 10'h000;
+      score_dx <= 5'h00;
+      score_dy <= 5'h00;
+    end else if (start) begin
       score_pos <= 10'h000;
       score_dx <= 5'h00;
       score_dy <= 5'h00;
     end else begin
-      if (capture)
-        emit_count <= LANE_COUNT;
-      else if (emitting)
-        emit_count <= score_last ? 4'h0 : emit_count - 4'h1;
-
-      if (start) begin
-        score_pos <= 10'h000;
+      score_pos <= score_pos + 10'h001;
+      if (score_dx == 5'd24) begin
         score_dx <= 5'h00;
-        score_dy <= 5'h00;
-      end else if (emitting) begin
-        score_pos <= score_pos + 10'h001;
-        if (score_dx == 5'd24) begin
-          score_dx <= 5'h00;
-          score_dy <= score_dy + 5'h01;
-        end else begin
-          score_dx <= score_dx + 5'h01;
-        end
+        score_dy <= score_dy + 5'h01;
+      end else begin
+        score_dx <= score_dx + 5'h01;
       end
     end
   end
@@ -236,21 +256,42 @@ module twine_correlator #(
   // SCORE WRITES
   // An even score waits for its odd neighbour, which can come in the next round
   // when LANES is odd. Score 624 has no neighbour and goes out alone.
+  // The address and data registers load only with a write, since the macro takes
+  // them only with score_wr_en.
   reg        score_wr_en;
   reg [8:0]  score_wr_addr;
   reg [31:0] score_wr_data;
   reg [13:0] pending;
 
+  wire score_write = emitting && (score_pos[0] || score_last);
+  wire pending_clk;
+  wire write_clk;
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       score_wr_en <= 1'b0;
     else
-      score_wr_en <= emitting && (score_pos[0] || score_last);
+      score_wr_en <= score_write;
   end
 
-  always @(posedge clk) begin
-    if (emitting && !score_pos[0])
-      pending <= score_value;
+  twine_clock_gate u_pending_gate (
+    .clk     (clk),
+    .enable  (emitting && !score_pos[0]),
+    .scan_en (scan_en),
+    .gclk    (pending_clk)
+  );
+
+  twine_clock_gate u_write_gate (
+    .clk     (clk),
+    .enable  (score_write),
+    .scan_en (scan_en),
+    .gclk    (write_clk)
+  );
+
+  always @(posedge pending_clk)
+    pending <= score_value;
+
+  always @(posedge write_clk) begin
     score_wr_addr <= score_pos[9:1];
     score_wr_data <= score_pos[0] ? {2'b00, score_value, 2'b00, pending}
                                   : {18'h00000, score_value};

@@ -5,6 +5,7 @@ module twine_divider #(
 ) (
   input                                      clk,
   input                                      rst_n,
+  input                                      scan_en,
   input                                      start,
   input  [DIVISOR_WIDTH+QUOTIENT_WIDTH-1:0]  dividend,   // below divisor << QUOTIENT_WIDTH
   input  [DIVISOR_WIDTH-1:0]                 divisor,    // above 0
@@ -39,16 +40,36 @@ module twine_divider #(
     end
   end
 
-  always @(posedge clk) begin
+  // OPERANDS
+  wire step_clk;
+  wire divisor_clk;
+
+  twine_clock_gate u_step_gate (
+    .clk     (clk),
+    .enable  (start || steps_left != 5'h00),
+    .scan_en (scan_en),
+    .gclk    (step_clk)
+  );
+
+  twine_clock_gate u_divisor_gate (
+    .clk     (clk),
+    .enable  (start),
+    .scan_en (scan_en),
+    .gclk    (divisor_clk)
+  );
+
+  always @(posedge step_clk) begin
     if (start) begin
       remainder <= dividend[DIVISOR_WIDTH+QUOTIENT_WIDTH-1:QUOTIENT_WIDTH];
       bits <= dividend[QUOTIENT_WIDTH-1:0];
-      divisor_q <= divisor;
-    end else if (steps_left != 5'h00) begin
+    end else begin
       remainder <= fits ? trial[DIVISOR_WIDTH-1:0] : shifted[DIVISOR_WIDTH-1:0];
       bits <= {bits[QUOTIENT_WIDTH-2:0], fits};
     end
   end
+
+  always @(posedge divisor_clk)
+    divisor_q <= divisor;
 
   assign quotient = bits;
 

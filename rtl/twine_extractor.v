@@ -2,6 +2,7 @@
 module twine_extractor (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
   input  wire        cmd_clear,
   input  wire        cmd_count_clear,
 
@@ -82,12 +83,19 @@ module twine_extractor (
       ext_busy <= 1'b1;
   end
 
-  always @(posedge clk) begin
-    if (ext_take) begin
-      ext_half <= dq_half;
-      ph_shift_x <= dq_shift_x;
-      ph_shift_y <= dq_shift_y;
-    end
+  wire frame_clk;
+
+  twine_clock_gate u_frame_gate (
+    .clk     (clk),
+    .enable  (ext_take),
+    .scan_en (scan_en),
+    .gclk    (frame_clk)
+  );
+
+  always @(posedge frame_clk) begin
+    ext_half <= dq_half;
+    ph_shift_x <= dq_shift_x;
+    ph_shift_y <= dq_shift_y;
   end
 
   // WORD READS
@@ -106,24 +114,45 @@ module twine_extractor (
     end
   end
 
-  always @(posedge clk) begin
-    if (read_issue)
-      map_rd_addr <= {ext_half, read_word[6:0]};
+  // A gate in front of flops with a reset also opens during reset. A simulator that
+  // starts with the reset already low sees no reset edge, and only a clock edge then
+  // resets those flops.
+  wire address_clk;
+  wire read_count_clk;
+
+  twine_clock_gate u_address_gate (
+    .clk     (clk),
+    .enable  (read_issue),
+    .scan_en (scan_en),
+    .gclk    (address_clk)
+  );
+
+  twine_clock_gate u_read_count_gate (
+    .clk     (clk),
+    .enable  (~rst_n | ext_take | read_issue),
+    .scan_en (scan_en),
+    .gclk    (read_count_clk)
+  );
+
+  always @(posedge address_clk)
+    map_rd_addr <= {ext_half, read_word[6:0]};
+
+  always @(posedge read_count_clk or negedge rst_n) begin
+    if (!rst_n)
+      read_word <= 8'd0;
+    else if (ext_take)
+      read_word <= 8'd0;
+    else
+      read_word <= read_word + 8'd1;
   end
 
   always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_word <= 8'd0;
+    if (!rst_n)
       issue_word <= 7'd0;
-    end else if (ext_take) begin
-      read_word <= 8'd0;
+    else if (ext_take)
       issue_word <= 7'd0;
-    end else begin
-      if (read_issue)
-        read_word <= read_word + 8'd1;
-      if (word_pop)
-        issue_word <= issue_word + 7'd1;
-    end
+    else if (word_pop)
+      issue_word <= issue_word + 7'd1;
   end
 
   // WORD BUFFER
@@ -138,20 +167,52 @@ module twine_extractor (
       word_count <= land_index + {1'b0, read_landing};
   end
 
-  always @(posedge clk) begin
-    if (read_landing && land_index == 2'd0)
+  wire land_word0 = read_landing && land_index == 2'd0;
+  wire land_word1 = read_landing && land_index == 2'd1;
+  wire land_word2 = read_landing && land_index == 2'd2;
+  wire word0_clk;
+  wire word1_clk;
+  wire word2_clk;
+
+  twine_clock_gate u_word0_gate (
+    .clk     (clk),
+    .enable  (land_word0 | word_pop | photon_issue),
+    .scan_en (scan_en),
+    .gclk    (word0_clk)
+  );
+
+  twine_clock_gate u_word1_gate (
+    .clk     (clk),
+    .enable  (land_word1 | word_pop),
+    .scan_en (scan_en),
+    .gclk    (word1_clk)
+  );
+
+  twine_clock_gate u_word2_gate (
+    .clk     (clk),
+    .enable  (land_word2),
+    .scan_en (scan_en),
+    .gclk    (word2_clk)
+  );
+
+  always @(posedge word0_clk) begin
+    if (land_word0)
       word0 <= map_rd_data;
     else if (word_pop)
       word0 <= word1;
-    else if (photon_issue)
+    else
       word0 <= head_rest;
-    if (read_landing && land_index == 2'd1)
-      word1 <= map_rd_data;
-    else if (word_pop)
-      word1 <= word2;
-    if (read_landing && land_index == 2'd2)
-      word2 <= map_rd_data;
   end
+
+  always @(posedge word1_clk) begin
+    if (land_word1)
+      word1 <= map_rd_data;
+    else
+      word1 <= word2;
+  end
+
+  always @(posedge word2_clk)
+    word2 <= map_rd_data;
 
   // PHOTON OUTPUT
   always @(posedge clk or negedge rst_n) begin
@@ -163,11 +224,18 @@ module twine_extractor (
       ph_valid <= photon_issue;
   end
 
-  always @(posedge clk) begin
-    if (photon_issue) begin
-      ph_x <= {issue_word[0], head_index};
-      ph_y <= issue_word[6:1];
-    end
+  wire position_clk;
+
+  twine_clock_gate u_position_gate (
+    .clk     (clk),
+    .enable  (photon_issue),
+    .scan_en (scan_en),
+    .gclk    (position_clk)
+  );
+
+  always @(posedge position_clk) begin
+    ph_x <= {issue_word[0], head_index};
+    ph_y <= issue_word[6:1];
   end
 
   // PHOTON COUNT
@@ -180,12 +248,21 @@ module twine_extractor (
       count_photon <= ph_valid & ~acc_hold & ~cmd_count_clear;
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  wire count_clk;
+
+  twine_clock_gate u_count_gate (
+    .clk     (clk),
+    .enable  (~rst_n | cmd_count_clear | count_photon),
+    .scan_en (scan_en),
+    .gclk    (count_clk)
+  );
+
+  always @(posedge count_clk or negedge rst_n) begin
     if (!rst_n)
       cnt_photons <= 32'd0;
     else if (cmd_count_clear)
       cnt_photons <= 32'd0;
-    else if (count_photon)
+    else
       cnt_photons <= cnt_photons + 32'd1;
   end
 

@@ -2,6 +2,7 @@
 module twine_frame_ctrl (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
   input  wire        cmd_clear,
   input  wire        cmd_count_clear,
 
@@ -116,19 +117,31 @@ module twine_frame_ctrl (
 
   always @(posedge clk) begin
     if (frame_request) begin
-      req_half <= frame_half;
       req_open <= ~frame_close;
       req_written <= 1'b0;
       req_dropped <= 1'b0;
       req_stale <= open_stale | cmd_clear;
-      corr_accept_threshold <= frame_accept_threshold;
-      corr_hist_shift <= frame_hist_shift;
     end else begin
       req_open <= req_open_next;
       req_written <= req_written_next;
       req_dropped <= req_dropped_next;
       req_stale <= req_stale_next;
     end
+  end
+
+  wire request_clk;
+
+  twine_clock_gate u_request_gate (
+    .clk     (clk),
+    .enable  (frame_request),
+    .scan_en (scan_en),
+    .gclk    (request_clk)
+  );
+
+  always @(posedge request_clk) begin
+    req_half <= frame_half;
+    corr_accept_threshold <= frame_accept_threshold;
+    corr_hist_shift <= frame_hist_shift;
   end
 
   always @(posedge clk or negedge rst_n) begin
@@ -184,21 +197,39 @@ module twine_frame_ctrl (
     end
   end
 
-  always @(posedge clk) begin
+  wire queue0_clk;
+  wire queue1_clk;
+
+  twine_clock_gate u_queue0_gate (
+    .clk     (clk),
+    .enable  (push_to_0 | queue_pop),
+    .scan_en (scan_en),
+    .gclk    (queue0_clk)
+  );
+
+  twine_clock_gate u_queue1_gate (
+    .clk     (clk),
+    .enable  (push_to_1),
+    .scan_en (scan_en),
+    .gclk    (queue1_clk)
+  );
+
+  always @(posedge queue0_clk) begin
     if (push_to_0) begin
       queue0_half <= sel_half;
       queue0_shift_x <= sel_shift_x;
       queue0_shift_y <= sel_shift_y;
-    end else if (queue_pop) begin
+    end else begin
       queue0_half <= queue1_half;
       queue0_shift_x <= queue1_shift_x;
       queue0_shift_y <= queue1_shift_y;
     end
-    if (push_to_1) begin
-      queue1_half <= sel_half;
-      queue1_shift_x <= sel_shift_x;
-      queue1_shift_y <= sel_shift_y;
-    end
+  end
+
+  always @(posedge queue1_clk) begin
+    queue1_half <= sel_half;
+    queue1_shift_x <= sel_shift_x;
+    queue1_shift_y <= sel_shift_y;
   end
 
   assign dq_valid = queue0_valid;
@@ -246,31 +277,94 @@ module twine_frame_ctrl (
     end
   end
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // One clock gate per counter
+  // A gate in front of flops with a reset also opens during reset. A simulator that
+  // starts with the reset already low sees no reset edge, and only a clock edge then
+  // resets those flops.
+  wire frames_clk;
+  wire accept_clk;
+  wire reject_clk;
+  wire short_clk;
+  wire extra_clk;
+
+  twine_clock_gate u_frames_gate (
+    .clk     (clk),
+    .enable  (~rst_n | cmd_count_clear | count_frame),
+    .scan_en (scan_en),
+    .gclk    (frames_clk)
+  );
+
+  twine_clock_gate u_accept_gate (
+    .clk     (clk),
+    .enable  (~rst_n | cmd_count_clear | count_accept),
+    .scan_en (scan_en),
+    .gclk    (accept_clk)
+  );
+
+  twine_clock_gate u_reject_gate (
+    .clk     (clk),
+    .enable  (~rst_n | cmd_count_clear | count_reject),
+    .scan_en (scan_en),
+    .gclk    (reject_clk)
+  );
+
+  twine_clock_gate u_short_gate (
+    .clk     (clk),
+    .enable  (~rst_n | cmd_count_clear | count_short),
+    .scan_en (scan_en),
+    .gclk    (short_clk)
+  );
+
+  twine_clock_gate u_extra_gate (
+    .clk     (clk),
+    .enable  (~rst_n | cmd_count_clear | count_extra),
+    .scan_en (scan_en),
+    .gclk    (extra_clk)
+  );
+
+  always @(posedge frames_clk or negedge rst_n) begin
+    if (!rst_n)
       cnt_frames <= 32'd0;
-      cnt_accept <= 32'd0;
-      cnt_reject <= 32'd0;
-      cnt_short <= 32'd0;
-      cnt_extra <= 32'd0;
-    end else if (cmd_count_clear) begin
+    else if (cmd_count_clear)
       cnt_frames <= 32'd0;
+    else
+      cnt_frames <= cnt_frames + 32'd1;
+  end
+
+  always @(posedge accept_clk or negedge rst_n) begin
+    if (!rst_n)
       cnt_accept <= 32'd0;
+    else if (cmd_count_clear)
+      cnt_accept <= 32'd0;
+    else
+      cnt_accept <= cnt_accept + 32'd1;
+  end
+
+  always @(posedge reject_clk or negedge rst_n) begin
+    if (!rst_n)
       cnt_reject <= 32'd0;
+    else if (cmd_count_clear)
+      cnt_reject <= 32'd0;
+    else
+      cnt_reject <= cnt_reject + 32'd1;
+  end
+
+  always @(posedge short_clk or negedge rst_n) begin
+    if (!rst_n)
       cnt_short <= 32'd0;
+    else if (cmd_count_clear)
+      cnt_short <= 32'd0;
+    else
+      cnt_short <= cnt_short + 32'd1;
+  end
+
+  always @(posedge extra_clk or negedge rst_n) begin
+    if (!rst_n)
       cnt_extra <= 32'd0;
-    end else begin
-      if (count_frame)
-        cnt_frames <= cnt_frames + 32'd1;
-      if (count_accept)
-        cnt_accept <= cnt_accept + 32'd1;
-      if (count_reject)
-        cnt_reject <= cnt_reject + 32'd1;
-      if (count_short)
-        cnt_short <= cnt_short + 32'd1;
-      if (count_extra)
-        cnt_extra <= cnt_extra + 32'd1;
-    end
+    else if (cmd_count_clear)
+      cnt_extra <= 32'd0;
+    else
+      cnt_extra <= cnt_extra + 32'd1;
   end
 
 endmodule

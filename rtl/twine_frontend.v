@@ -73,10 +73,17 @@ module twine_frontend (
   wire [15:0] threshold_now = capture_sof ? cfg_photon_threshold : photon_threshold;
   wire        capture_photon = (capture_data >= threshold_now);
 
-  always @(posedge clk) begin
-    if (capture_valid && capture_sof)
-      photon_threshold <= cfg_photon_threshold;
-  end
+  wire threshold_clk;
+
+  twine_clock_gate u_threshold_gate (
+    .clk     (clk),
+    .enable  (capture_valid && capture_sof),
+    .scan_en (scan_en),
+    .gclk    (threshold_clk)
+  );
+
+  always @(posedge threshold_clk)
+    photon_threshold <= cfg_photon_threshold;
 
   // SKID BUFFER
   // pix_ready is registered and does not look at this cycle's stall, so three
@@ -164,30 +171,56 @@ module twine_frontend (
 
   // FRAME STATE
   always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       frame_open <= 1'b0;
+    else if (frame_start)
+      frame_open <= 1'b1;
+    else if (frame_close || frame_drop)
+      frame_open <= 1'b0;
+  end
+
+  // Map half and setting copies
+  // A gate in front of flops with a reset also opens during reset. A simulator that
+  // starts with the reset already low sees no reset edge, and only a clock edge then
+  // resets those flops.
+  wire frame_clk;
+  wire copy_clk;
+
+  twine_clock_gate u_frame_gate (
+    .clk     (clk),
+    .enable  (~rst_n | frame_start),
+    .scan_en (scan_en),
+    .gclk    (frame_clk)
+  );
+
+  twine_clock_gate u_copy_gate (
+    .clk     (clk),
+    .enable  (frame_start),
+    .scan_en (scan_en),
+    .gclk    (copy_clk)
+  );
+
+  always @(posedge frame_clk or negedge rst_n) begin
+    if (!rst_n) begin
       frame_half <= 1'b1;
       frame_readout_interval <= 8'd8;
     end else begin
-      if (frame_start)
-        frame_open <= 1'b1;
-      else if (frame_close || frame_drop)
-        frame_open <= 1'b0;
-      if (frame_start) begin
-        frame_half <= ~frame_half;
-        frame_readout_interval <= cfg_readout_interval;
-      end
+      frame_half <= ~frame_half;
+      frame_readout_interval <= cfg_readout_interval;
     end
+  end
+
+  always @(posedge copy_clk) begin
+    tile_x_last <= {1'b0, cfg_tile_x} + 6'd39;
+    tile_y <= cfg_tile_y;
+    frame_accept_threshold <= cfg_accept_threshold;
+    frame_hist_shift <= cfg_hist_shift;
   end
 
   always @(posedge clk) begin
     if (frame_start) begin
       pos_x <= 6'd1;
       pos_y <= 6'd0;
-      tile_x_last <= {1'b0, cfg_tile_x} + 6'd39;
-      tile_y <= cfg_tile_y;
-      frame_accept_threshold <= cfg_accept_threshold;
-      frame_hist_shift <= cfg_hist_shift;
     end else if (advance) begin
       pos_x <= pos_x + 6'd1;
       if (pos_x == 6'd63)
@@ -216,11 +249,18 @@ module twine_frontend (
       tile_wr_en <= row_write;
   end
 
-  always @(posedge clk) begin
-    if (row_write) begin
-      tile_wr_row <= row_offset[5:0];
-      tile_wr_data <= {head_photon, tile_bits};
-    end
+  wire tile_clk;
+
+  twine_clock_gate u_tile_gate (
+    .clk     (clk),
+    .enable  (row_write),
+    .scan_en (scan_en),
+    .gclk    (tile_clk)
+  );
+
+  always @(posedge tile_clk) begin
+    tile_wr_row <= row_offset[5:0];
+    tile_wr_data <= {head_photon, tile_bits};
   end
 
   // MAP WORD WRITE
@@ -233,12 +273,19 @@ module twine_frontend (
   wire       write_claimed = ext_busy & (ext_half == write_half) & (write_word >= ext_pass);
   wire       write_released = ~map_held[write_half] & ~write_claimed;
 
-  always @(posedge clk) begin
-    if (word_load) begin
-      map_wr_addr <= {frame_half, pos_y, pos_x[5]};
-      map_wr_data <= {head_photon, pack_bits};
-      word_last <= frame_last;
-    end
+  wire word_clk;
+
+  twine_clock_gate u_word_gate (
+    .clk     (clk),
+    .enable  (word_load),
+    .scan_en (scan_en),
+    .gclk    (word_clk)
+  );
+
+  always @(posedge word_clk) begin
+    map_wr_addr <= {frame_half, pos_y, pos_x[5]};
+    map_wr_data <= {head_photon, pack_bits};
+    word_last <= frame_last;
   end
 
   always @(posedge clk or negedge rst_n) begin

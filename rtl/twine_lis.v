@@ -274,6 +274,7 @@ module twine_lis #(
   twine_frame_ctrl u_frame_ctrl (
     .clk                    (core_clk),
     .rst_n                  (core_rst_sync_n),
+    .scan_en                (scan_en),
     .cmd_clear              (cmd_clear),
     .cmd_count_clear        (cmd_count_clear),
     .frame_open             (frame_open),
@@ -323,6 +324,7 @@ module twine_lis #(
   twine_extractor u_extractor (
     .clk             (core_clk),
     .rst_n           (core_rst_sync_n),
+    .scan_en         (scan_en),
     .cmd_clear       (cmd_clear),
     .cmd_count_clear (cmd_count_clear),
     .dq_valid        (dq_valid),
@@ -433,6 +435,7 @@ module twine_lis #(
   twine_selector u_selector (
     .clk                   (core_clk),
     .rst_n                 (core_rst_sync_n),
+    .scan_en               (scan_en),
     .corr_start            (corr_start),
     .corr_accept_threshold (corr_accept_threshold),
     .corr_hist_shift       (corr_hist_shift),
@@ -483,6 +486,7 @@ module twine_lis #(
   twine_photon_stage u_photon_stage (
     .clk         (core_clk),
     .rst_n       (core_rst_sync_n),
+    .scan_en     (scan_en),
     .ph_valid    (ph_valid),
     .ph_x        (ph_x),
     .ph_y        (ph_y),
@@ -590,6 +594,7 @@ module twine_lis #(
   twine_readout u_readout (
     .clk                    (core_clk),
     .rst_n                  (core_rst_sync_n),
+    .scan_en                (scan_en),
     .ext_active             (ext_active),
     .photon_busy            (photon_busy),
     .frame_readout_interval (frame_readout_interval),
@@ -617,6 +622,7 @@ module twine_lis #(
   twine_stack_fifo u_stack_fifo (
     .clk       (core_clk),
     .rst_n     (core_rst_sync_n),
+    .scan_en   (scan_en),
     .push      (push),
     .push_data (push_data),
     .push_last (push_last),

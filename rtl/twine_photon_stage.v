@@ -2,6 +2,7 @@
 module twine_photon_stage (
   input             clk,
   input             rst_n,
+  input             scan_en,
   input             ph_valid,
   input      [5:0]  ph_x,
   input      [5:0]  ph_y,
@@ -74,15 +75,24 @@ module twine_photon_stage (
       bank_valid <= footprint_in & {4{ph_valid && !ph_stale}};
   end
 
-  always @(posedge clk) begin
-    if (!acc_hold) begin
-      bank_word[9:0]   <= {row_even[4:0], col_even[4:0]};
-      bank_word[19:10] <= {row_even[4:0], col_odd[4:0]};
-      bank_word[29:20] <= {row_odd[4:0], col_even[4:0]};
-      bank_word[39:30] <= {row_odd[4:0], col_odd[4:0]};
-      factor_x <= u0[0] ? {near_x, far_x} : {far_x, near_x};
-      factor_y <= v0[0] ? {near_y, far_y} : {far_y, near_y};
-    end
+  // Words and factors load only with a photon. The banks use them only behind
+  // bank_valid, which is low for every other slot.
+  wire stage_clk;
+
+  twine_clock_gate u_stage_gate (
+    .clk     (clk),
+    .enable  (ph_valid && !acc_hold),
+    .scan_en (scan_en),
+    .gclk    (stage_clk)
+  );
+
+  always @(posedge stage_clk) begin
+    bank_word[9:0]   <= {row_even[4:0], col_even[4:0]};
+    bank_word[19:10] <= {row_even[4:0], col_odd[4:0]};
+    bank_word[29:20] <= {row_odd[4:0], col_even[4:0]};
+    bank_word[39:30] <= {row_odd[4:0], col_odd[4:0]};
+    factor_x <= u0[0] ? {near_x, far_x} : {far_x, near_x};
+    factor_y <= v0[0] ? {near_y, far_y} : {far_y, near_y};
   end
 
   assign photon_busy = ph_valid || (bank_valid != 4'h0);

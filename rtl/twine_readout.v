@@ -2,6 +2,7 @@
 module twine_readout (
   input              clk,
   input              rst_n,
+  input              scan_en,
   input              ext_active,
   input              photon_busy,
   input      [7:0]   frame_readout_interval,
@@ -82,11 +83,9 @@ module twine_readout (
     if (!rst_n) begin
       pass_reading <= 1'b0;
       pass_closing <= 1'b0;
-      stack_pass <= 16'h0000;
     end else begin
       if (pass_start) begin
         pass_reading <= 1'b1;
-        stack_pass <= stack_pass + 16'h0001;
       end else if (take && position == 12'hfff) begin
         pass_reading <= 1'b0;
         pass_closing <= 1'b1;
@@ -96,10 +95,37 @@ module twine_readout (
     end
   end
 
-  always @(posedge clk) begin
+  // A gate in front of flops with a reset also opens during reset. A simulator that
+  // starts with the reset already low sees no reset edge, and only a clock edge then
+  // resets those flops.
+  wire pass_clk;
+  wire position_clk;
+
+  twine_clock_gate u_pass_gate (
+    .clk     (clk),
+    .enable  (!rst_n || pass_start),
+    .scan_en (scan_en),
+    .gclk    (pass_clk)
+  );
+
+  twine_clock_gate u_position_gate (
+    .clk     (clk),
+    .enable  (pass_start || read_take != 4'h0),
+    .scan_en (scan_en),
+    .gclk    (position_clk)
+  );
+
+  always @(posedge pass_clk or negedge rst_n) begin
+    if (!rst_n)
+      stack_pass <= 16'h0000;
+    else
+      stack_pass <= stack_pass + 16'h0001;
+  end
+
+  always @(posedge position_clk) begin
     if (pass_start)
       position <= 12'h000;
-    else if (read_take != 4'h0)
+    else
       position <= position + 12'h001;
   end
 
@@ -126,6 +152,19 @@ module twine_readout (
     wait_last <= take_last;
     ready_last <= wait_last;
     push_last <= ready_last;
+  end
+
+  // The data register loads only with a read, since the FIFO takes it only with push.
+  wire data_clk;
+
+  twine_clock_gate u_data_gate (
+    .clk     (clk),
+    .enable  (read_ready != 4'h0),
+    .scan_en (scan_en),
+    .gclk    (data_clk)
+  );
+
+  always @(posedge data_clk) begin
     push_data <= ({32{read_ready[0]}} & bank_data[31:0])
                | ({32{read_ready[1]}} & bank_data[63:32])
                | ({32{read_ready[2]}} & bank_data[95:64])
@@ -138,7 +177,6 @@ module twine_readout (
       clear_busy <= 1'b0;
       clear_drain <= 2'd0;
       zero_write <= 1'b0;
-      clean_pass <= 16'h0000;
     end else if (clear_start) begin
       clear_busy <= 1'b1;
       clear_drain <= 2'd2;
@@ -149,14 +187,38 @@ module twine_readout (
     end else if (clear_end) begin
       zero_write <= 1'b0;
       clear_busy <= 1'b0;
-      clean_pass <= stack_pass + 16'h0001;
     end
   end
 
-  always @(posedge clk) begin
+  wire clear_done = !clear_start && clear_drain == 2'd0 && clear_end;
+  wire clean_clk;
+  wire zero_clk;
+
+  twine_clock_gate u_clean_gate (
+    .clk     (clk),
+    .enable  (!rst_n || clear_done),
+    .scan_en (scan_en),
+    .gclk    (clean_clk)
+  );
+
+  twine_clock_gate u_zero_gate (
+    .clk     (clk),
+    .enable  (clear_start | zero_write),
+    .scan_en (scan_en),
+    .gclk    (zero_clk)
+  );
+
+  always @(posedge clean_clk or negedge rst_n) begin
+    if (!rst_n)
+      clean_pass <= 16'h0000;
+    else
+      clean_pass <= stack_pass + 16'h0001;
+  end
+
+  always @(posedge zero_clk) begin
     if (clear_start)
       zero_addr <= 9'h000;
-    else if (zero_write)
+    else
       zero_addr <= zero_addr + 9'h001;
   end
 

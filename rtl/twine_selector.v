@@ -2,6 +2,7 @@
 module twine_selector (
   input             clk,
   input             rst_n,
+  input             scan_en,
   input             corr_start,
   input      [13:0] corr_accept_threshold,
   input      [3:0]  corr_hist_shift,
@@ -49,11 +50,18 @@ module twine_selector (
   reg [13:0] accept_threshold;
   reg [3:0]  hist_shift;
 
-  always @(posedge clk) begin
-    if (corr_start) begin
-      accept_threshold <= corr_accept_threshold;
-      hist_shift <= corr_hist_shift;
-    end
+  wire settings_clk;
+
+  twine_clock_gate u_settings_gate (
+    .clk     (clk),
+    .enable  (corr_start),
+    .scan_en (scan_en),
+    .gclk    (settings_clk)
+  );
+
+  always @(posedge settings_clk) begin
+    accept_threshold <= corr_accept_threshold;
+    hist_shift <= corr_hist_shift;
   end
 
   // RUNNING PEAK
@@ -62,13 +70,21 @@ module twine_selector (
   reg [4:0]  peak_dx;
   reg [4:0]  peak_dy;
 
-  always @(posedge clk) begin
-    if (state == PEAK && score_valid && (score_pos == 10'd0 || score_value > peak_score)) begin
-      peak_score <= score_value;
-      peak_pos <= score_pos;
-      peak_dx <= score_dx;
-      peak_dy <= score_dy;
-    end
+  wire peak_load = state == PEAK && score_valid && (score_pos == 10'd0 || score_value > peak_score);
+  wire peak_clk;
+
+  twine_clock_gate u_peak_gate (
+    .clk     (clk),
+    .enable  (peak_load),
+    .scan_en (scan_en),
+    .gclk    (peak_clk)
+  );
+
+  always @(posedge peak_clk) begin
+    peak_score <= score_value;
+    peak_pos <= score_pos;
+    peak_dx <= score_dx;
+    peak_dy <= score_dy;
   end
 
   wire border = peak_dx == 5'd0 || peak_dx == 5'd24 || peak_dy == 5'd0 || peak_dy == 5'd24;
@@ -107,10 +123,24 @@ module twine_selector (
     end
   end
 
-  always @(posedge clk) begin
+  // The address and its tags load only with a read, since nothing uses them
+  // without score_rd_en or read_valid_2.
+  wire address_clk;
+
+  twine_clock_gate u_address_gate (
+    .clk     (clk),
+    .enable  (read_issue),
+    .scan_en (scan_en),
+    .gclk    (address_clk)
+  );
+
+  always @(posedge address_clk) begin
     score_rd_addr <= neighbour_pos[9:1];
     read_index_1 <= read_step[1:0];
     read_high_1 <= neighbour_pos[0];
+  end
+
+  always @(posedge clk) begin
     read_index_2 <= read_index_1;
     read_high_2 <= read_high_1;
   end
@@ -123,15 +153,22 @@ module twine_selector (
   wire [13:0] read_score = read_high_2 ? score_rd_data[29:16] : score_rd_data[13:0];
   wire [3:0]  unused_rd_bits = {score_rd_data[31:30], score_rd_data[15:14]};
 
-  always @(posedge clk) begin
-    if (read_valid_2) begin
-      case (read_index_2)
-        2'd0:    near_x_minus <= read_score;
-        2'd1:    near_x_plus <= read_score;
-        2'd2:    near_y_minus <= read_score;
-        default: near_y_plus <= read_score;
-      endcase
-    end
+  wire near_clk;
+
+  twine_clock_gate u_near_gate (
+    .clk     (clk),
+    .enable  (read_valid_2),
+    .scan_en (scan_en),
+    .gclk    (near_clk)
+  );
+
+  always @(posedge near_clk) begin
+    case (read_index_2)
+      2'd0:    near_x_minus <= read_score;
+      2'd1:    near_x_plus <= read_score;
+      2'd2:    near_y_minus <= read_score;
+      default: near_y_plus <= read_score;
+    endcase
   end
 
   // PARABOLA TERMS
@@ -141,11 +178,18 @@ module twine_selector (
   wire [13:0] side_minus = axis ? near_y_minus : near_x_minus;
   wire [13:0] side_plus  = axis ? near_y_plus : near_x_plus;
 
-  always @(posedge clk) begin
-    if (state == CALC) begin
-      axis_num <= {1'b0, side_plus} - {1'b0, side_minus};
-      axis_den <= {1'b0, peak_score, 1'b0} - {2'b00, side_minus} - {2'b00, side_plus};
-    end
+  wire axis_clk;
+
+  twine_clock_gate u_axis_gate (
+    .clk     (clk),
+    .enable  (state == CALC),
+    .scan_en (scan_en),
+    .gclk    (axis_clk)
+  );
+
+  always @(posedge axis_clk) begin
+    axis_num <= {1'b0, side_plus} - {1'b0, side_minus};
+    axis_den <= {1'b0, peak_score, 1'b0} - {2'b00, side_minus} - {2'b00, side_plus};
   end
 
   // DIVISION
@@ -164,6 +208,7 @@ module twine_selector (
   ) u_divider (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .start    (state == DIVIDE && divide_first && den_positive),
     .dividend ({dividend_high, axis_den[7:0]}),
     .divisor  ({axis_den[14:0], 1'b0}),
@@ -175,8 +220,37 @@ module twine_selector (
   wire [8:0] offset           = axis_num[14] ? 9'h000 - offset_magnitude : offset_magnitude;
   wire       axis_done        = divide_first ? !den_positive : divider_done;
 
+  // OFFSETS
   reg [8:0] offset_x;
   reg [8:0] offset_y;
+
+  // A gate in front of flops with a reset also opens during reset. A simulator that
+  // starts with the reset already low sees no reset edge, and only a clock edge then
+  // resets those flops.
+  wire offset_clear = state == IDLE && corr_start;
+  wire offset_load = state == DIVIDE && axis_done;
+  wire offset_clk;
+
+  twine_clock_gate u_offset_gate (
+    .clk     (clk),
+    .enable  (!rst_n || offset_clear || offset_load),
+    .scan_en (scan_en),
+    .gclk    (offset_clk)
+  );
+
+  always @(posedge offset_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offset_x <= 9'h000;
+      offset_y <= 9'h000;
+    end else if (offset_clear) begin
+      offset_x <= 9'h000;
+      offset_y <= 9'h000;
+    end else if (axis) begin
+      offset_y <= offset;
+    end else begin
+      offset_x <= offset;
+    end
+  end
 
   // DECISION
   wire [5:0]  coarse_x    = {1'b0, peak_dx} - 6'd12;
@@ -192,12 +266,7 @@ module twine_selector (
       read_step <= 3'd0;
       axis <= 1'b0;
       divide_first <= 1'b0;
-      offset_x <= 9'h000;
-      offset_y <= 9'h000;
       sel_dec_valid <= 1'b0;
-      sel_accept <= 1'b0;
-      sel_shift_x <= 16'h0000;
-      sel_shift_y <= 16'h0000;
       hist_inc <= 1'b0;
     end else begin
       divide_first <= 1'b0;
@@ -205,11 +274,8 @@ module twine_selector (
 
       case (state)
         IDLE: begin
-          if (corr_start) begin
-            offset_x <= 9'h000;
-            offset_y <= 9'h000;
+          if (corr_start)
             state <= PEAK;
-          end
         end
 
         PEAK: begin
@@ -240,10 +306,8 @@ module twine_selector (
         DIVIDE: begin
           if (axis_done) begin
             if (axis) begin
-              offset_y <= offset;
               state <= FINISH;
             end else begin
-              offset_x <= offset;
               axis <= 1'b1;
               state <= CALC;
             end
@@ -252,9 +316,6 @@ module twine_selector (
 
         FINISH: begin
           sel_dec_valid <= 1'b1;
-          sel_accept <= peak_score >= accept_threshold && !border;
-          sel_shift_x <= shift_x;
-          sel_shift_y <= shift_y;
           state <= DECIDE;
         end
 
@@ -271,13 +332,44 @@ module twine_selector (
     end
   end
 
+  // DECISION REGISTERS
+  wire decision_clk;
+
+  twine_clock_gate u_decision_gate (
+    .clk     (clk),
+    .enable  (!rst_n || state == FINISH),
+    .scan_en (scan_en),
+    .gclk    (decision_clk)
+  );
+
+  always @(posedge decision_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sel_accept <= 1'b0;
+      sel_shift_x <= 16'h0000;
+      sel_shift_y <= 16'h0000;
+    end else begin
+      sel_accept <= peak_score >= accept_threshold && !border;
+      sel_shift_x <= shift_x;
+      sel_shift_y <= shift_y;
+    end
+  end
+
   always @(posedge clk) begin
     if (state == FINISH)
       hist_bin <= (peak_binned[13:5] != 9'h000) ? 5'd31 : peak_binned[4:0];
   end
 
   // LAST DECIDED FRAME
-  always @(posedge clk or negedge rst_n) begin
+  wire last_clk;
+
+  twine_clock_gate u_last_gate (
+    .clk     (clk),
+    .enable  (!rst_n || (state == DECIDE && sel_dec_ready && !sel_dec_discard)),
+    .scan_en (scan_en),
+    .gclk    (last_clk)
+  );
+
+  always @(posedge last_clk or negedge rst_n) begin
     if (!rst_n) begin
       last_score <= 14'h0000;
       last_dx <= 5'h00;
@@ -285,7 +377,7 @@ module twine_selector (
       last_accept <= 1'b0;
       last_shift_x <= 16'h0000;
       last_shift_y <= 16'h0000;
-    end else if (state == DECIDE && sel_dec_ready && !sel_dec_discard) begin
+    end else begin
       last_score <= peak_score;
       last_dx <= peak_dx;
       last_dy <= peak_dy;
