@@ -25,6 +25,11 @@ set_load 0.020 [all_outputs]
 # from Liberty, so the whole block is held to that 0.5 ns to cover the address and mask pins too.
 set_max_transition 0.5 [current_design]
 
+# The clock trees are built to 0.45 ns at every clock pin at ss (Twine-LIS specification,
+# Clocking). The repair steps keep a fifth of a limit in hand, and the trunk's stages of up to
+# 800 um reach about 0.35 ns, so the repairs leave the trees as they are.
+set_max_transition 0.45 -clock_path [all_clocks]
+
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

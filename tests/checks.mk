@@ -135,6 +135,27 @@ check-cases: $(SRAM_LIBS) $(SRAM_LEFS)
 	@$(call expect_failure,targets TARGETS_DEF=$(CASE_DIR)/missing.def,missing_def)
 	@echo "CASES PASS: every check fails on its bad input"
 
+# CLOCK-PATH SLEW CASE
+# The clock trees against copies of both SDCs with the clock-path limit lowered. The case passes
+# only when the clock-path slew line of the clocks target fails.
+CLOCKS_CASE_DIR = $(CHECK_DIR)/cases/clocks
+
+.PHONY: clocks-case
+clocks-case: tests/cases/lower_clock_slew.sed $(SDC_FUNC) $(SDC_SHIFT)
+	@rm -rf $(CLOCKS_CASE_DIR) && mkdir -p $(CLOCKS_CASE_DIR)
+	@sed -f tests/cases/lower_clock_slew.sed $(SDC_FUNC) > $(CLOCKS_CASE_DIR)/func.sdc
+	@sed -f tests/cases/lower_clock_slew.sed $(SDC_SHIFT) > $(CLOCKS_CASE_DIR)/shift.sdc
+	@for mode in func shift; do \
+	  grep -q '^set_max_transition 0.050 -clock_path ' $(CLOCKS_CASE_DIR)/$$mode.sdc \
+	  || { echo "clocks-case: no clock-path limit to lower in the $$mode SDC"; exit 1; }; \
+	done
+	@if $(MAKE) --no-print-directory clocks SDC_FUNC=$(CLOCKS_CASE_DIR)/func.sdc SDC_SHIFT=$(CLOCKS_CASE_DIR)/shift.sdc \
+	  CLOCKS_OUT=$(CLOCKS_CASE_DIR) > $(CLOCKS_CASE_DIR)/clocks.log 2>&1; then \
+	  echo "clocks passes a bad input"; exit 1; fi
+	@grep 'CLOCKS FAIL: clock-path slew' $(CLOCKS_CASE_DIR)/clocks.log \
+	  || { echo "clocks-case: the clock-path slew line does not fail"; tail -5 $(CLOCKS_CASE_DIR)/clocks.log; exit 1; }
+	@echo "CASES PASS: clocks fails on a lowered clock-path slew limit"
+
 # SATURATING REVISION
 # The same checks on the saturating layout: its scan chains with the new flops, its patched RTL
 # after each reset, its final netlist against the RTL of release 1.0 on the workload and hazard
@@ -150,3 +171,8 @@ sat-checks: $(SAT_FINAL_DB) $(SAT_SRC)/patched
 	  XCHECK_ARGS=+id=544c0002 CHECK_DIR=$(SAT_CHECK_DIR)
 	$(MAKE) --no-print-directory traces TRACE_NETLIST=$(SAT_BUILD)/6_final.v CHECK_DIR=$(SAT_CHECK_DIR)
 	$(MAKE) --no-print-directory targets TARGETS_DEF=$(SAT_BUILD)/6_final.def CHECK_DIR=$(SAT_CHECK_DIR)
+
+# The clock trees of the saturating layout, held to the same targets.
+.PHONY: sat-clocks
+sat-clocks: $(SAT_FINAL_DB)
+	$(MAKE) --no-print-directory clocks CLOCKS_BUILD=$(SAT_BUILD)
