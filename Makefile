@@ -159,7 +159,10 @@ final: $(FINAL_DB)
 $(BUILD)/4_1_cts.odb: $(PLACE_DB) flow/cts.tcl $(LAYOUT_INPUTS)
 	$(call layout_step,flow/cts.tcl,4_1_cts)
 
-$(CTS_DB): $(BUILD)/4_1_cts.odb flow/cts_repair.tcl $(LAYOUT_INPUTS)
+$(BUILD)/4_1_balance.odb: $(BUILD)/4_1_cts.odb flow/balance.tcl $(LAYOUT_INPUTS)
+	$(call layout_step,flow/balance.tcl,4_1_balance)
+
+$(CTS_DB): $(BUILD)/4_1_balance.odb flow/cts_repair.tcl $(LAYOUT_INPUTS)
 	$(call layout_step,flow/cts_repair.tcl,4_2_cts)
 
 $(ROUTE_DB): $(CTS_DB) flow/route.tcl $(LAYOUT_INPUTS)
@@ -173,19 +176,31 @@ $(FINAL_DB): $(ECO_DB) flow/finish.tcl $(LAYOUT_INPUTS)
 	$(call layout_step,flow/finish.tcl,6_final)
 
 # WORST PATHS AND CLOCK TREES
-# The ten worst setup and hold paths of each clock in each mode, and each clock tree at each
-# corner, on the final wires.
+# The ten worst setup and hold paths of each clock in each mode, and each clock tree in each mode
+# at each corner, on the final wires. The trees are then held to their targets and to the SDC's
+# clock-path slew limit, and the target fails on any miss.
 CLOCK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+CLOCK_MODES := func shift
 .PHONY: paths clocks
 paths: $(FINAL_DB) flow/paths.tcl
 	PATHS_STAGE=6_final PATHS_SPEF=$(BUILD)/5_2_eco $(call layout_step,flow/paths.tcl,6_final.paths)
 
-clocks: $(CLOCK_CORNERS:%=$(BUILD)/reports/6_final.clocks.%.rpt)
-	@cat $^
+# The layout is read from CLOCKS_BUILD, and reports and logs go to CLOCKS_OUT.
+CLOCKS_BUILD ?= $(BUILD)
+CLOCKS_OUT ?= $(CLOCKS_BUILD)
+CLOCK_SCENES := $(foreach mode,$(CLOCK_MODES),$(CLOCK_CORNERS:%=$(mode).%))
+CLOCK_REPORTS = $(CLOCK_SCENES:%=$(CLOCKS_OUT)/reports/6_final.clocks.%.rpt)
 
-$(BUILD)/reports/6_final.clocks.%.rpt: $(FINAL_DB) flow/clocks.tcl
-	CLOCKS_STAGE=6_final CLOCKS_CORNER=$* CLOCKS_SPEF=$(BUILD)/5_2_eco \
-	  $(call layout_step,flow/clocks.tcl,6_final.clocks.$*)
+clocks: $(CLOCK_REPORTS) flow/clock_targets.tcl
+	@cat $(CLOCK_REPORTS)
+	@tclsh flow/clock_targets.tcl $(CLOCK_REPORTS:.rpt=.figures)
+
+$(CLOCKS_OUT)/reports/6_final.clocks.%.rpt: $(CLOCKS_BUILD)/6_final.odb flow/clocks.tcl $(LAYOUT_INPUTS)
+	@mkdir -p $(CLOCKS_OUT)/reports $(CLOCKS_OUT)/logs
+	CLOCKS_MODE=$(basename $*) CLOCKS_CORNER=$(subst .,,$(suffix $*)) CLOCKS_DB=$< \
+	  CLOCKS_SPEF=$(CLOCKS_BUILD)/5_2_eco CLOCKS_REPORTS=$(CLOCKS_OUT)/reports \
+	  $(PLACE_AND_ROUTE) flow/clocks.tcl > $(CLOCKS_OUT)/logs/6_final.clocks.$*.log 2>&1 \
+	  || { tail -5 $(CLOCKS_OUT)/logs/6_final.clocks.$*.log; exit 1; }
 
 # GDS
 # The routed DEF with the layouts of the cells and SRAMs, merged by the open tool.
@@ -228,7 +243,8 @@ doc/twine_lis_layout.png: $(FINAL_DB) flow/picture.tcl
 # FULL SIGN-OFF
 # Both revisions from a clean checkout: the base to GDS, then the saturating revision by its ECO
 # on the base's final database, a release run of the sign-off command on each, and the project's
-# own checks and proofs. It runs outside CI.
+# own checks and proofs. The clock-tree runs go on past a failure, so that both layouts are
+# reported. It runs outside CI.
 .PHONY: signoff
 signoff:
 	$(MAKE) gds
@@ -236,6 +252,7 @@ signoff:
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --release
 	signoff run signoff/$(SAT_DESIGN).toml -j $(SIGNOFF_JOBS) --release
 	$(MAKE) checks check-cases sat-checks proof proof-case counter-wrap
+	$(MAKE) -k clocks-case clocks sat-clocks
 
 # HAND-OFF
 # The views of both revisions, each read back by another tool.

@@ -149,3 +149,41 @@ proc save_stage {name} {
   write_db $build/$name.odb
   write_def $build/$name.def
 }
+
+# The nets of the core clock's tree, from its port down to the clock pins.
+proc clock_tree_nets {} {
+  set block [ord::get_db_block]
+  set nets {}
+  set front [list [[$block findBTerm core_clk] getNet]]
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      lappend nets $net
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match *sdlclkp* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+          set output [$inst findITerm GCLK]
+        } elseif {[regexp {__(clkbuf|clkdlybuf4s[0-9]+)_} $master]} {
+          set output [$inst findITerm X]
+        } else {
+          continue
+        }
+        if {[$output getNet] ne "NULL"} {
+          lappend next [$output getNet]
+        }
+      }
+    }
+    set front $next
+  }
+  return $nets
+}
+
+# Repairs of data paths leave the tree as it was built and evened out: around them its nets are
+# held, or timing repair would delay single branches for setup, against the tree's balance.
+proc hold_clock_tree {hold} {
+  foreach net [clock_tree_nets] {
+    $net setDoNotTouch $hold
+  }
+}
