@@ -159,10 +159,7 @@ final: $(FINAL_DB)
 $(BUILD)/4_1_cts.odb: $(PLACE_DB) flow/cts.tcl $(LAYOUT_INPUTS)
 	$(call layout_step,flow/cts.tcl,4_1_cts)
 
-$(BUILD)/4_1_balance.odb: $(BUILD)/4_1_cts.odb flow/balance.tcl $(LAYOUT_INPUTS)
-	$(call layout_step,flow/balance.tcl,4_1_balance)
-
-$(CTS_DB): $(BUILD)/4_1_balance.odb flow/cts_repair.tcl $(LAYOUT_INPUTS)
+$(CTS_DB): $(BUILD)/4_1_cts.odb flow/cts_repair.tcl $(LAYOUT_INPUTS)
 	$(call layout_step,flow/cts_repair.tcl,4_2_cts)
 
 $(ROUTE_DB): $(CTS_DB) flow/route.tcl $(LAYOUT_INPUTS)

@@ -16,35 +16,7 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
-
-# CLOCK BALANCE
-# The core clock's taps were evened out on placed wires. On the extracted ones the latest
-# register of each tap and of each of its branches is read again at the slow corner, and an early
-# branch or tap gets delay cells at its input.
-source flow/clock_balance.tcl
-set tap_names [lmap tap [taps] { $tap getName }]
-unset_dont_touch $tap_names
-set target 0.0
-set tap_latest {}
-set added 0
-foreach tap [taps] {
-  set latest_register [latest [$tap findITerm A]]
-  foreach branch [branches $tap] {
-    incr added [pad $branch [expr {$latest_register - [latest $branch]}]]
-  }
-  lappend tap_latest [list $tap $latest_register]
-  set target [expr {max($target, $latest_register)}]
-}
-foreach entry $tap_latest {
-  lassign $entry tap latest_register
-  incr added [pad [$tap findITerm A] [expr {$target - $latest_register}]]
-}
-set_dont_touch $tap_names
-puts [format "eco: latest core clock register %.3f ns, %d delay stages" $target $added]
-
-hold_clock_tree 1
 repair_design -slew_margin 10 -cap_margin 10
-hold_clock_tree 0
 
 # LEGALIZE
 # Cells that are neither new nor resized are locked, so that only those move.

@@ -197,8 +197,7 @@ set pass_in_pins [get_ports {fs_in[*] fs_clk fs_rst_n}]
 set pass_out_pins [get_ports {fs_out[*]}]
 set south_pins {}
 foreach port [get_ports *] {
-  set name [get_name $port]
-  if {![string match pix_* $name] && ![string match fs_* $name] && $name ne "core_clk"} {
+  if {![string match pix_* [get_name $port]] && ![string match fs_* [get_name $port]]} {
     lappend south_pins $port
   }
 }
@@ -208,12 +207,6 @@ set_io_pin_constraint -pin_names $pass_in_pins \
   -region [format "left:%.2f-%.2f" [expr {$central_bottom + 20}] [expr {$north_y - 20}]]
 set_io_pin_constraint -pin_names $pass_out_pins \
   -region [format "right:%.2f-%.2f" [expr {$central_bottom + 20}] [expr {$north_y - 20}]]
-# The core clock enters below the gap between the score and map SRAMs, the way into the logic
-# region and up to the central channel, so that its trunk reaches the tile store in the south-west
-# and the read clocks on the far edge of the north-east macro in about the same time.
-set clock_x [expr {$map_left - $selector_gap / 2.0}]
-set_io_pin_constraint -pin_names [get_ports core_clk] \
-  -region [format "bottom:%.2f-%.2f" [expr {$clock_x - 5}] [expr {$clock_x + 5}]]
 set_io_pin_constraint -pin_names $south_pins -region bottom:*
 place_pins -hor_layers met3 -ver_layers met2 -corner_avoidance 40 -min_distance 2 -min_distance_in_tracks
 

@@ -48,11 +48,9 @@ global_route -guide_file $build/5_1_route.guide -congestion_iterations 50 \
 # Routed wires are longer than placed ones: slew and load limits are met again before timing.
 free_test_pins
 estimate_parasitics -global_routing
-hold_clock_tree 1
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin 0.08
-hold_clock_tree 0
 
 # ANTENNAS
 # The SRAM inputs carry a gate area in the LEF copies, so nets into them are repaired too.
@@ -60,9 +58,7 @@ repair_antennas -iterations 5 -ratio_margin 30
 
 # The antenna buffers load the nets that they protect, so slew and load are met once more.
 estimate_parasitics -global_routing
-hold_clock_tree 1
 repair_design -slew_margin 20 -cap_margin 20
-hold_clock_tree 0
 
 # DETAILED ROUTE
 detailed_route -output_drc $build/reports/5_1_route.drc.rpt -droute_end_iter 64 \
