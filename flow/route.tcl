@@ -50,7 +50,7 @@ free_test_pins
 estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.0
-repair_timing -hold -hold_margin 0.08
+repair_timing -hold -hold_margin 0.12
 
 # ANTENNAS
 # The SRAM inputs carry a gate area in the LEF copies, so nets into them are repaired too.

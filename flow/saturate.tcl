@@ -450,8 +450,10 @@ proc anchor {net point} {
 }
 
 # NEW REGISTERS
-# Each flag flop is made as the scan twin of its synthesized cell, clocked from the leaf net of its
-# own bank's sum registers, with the scan enable of that bank.
+# Each flag flop is made as the scan twin of its synthesized cell, with the scan enable of its own
+# bank's sum registers, and clocked from the leaf net of the sum register that the clock reaches
+# last: the flag is set from the widest sum, and the tree's leaves of one bank lie up to 0.6 ns
+# apart at ss.
 set changed [dict create]
 foreach name [concat $sum_registers $new_registers] {
   dict set changed $name 1
@@ -475,7 +477,15 @@ foreach name $new_registers {
   set master [dict get $instance_master $name]
   set twin [$db findMaster [regsub {__df} $master {__sdf}]]
   set inst [odb::dbInst_create $block $twin [db_name $name]]
-  set sample [base_instance [lindex $sum_registers [lsearch -glob $sum_registers "$bank.*"]]]
+  set sample ""
+  set latest -1.0
+  foreach candidate [lsearch -all -inline -glob $sum_registers "$bank.*"] {
+    set arrival [get_property [get_pins [[base_instance $candidate] getName]/CLK] arrival_max_rise]
+    if {$arrival > $latest} {
+      set latest $arrival
+      set sample [base_instance $candidate]
+    }
+  }
   [$inst findITerm CLK] connect [[$sample findITerm CLK] getNet]
   [$inst findITerm SCE] connect [[$sample findITerm SCE] getNet]
   set output [db_name [dict get $instance_pins $name Q]]
@@ -957,9 +967,10 @@ read_extracted_parasitics 5_2_eco
 step_done "routing"
 
 # REPAIR ON EXTRACTED WIRES
-# Slew and load are repaired on the nets that the change touched, with the test pins free so that
-# scan_en nets get buffers too; every other net is held, so that the margin of the repair does not
-# reach the base's own nets. The changed nets are then routed again.
+# Slew, load and setup are repaired on the nets that the change touched, with the test pins free
+# so that scan_en nets get buffers too; every other net is held, so that the margin of the repair
+# does not reach the base's own nets. Setup is repaired by sizing alone, which adds no cell and
+# leaves the frozen clock tree as it is. The changed nets are then routed again.
 proc hold_untouched {state} {
   global block
   set held {}
@@ -974,13 +985,22 @@ proc hold_untouched {state} {
   return $held
 }
 
-for {set round 1} {$round <= 3 && [violations] > $base_violations} {incr round} {
+proc setup_missed {} {
+  with_output_to_variable text {report_worst_slack -max -digits 3}
+  if {![regexp {worst slack max (-?[0-9.]+)} $text -> slack]} {
+    error "saturate: no worst setup slack in '$text'"
+  }
+  expr {$slack < 0}
+}
+
+for {set round 1} {$round <= 3 && ([violations] > $base_violations || [setup_missed])} {incr round} {
   set state [snapshot]
   set round_masters [masters]
   global_route -start_incremental
   free_test_pins
   set held [hold_untouched $before_route]
   repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 0.0 -sequence size -skip_last_gasp
   foreach net $held {
     $net setDoNotTouch 0
   }
