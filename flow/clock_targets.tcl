@@ -18,11 +18,27 @@ foreach path $argv {
   dict set scenes [list [dict get $figures mode] [dict get $figures corner]] $figures
 }
 
+# OPEN TARGETS
+# A target that stands in signoff/pending under its key is printed as open with its figure and
+# does not fail the run; every other miss does.
+set open_targets [dict create]
+if {[file exists signoff/pending]} {
+  set channel [open signoff/pending]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^(clock_[a-z_]+)\s+(.*)$} $line -> key reason]} {
+      dict set open_targets $key $reason
+    }
+  }
+  close $channel
+}
+
 set failures 0
-proc judge {ok text} {
-  global failures
+proc judge {ok text {key ""}} {
+  global failures open_targets
   if {$ok} {
     puts "CLOCKS PASS: $text"
+  } elseif {$key ne "" && [dict exists $open_targets $key]} {
+    puts "CLOCKS OPEN: $text (signoff/pending $key)"
   } else {
     puts "CLOCKS FAIL: $text"
     incr failures
@@ -34,11 +50,11 @@ set scene [list $tree_mode $tree_corner]
 if {[dict exists $scenes $scene clocks $tree_clock]} {
   set tree [dict get $scenes $scene clocks $tree_clock]
   judge [expr {[dict get $tree high] <= $max_insertion}] [format "%s insertion %.3f ns in %s at %s, target %.3f ns at most" \
-    $tree_clock [dict get $tree high] $tree_mode $tree_corner $max_insertion]
+    $tree_clock [dict get $tree high] $tree_mode $tree_corner $max_insertion] clock_insertion
   judge [expr {[dict get $tree skew] <= $max_skew}] [format "%s skew %.3f ns in %s at %s, target %.3f ns at most" \
-    $tree_clock [dict get $tree skew] $tree_mode $tree_corner $max_skew]
+    $tree_clock [dict get $tree skew] $tree_mode $tree_corner $max_skew] clock_skew
   judge [expr {[dict get $tree cells] < $cell_limit}] [format "%s tree cells %d, target fewer than %d" \
-    $tree_clock [dict get $tree cells] $cell_limit]
+    $tree_clock [dict get $tree cells] $cell_limit] clock_cells
 } else {
   foreach figure {insertion skew "tree cells"} {
     judge 0 "$tree_clock $figure not measured in $tree_mode at $tree_corner"

@@ -20,3 +20,13 @@ if {[info exists ::env(CONGESTION_PICTURE)]} {
   save_image -width $::env(PICTURE_WIDTH) {*}$options \
     -display_option [list "Heat Maps/Estimated Congestion (RUDY)" true] $::env(CONGESTION_PICTURE)
 }
+
+# CLOCK TREE
+# The clock nets over the macros and registers, with other nets and the logic gates left out.
+if {[info exists ::env(CLOCK_PICTURE)]} {
+  set clock_options $options
+  foreach control {Nets/Signal Nets/Reset {Nets/Tie off} Nets/Scan Instances/StdCells/Combinational} {
+    lappend clock_options -display_option [list $control false]
+  }
+  save_image -width $::env(PICTURE_WIDTH) {*}$clock_options $::env(CLOCK_PICTURE)
+}
