@@ -241,8 +241,9 @@ doc/twine_lis_layout.png: $(FINAL_DB) flow/picture.tcl
 # FULL SIGN-OFF
 # Both revisions from a clean checkout: the base to GDS, then the saturating revision by its ECO
 # on the base's final database, a release run of the sign-off command on each, and the project's
-# own checks and proofs. The clock-tree runs go on past a failure, so that both layouts are
-# reported. It runs outside CI.
+# own checks and proofs, the equivalence of both final netlists with their RTL, and the clock
+# trees. The clock-tree runs go on past a failure, so that both layouts are reported. It runs
+# outside CI.
 .PHONY: signoff
 signoff:
 	$(MAKE) gds
@@ -250,6 +251,7 @@ signoff:
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --release
 	signoff run signoff/$(SAT_DESIGN).toml -j $(SIGNOFF_JOBS) --release
 	$(MAKE) checks check-cases sat-checks proof proof-case counter-wrap
+	$(MAKE) equiv-final sat-equiv-final equiv-final-case
 	$(MAKE) -k clocks-case clocks sat-clocks
 
 # HAND-OFF
