@@ -8,7 +8,9 @@ their findings. A second review of the unit boundaries added R2-1 to R2-5. The
 fixes are part of Twine-LIS specification and Twine-LIS interface. A read of
 the signed-off base revision (specification, floorplan script, constraints,
 run records and layout picture) added R3-1 to R3-11, which concern closure
-rather than function.
+rather than function. R4-1 to R4-7 record the faults found in the work of
+release 1.1, which gates the SRAM port and register clocks to meet the power
+goal of the specification.
 
 The runs named below are runs of the top-level testbench: the workload run,
 the hazard run, the resets run, and edge-case runs. The accumulator pipeline
@@ -304,3 +306,89 @@ cycles) and one against a read and a write of the same word on one edge.
      - make signoff builds both revisions and runs a release run of the
        sign-off command on each, then the project's checks and proofs.
      - Run record r12: exit 0 in 74 minutes, SIGNOFF PASS on both.
+   * - R4-1
+     - Release 1.0 drew 113.9 mW on the workload (estimate, run record r12)
+       against the specification's 75 mW, and the figure had no breakdown.
+       By group the macros took 90.3 mW, 40.3 of it on clock edges of ports
+       that were selected in at most 9.1% of cycles but clocked in every one.
+     - serious
+     - Power is reported by group, and SRAM port duty is measured on the
+       workload. The clocks of the SRAM ports and of rarely loaded registers
+       are gated (R4-2).
+     - Run record r13 (power by group and port duty, with release 1.0 as the
+       before column).
+   * - R4-2
+     - With port 0 of each SRAM gated on writes alone, a read of the
+       last-written word, with no write between, was compared with the stale
+       write latched by the macro and returned X. The hazard run failed (live
+       stack words read 0) and the workload lost 22 of 12,288 photons.
+     - serious
+     - Port 0 is also clocked on every read, so each read edge latches the
+       current write select, as in release 1.0. 50 register gates on 1,478
+       flops open when their registers load and while the reset is asserted.
+       The workload power is 70.6 mW (estimate), inside the 75 mW goal.
+     - Testbench on the release 1.1 RTL. Port traces of the workload (69,615
+       cycles) and hazard (60,132 cycles) runs equal those of release 1.0's
+       RTL. Bank proof on the gated wrapper (make proof, make proof-case).
+       Run record r13.
+   * - R4-3
+     - The core_clk tree misses the targets of release 1.1 at ss, with an
+       insertion of 5.578 ns against 3.5 ns and a skew of 0.985 ns against
+       0.5 ns (5.593 and 0.995 ns on the saturating layout). The read clock
+       pins of the north-row SRAMs are about 3.8 mm of routed wire from the
+       clock pin and need about 3.3 ns before their clock gate.
+     - serious
+     - None found. The tree builder's own settings, a trunk drawn from the
+       floorplan, and hand-built leaves evened out by delay cells were
+       tried. The flow keeps the builder's tree, with
+       each SRAM port gate beside its macro pin and each row gate at its
+       registers' centre. Both misses stand open in the sign-off pending list
+       with their cause, and Twine-LIS integration notes (Clocks and resets)
+       give the insertion to balance against.
+     - make clocks and sat-clocks, run record r13. Cells (1,283), clock power
+       (6.7 mW) and register clock-pin slew (125 ps) meet their targets.
+   * - R4-4
+     - On the gated base one bank's clock leaves lie up to 0.6 ns apart at
+       ss, and a flag flop on the first sum register's leaf left the flag path
+       of the saturating ECO 0.9 ns short.
+     - serious
+     - Each flag flop takes the leaf of its bank's sum register that the
+       clock reaches last. Setup on the touched nets is repaired by sizing
+       alone, which adds no cell and leaves the frozen tree. The ECO adds 336
+       cells and moves 22 (limit 400).
+     - Run record r13: ECO-stage slack at ss of 1.830 ns on the worst
+       accumulate loop and 0.105 ns on the SRAM write data (estimate), hold
+       +0.074 ns at ff, and the saturating revision's sign-off run.
+   * - R4-5
+     - Sign-off's RTL equivalence check left 94 of 22,771 compare points of
+       the base (92 of the saturating revision) to random cycles: bits 6 to 16
+       of the four banks' weight products (44 points, a 9 x 9 multiply) and
+       bits 5 to 11 of the twelve lane accumulators (50 and 48 points, a
+       five-operand 14-bit sum). Both are hard for SAT sweeping at its
+       conflict limit.
+     - minor
+     - The project's equivalence job proves the whole final netlist of each
+       revision equal to its RTL. Release 1.0's netlists take about 8 s.
+     - make equiv-final and sat-equiv-final. make equiv-final-case shows a
+       spoiled gate in a product cone failing.
+   * - R4-6
+     - The project's checks wrote their output outside the revision's build
+       folder, and no case showed that a missing netlist or DEF fails a
+       check.
+     - minor
+     - The checks write under each revision's build folder, and a missing
+       netlist or DEF fails the check.
+     - make check-cases (missing netlist, missing DEF, and a checkout without
+       the release 1.0 commit for the trace comparison).
+   * - R4-7
+     - The integration notes had no test section. A test program had no chain
+       list or shift setup, and nothing warned that a capture pulse common to
+       core_clk and reg_clk is untimed across the two clocks, whose insertion
+       differs by 4 to 5 ns at ss.
+     - minor
+     - The Test section of Twine-LIS integration notes gives the chains, the
+       shift and capture steps, and the capture rule: one of core_clk and
+       reg_clk is captured at a time, or the 77 flops that take data from the
+       other clock are masked.
+     - make scan-shift (shift through every chain of the final netlist) and
+       shift-mode timing in sign-off. Capture is not simulated.

@@ -121,6 +121,9 @@ registers, and every output is driven from a register.
      -
      -
 
+The core_clk pin stands where it did in release 1.0, at x 1553 on the south
+edge, and the root of its tree is placed beside it at (1567, 35) um.
+
 The inputs are timed with a sky130_fd_sc_hd__buf_4 as driver and the outputs
 with 20 fF of load. A chip that drives harder or loads more must time the port
 paths again with the Liberty models.
@@ -132,17 +135,25 @@ The three clocks are asynchronous to each other, and each has a tree of its
 own, rooted beside its pin. The Liberty models carry the insertion delays
 below in their clock-to-output and setup figures.
 
-=========  ==============  ==============  ==============
-Clock      ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
-=========  ==============  ==============  ==============
-core_clk   4.61 to 5.63    2.52 to 3.08    1.67 to 2.05
-fs_clk     1.93 to 2.21    1.08 to 1.24    0.72 to 0.83
-reg_clk    0.81 to 1.00    0.45 to 0.57    0.31 to 0.39
-=========  ==============  ==============  ==============
+=========  ===============  ===============  ===============
+Clock      ss_100C_1v60     tt_025C_1v80     ff_n40C_1v95
+=========  ===============  ===============  ===============
+core_clk   4.593 to 5.578   2.501 to 3.065   1.653 to 2.033
+fs_clk     2.141 to 2.398   1.188 to 1.345   0.785 to 0.898
+reg_clk    0.549 to 0.704   0.306 to 0.395   0.207 to 0.268
+=========  ===============  ===============  ===============
 
-Insertion delays in ns, from the clock pin to the register clock pins, on the
-base revision's final layout with the 5% derates (run record r11). The
+Insertion delays in ns, from the clock pin to the clock sinks, on the base
+revision's final layout of release 1.1 with the 5% derates (run record r13).
+Note that core_clk's insertion is about 5.6 ns at ss, well above the 3.5 ns
+that release 1.1 aimed at (Twine-LIS specification, Clocking and constraints),
+so the chip must balance its neighbours against the figures above. The
 saturating revision keeps the same tree and adds four sinks to core_clk leaves.
+Its core_clk insertion at ss is 4.598 to 5.593 ns.
+
+The core_clk tree contains the block's 205 clock gates at LANES = 12 (run
+record r13). Of these, 135 were in release 1.0 (stores, lanes and histogram),
+20 are on the SRAM ports and 50 on rarely loaded registers.
 
 Each clock domain has its own active-low reset, asserted asynchronously and
 released through a two-flop synchronizer in the block. The minimum lengths are
@@ -183,13 +194,16 @@ core, and straps that run out to the die edge. The chip connects on met5 (and
 may on met4) over the whole area or at the ring. The met5 straps cross every
 SRAM and join its own met4 ring.
 
-On the sustained workload the block draws 113.9 mW in the base revision and
-114.0 mW in the saturating one at tt (whole sign-off runs of run record r12),
-of which the ten SRAMs take about 90 mW by their typical view. The static drop
-inside the block, fed at its edge, is 7.8 mV (0.44%) on each rail at that
-power, with 5 mW counted for each SRAM. The 3% limit of the specification
-covers the chip's grid and the block's together, since the drops add, so the
-chip's grid may drop at most 2.56% up to the block's edge.
+On the sustained workload the base revision of release 1.1 draws 70.6 mW at
+tt, of which the ten SRAMs take 53.7 mW by their typical views (estimates, run
+record r13). Release 1.0 drew 113.9 mW in the base revision and 114.0 mW in the
+saturating one (run record r12). The specification's limit is 75 mW.
+
+In release 1.0 the static drop inside the block, fed at its edge, was 7.8 mV
+(0.44%) on each rail, with 5 mW counted for each SRAM (run record r12). The 3%
+limit of the specification covers the chip's grid and the block's together,
+since the drops add, so with that drop the chip's grid may drop at most 2.56%
+up to the block's edge.
 
 Keep-outs
 ---------
@@ -311,6 +325,11 @@ The two test pins act as follows:
   gate open through its test enable, and deselects both ports of every SRAM,
   so that shift never changes the arrays. At 0 each gate follows its functional
   enable, which the loaded state sets.
+* From release 1.1 each SRAM port has a clock gate of its own. scan_en opens
+  these gates too, so both ports are clocked during shift with their selects
+  held high, and the arrays keep their contents as in release 1.0. In capture
+  the port gates follow enables from scan-loaded registers, as the selects did
+  in release 1.0. test_mode does not reach any clock gate.
 * test_mode at 1 passes each reset pin straight to its reset tree, past the
   two-flop synchronizer, so the tester sets and clears the resets without a
   clock. A low reset pin therefore clears its flops at once, and the three
@@ -342,11 +361,11 @@ These capture paths are timed:
 * fs_clk shares no path with the other clocks apart from the scan chain.
 
 A capture pulse common to core_clk and reg_clk is thus untimed across them. The
-core_clk tree's insertion is about 4 ns longer than reg_clk's at ss (Clocks and
-resets), so a value launched on reg_clk can reach a core_clk flop before the
-same pulse does. The tester must capture one of the two domains at a time,
-with fs_clk free to go with either, or mask the captures of the 77 flops that
-take data from the other clock:
+core_clk tree's insertion is about 4 to 5 ns longer than reg_clk's at ss
+(Clocks and resets), so a value launched on reg_clk can reach a core_clk flop
+before the same pulse does. The tester must capture one of the two domains at
+a time, with fs_clk free to go with either, or mask the captures of the 77
+flops that take data from the other clock:
 
 * on core_clk, u_regfile.u_req_sync.first_stage, u_regfile.access_we,
   u_regfile.access_addr[9:0] and u_regfile.access_wdata[31:0],
@@ -388,7 +407,7 @@ Revisions
 Software tells the revisions apart by reading ID at address 0x000. Both have the
 same outline, pins, timing budgets and views, so the chip may take either one.
 
-.. list-table:: Sign-off figures of the two revisions (run record r12)
+.. list-table:: Sign-off figures of release 1.0 (run record r12)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -412,7 +431,8 @@ same outline, pins, timing budgets and views, so the chip may take either one.
      - 334 and 8 (limit 400)
 
 The saturating revision's worst setup path is the SRAM write data behind the
-clamp. Its four flag flops are on scan chain 5 (see Test).
+clamp. Its four flag flops are on scan chain 5 (see Test). The sign-off figures
+of release 1.1 are in run record r13. Its ECO adds 336 cells and moves 22.
 
 Estimates
 ---------

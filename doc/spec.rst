@@ -744,14 +744,20 @@ Memories
      - bank writes, clear
      - bank reads, readout reads
 
-Every macro sits behind a wrapper that deselects both ports while scan_en is 1.
-From release 1.1 the wrapper also clocks each port through a clock gate of its
-own (Clocking and constraints).
+Every macro sits behind a wrapper (twine_sram_word for the score and
+accumulator macros, twine_sram_map for the map) that deselects both ports while
+scan_en is 1. From release 1.1 (commit f57688d) the wrapper also clocks each
+port through a clock gate of its own. Port 1 is clocked in a cycle with a read
+(rd_en). Port 0 is clocked in a cycle with a write or a read (wr_en or rd_en),
+because the macro compares every read with the write latched on port 0 (see
+SRAM port clocks in Clocking and constraints).
+
 Port 0 is used only for writes with all four byte masks set. Read data appears
 after the falling edge of the cycle after the address is latched and is
 registered at the next rising edge, in the central channel behind nothing but
 the 2:1 forward select. The macros have typical timing views only, so sign-off
-derates them by 10% and every figure that rests on their timing is an estimate.
+derates them by 10%, and every figure that rests on their timing or power is an
+estimate.
 Their 0.04 ns slew limit on address and mask pins, the last point of their
 tables, is missed at the slow corner even by a 16x buffer beside the pin, so
 every pin of the block, those pins included, is held to 0.5 ns, the views' own
@@ -774,6 +780,11 @@ The RTL is frozen at commit f74f76e, with LANES = 12 and 25,378 cells after
 synthesis. The outline that 45% utilization gives on a 1.6:1 die is then fixed
 at 3430.5 x 2144.1 um (core 3370.5 x 2084.1 um). A later change of the RTL needs
 a reason from a report, a review finding or a failing test.
+
+Release 1.1 changes the RTL for power: the SRAM port clocks and the register
+clock gates (Clocking and constraints). Its port traces on the workload and
+hazard runs equal those of the frozen RTL cycle for cycle, which make takes
+from the history, and it synthesizes to 24,298 cells in the same outline.
 
 
 Floorplan
@@ -910,10 +921,14 @@ clock gate of the block. fs_clk enters on the west edge and reaches only the
 two pass-through stages. reg_clk enters on the south edge and reaches the port
 side of the register block.
 
-Each clock gate is a sky130_fd_sc_hd__sdlclkp behind the twine_clock_gate
-wrapper, with its test enable on scan_en. They come in these groups:
+Clock gates
+~~~~~~~~~~~
 
-.. list-table:: Clock gates
+Each clock gate is a sky130_fd_sc_hd__sdlclkp behind the twine_clock_gate
+wrapper, with its test enable on scan_en. The gates of release 1.0 and the SRAM
+port gates come in these groups:
+
+.. list-table:: Clock gates of the stores, lanes, histogram and SRAM ports
    :header-rows: 1
    :widths: 20 38 14 28
 
@@ -954,106 +969,238 @@ wrapper, with its test enable on scan_en. They come in these groups:
      - 20
      - port 1 on a read, port 0 on a write or a read
 
-Release 1.0 has the first seven groups, 123 + LANES gates, that is 135 at
-LANES = 12. We counted them in its RTL (commit f74f76e) and as sdlclkp cells in
-its final netlist (run record r12). Release 1.1 adds the SRAM port gates
-(commit f57688d), which brings the count to 143 + LANES, 155 at LANES = 12.
+Release 1.1 (commit eef0911) also gates the clocks of 1,478 flops that load
+rarely, with 50 gates. Each gate is open in a cycle in which its registers
+load. Where the registers have an asynchronous reset, the gate is also open
+while the core reset is asserted. A simulator that starts the reset low at time
+zero sees no falling edge on it, so such a register takes its reset value only
+at a clock edge during the reset, and a closed gate would give it none.
 
-Each clock has one balanced tree of clkbuf cells rooted beside its pin. The
-tree builder holds the register clock pins to 150 ps, with four fifths of it as
-its aim, and leaves the trunk to the libraries' pace. core_clk's insertion is
-set by its farthest sinks, about 3.7 mm from the pin along the rows, since the
-balance pads every branch to them. The trees of the closed base layout (run
-record r11; insertion includes the 5% derates, and cells count buffers and
-clock gates):
+.. list-table:: Register clock gates
+   :header-rows: 1
+   :widths: 18 8 8 66
+
+   * - Module
+     - Gates
+     - Flops
+     - Registers
+   * - stack FIFO
+     - 9
+     - 296
+     - eight entries (8 gates of 33 bits) and stk_data (32)
+   * - frame control
+     - 8
+     - 245
+     - frame settings (19), the two decision queue entries (33 each), the
+       five event counters (32 each)
+   * - extractor
+     - 8
+     - 189
+     - decision copy (33), map read address (8), read word (8), word0, word1
+       and word2 (32 each), photon x and y (12), photon counter (32)
+   * - selector with divider
+     - 10
+     - 299
+     - thresholds (18), peak (34), score read address (12), neighbour scores
+       (56), parabola terms (31), offsets (18), decision (33), last-frame
+       registers (57), divider remainder and bits (24), divisor (16)
+   * - readout
+     - 5
+     - 85
+     - stack pass (16), position (12), push data (32), clean pass (16), zero
+       address (9)
+   * - front end
+     - 5
+     - 141
+     - threshold (16), frame half and interval (9), tile origin and frame
+       settings (29), tile write row and data (46), map write address and
+       data (41)
+   * - photon stage
+     - 1
+     - 76
+     - stage outputs
+   * - correlator
+     - 4
+     - 147
+     - lane windows (72, one gate), score position (20), pending score (14),
+       score write address and data (41)
+
+Four groups loaded every cycle in release 1.0 and now load only when their
+value is used: the readout's push data, the correlator's score write address
+and data, the selector's score read address and tags, and the photon stage
+outputs (161 bits). Nothing reads them in between, so the ports and their
+traces are unchanged.
+
+Release 1.0 has 123 + LANES gates, 135 at LANES = 12. We counted them in its
+RTL (commit f74f76e) and as sdlclkp cells in its final netlist (run record
+r12). Release 1.1 adds 20 SRAM port gates and 50 register gates, which brings
+the count to 193 + LANES, 205 at LANES = 12. The final netlist of run record
+r13 has 205 sdlclkp cells.
+
+SRAM port clocks
+~~~~~~~~~~~~~~~~
+
+The macro model, which the testbench and sign-off both use, latches csb, web,
+address and data on each rising edge of a port's clock and acts at the falling
+edge. A read compares its latched address with the write latched on port 0 and
+returns X when they match. A gated edge leaves the values of the last clocked
+edge in place. With port 0 gated on writes alone, a later read of the
+last-written word, with no write between, was compared against that stale
+write and returned X. On the RTL the hazard run failed (live stack words read
+0) and the workload run lost 22 of 12,288 photons.
+
+We therefore clock port 0 on every read as well. Each read edge then latches
+the current write select, as in release 1.0, where both ports were clocked in
+every cycle. An edge with csb high latches the deselect and does nothing, and
+the macro acts only on an edge of its own port clock.
+
+The gate's latch is transparent while CLK is low, takes GATE or SCE, and passes
+CLK while the latched value is high. The enables are registered core_clk
+signals behind a few gates. They change only after a rising edge, while the
+latch is closed, and must settle before the gate's clock rises, which leaves a
+full period less the gate's insertion. The timer checks this as the gate's
+setup, within sign-off's slack check.
+
+In scan shift, scan_en drives SCE and opens every gate, so both ports are
+clocked while the wrapper holds csb high and the arrays keep their contents, as
+in release 1.0. test_mode does not reach the gates, since it only bypasses the
+reset synchronizers. In capture (scan_en at 0) the gates follow enables from
+scan-loaded registers, as csb did in release 1.0.
+
+Clock trees
+~~~~~~~~~~~
+
+Each clock has one balanced tree rooted beside its pin. The tree builder holds
+the register clock pins to 150 ps at tt, sign-off's limit, aiming at four
+fifths of it, and leaves the trunk to the libraries' pace. The flow places each
+SRAM port's gate beside the macro clock pin that it drives, and each register
+gate at the centre of its registers. The tree builder makes the rest. Left to
+placement, the map SRAM's gates went into the front end's region, 1.2 mm from
+their pins.
+
+core_clk's insertion is set by its farthest sinks. The read clock pins of the
+north-row accumulator SRAMs lie on the far edge of the field, about 3.8 mm of
+routed wire from the clock pin on the south edge. A clkbuf_16 stage takes about
+0.45 to 0.55 ns per 800 um at ss, so those sinks alone need about 3.3 ns before
+their clock gate. The balanced tree pads every branch to the slowest, and the
+5% derates alone spread a 5 ns tree by 0.5 ns.
+
+The trees of the release 1.1 base layout follow (make clocks on the final
+layout, run record r13). Insertion includes the 5% derates, skew runs from the
+earliest early-derated arrival to the latest late-derated one, and cells count
+buffers and clock gates.
 
 .. list-table:: Clock trees
    :header-rows: 1
-   :widths: 12 8 16 8 8 20 10 18
+   :widths: 12 14 8 8 15 15 15 13
 
    * - Clock
-     - Corner
      - Root (um)
      - Levels
      - Cells
-     - Insertion (ns)
-     - Skew (ns)
-     - Clock-pin slew (ps)
+     - Insertion at ss (ns)
+     - Insertion at tt (ns)
+     - Insertion at ff (ns)
+     - Skew at ss (ns)
    * - core_clk
-     - ss
-     - (1571, 57)
-     - 18
-     - 1,297
-     - 4.614 to 5.625
-     - 1.011
-     - 245
-   * - core_clk
-     - tt
-     -
-     -
-     -
-     - 2.520 to 3.083
-     - 0.564
-     - 140
-   * - core_clk
-     - ff
-     -
-     -
-     -
-     - 1.673 to 2.046
-     - 0.373
-     - 98
+     - (1567, 35)
+     - 17
+     - 1,283
+     - 4.593 to 5.578
+     - 2.501 to 3.065
+     - 1.653 to 2.033
+     - 0.985
    * - fs_clk
-     - ss
-     - (132, 1480)
-     - 5
-     - 22
-     - 1.930 to 2.209
-     - 0.279
-     - 151
-   * - fs_clk
-     - tt
-     -
-     -
-     -
-     - 1.078 to 1.242
-     - 0.163
-     - 94
-   * - fs_clk
-     - ff
-     -
-     -
-     -
-     - 0.716 to 0.828
-     - 0.112
-     - 69
+     - (49, 1469)
+     - 6
+     - 23
+     - 2.141 to 2.398
+     - 1.188 to 1.345
+     - 0.785 to 0.898
+     - 0.257
    * - reg_clk
-     - ss
-     - (1415, 54)
-     - 3
-     - 7
-     - 0.810 to 0.999
-     - 0.189
-     - 146
-   * - reg_clk
-     - tt
-     -
-     -
-     -
-     - 0.452 to 0.565
-     - 0.114
-     - 94
-   * - reg_clk
-     - ff
-     -
-     -
-     -
-     - 0.306 to 0.387
-     - 0.081
-     - 71
+     - (1452, 52)
+     - 2
+     - 9
+     - 0.549 to 0.704
+     - 0.306 to 0.395
+     - 0.207 to 0.268
+     - 0.155
 
-The clock-pin slew is the flow's reading. Sign-off reads 134.2 ps at tt
-against its 150 ps limit.
+core_clk's skew is 0.565 ns at tt and 0.380 ns at ff. Its register clock pins
+read 125 ps at tt. The saturating layout keeps the tree (1,283 cells), and its
+core_clk insertion at ss is 4.598 to 5.593 ns with a skew of 0.995 ns. The
+core_clk pin has not moved since release 1.0 and the root stands at (1567, 35),
+against (1571, 57) then.
+
+Clock-path slew
+~~~~~~~~~~~~~~~
+
+The constraints of both modes limit the slew on clock paths to 0.45 ns
+(set_max_transition 0.45 -clock_path [all_clocks]). The figure follows from the
+tree as built:
+
+* The register clock pins, held to 150 ps at tt (Clock trees), reach about
+  0.21 to 0.25 ns at ss.
+* The trunk's clkbuf_16 stages reach about 0.30 to 0.35 ns at ss.
+* The repair steps keep a fifth of a limit in hand. At 0.45 ns they leave a
+  trunk stage of up to 0.36 ns as it is.
+
+A limit at the sinks' own 0.25 ns made the repair steps buffer the trunk again
+and broke its balance (trials of run record r13).
+
+make clocks reads the limit from each mode's constraints and measures the slew
+at every pin of every tree, at each corner in both modes. That covers the
+buffers and the clock pins of gates, registers and macros. A gate's enable pins
+are data pins and stay under the 0.5 ns data limit. The worst pin reads
+0.320 ns at ss, and none is over (run record r13).
+
+Tree targets
+~~~~~~~~~~~~
+
+Release 1.1 set targets for the core_clk tree. The insertion and skew targets
+are missed on both layouts. They stand open in the sign-off pending list with
+their figures and cause.
+
+.. list-table:: Tree targets of release 1.1 (run record r13)
+   :header-rows: 1
+   :widths: 36 20 28 16
+
+   * - Target
+     - Limit
+     - Base layout
+     - Result
+   * - core_clk insertion at ss
+     - at most 3.5 ns
+     - 5.578 ns (saturating 5.593 ns)
+     - missed
+   * - core_clk skew at ss
+     - at most 0.5 ns
+     - 0.985 ns (saturating 0.995 ns)
+     - missed
+   * - core_clk tree cells
+     - fewer than 1,297
+     - 1,283
+     - met
+   * - clock network power on the workload
+     - below 8.7 mW
+     - 6.7 mW (estimate)
+     - met
+   * - register clock-pin slew at tt
+     - at most 150 ps
+     - 125 ps
+     - met
+
+The cause of both misses is the insertion of the north-row read clock pins
+(Clock trees). We tried the tree builder's own settings, a trunk drawn from the
+floorplan over the builder's leaves, and a trunk with hand-built leaves evened
+out by delay cells (run record r13). None reached 3.5 ns, so the flow keeps the
+builder's tree with the gate places given above. Integration
+balances against the insertion as built (Twine-LIS integration notes, Clocks
+and resets).
+
+Timing targets and crossings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table:: Timing targets
    :header-rows: 1
@@ -1146,6 +1293,118 @@ adder in its own block with its carry visible. The macros, the pass-through
 stages and the clock tree stay in place. At most 400 cells are added or moved,
 and the new flops go on existing clock leaves and scan chains. Both revisions
 ship because the choice between clamping and wrapping is still open.
+
+The bank and register file RTL (twine_acc_bank, twine_regfile) did not change
+in release 1.1, so the saturating patch applies to it as it is. Two steps of
+the ECO stage changed for the release 1.1 base:
+
+* Each flag flop is clocked from the leaf net of its bank's sum register that
+  the clock reaches last. One bank's leaves lie up to 0.6 ns apart at ss, and
+  the leaf of the first sum register left the flag path 0.9 ns short.
+* Setup on the nets that the ECO touches is repaired by sizing alone. Sizing
+  adds no cell and leaves the frozen tree in place.
+
+.. list-table:: ECO on the release 1.1 base (run record r13)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Value
+   * - cells added and moved (limit 400)
+     - 336 and 22
+   * - cells removed and resized
+     - 18 and 56
+   * - setup slack at ss, accumulate loops of banks 0, 1, 2, 3
+     - 2.180, 1.830, 2.293, 2.579 ns
+   * - setup slack at ss, SRAM write data
+     - 0.105 ns (estimate)
+   * - hold slack at ff
+     - +0.074 ns
+
+These are the ECO stage's own figures. The sign-off figures of both revisions
+are in run record r13.
+
+
+Power
+-----
+
+The specification limits the power of the block on the sustained workload to
+75 mW. Sign-off's power check measures it at tt with the activity of the
+workload run. The SRAMs have typical views only, so every figure in this
+section is an estimate.
+
+In release 1.0 the macros took 90.3 of the 113.9 mW. Of that, 50 mW is the
+5 mW per SRAM that the specification states, and 40.3 mW is the views' energy
+on every clock edge of both ports, which the macros draw whether a port is
+selected or not. Release 1.1 clocks each SRAM port only in the cycles that need
+it and gates the rarely loaded registers (Clocking and constraints). The base
+revision then draws 70.6 mW, and the goal is met.
+
+.. list-table:: Workload power of the base revision (mW, tt)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Group
+     - Release 1.0 (run record r12)
+     - Release 1.1 (run record r13)
+   * - macros
+     - 90.3
+     - 53.7
+   * - clock network
+     - 8.7
+     - 6.7
+   * - registers
+     - 9.0
+     - 4.5
+   * - logic
+     - 5.9
+     - 5.7
+   * - total
+     - 113.9
+     - 70.6
+   * - leakage, within the groups
+     - 0.17
+     - 0.17
+
+The share of workload cycles in which each port is selected (csb low) is the
+same in both releases, and the accumulator figures are the mean over the eight
+macros. In release 1.0 every port was clocked in every cycle.
+In release 1.1 port 0 is clocked on reads as well as writes (SRAM port
+clocks), so port 0 of the accumulator and map SRAMs is clocked in more cycles
+than it is selected.
+
+.. list-table:: SRAM port duty on the workload (run record r13)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - SRAM port
+     - Selected
+     - Clocked, release 1.0
+     - Clocked, release 1.1
+   * - accumulator, port 0
+     - 8.7%
+     - 100%
+     - 11.5%
+   * - accumulator, port 1
+     - 9.1%
+     - 100%
+     - 9.1%
+   * - score, port 0
+     - 2.7%
+     - 100%
+     - 2.7%
+   * - score, port 1
+     - 0.03%
+     - 100%
+     - 0.03%
+   * - map, port 0
+     - 1.1%
+     - 100%
+     - 2.2%
+   * - map, port 1
+     - 1.1%
+     - 100%
+     - 1.1%
 
 
 Sign-off
