@@ -43,15 +43,34 @@ flops = [c for c in cells if c[2].lstrip("\\").startswith(register + "$") and "D
 if len(flops) != 1:
     sys.exit(f"spoil: {len(flops)} flops named {register} in {netlist}")
 net = flops[0][3]["D"]
+held = flops[0][3].get("Q")
 
 # FIRST GATE OF THE CONE
-# Buffers and inverters are passed, because a changed buffer only moves the fault.
-while net in driver and SINGLE_INPUT.match(driver[net][1]):
-    net = driver[net][3]["A"]
+# Buffers and inverters are passed, because a changed buffer only moves the fault, and so is a
+# load-enable multiplexer that takes the register's own output on one input.
+while net in driver:
+    cell_name, pins_of = driver[net][1], driver[net][3]
+    if SINGLE_INPUT.match(cell_name):
+        net = pins_of["A"]
+    elif re.match(r"sky130_fd_sc_hd__mux2i?_\d+$", cell_name) and held in (pins_of.get("A0"), pins_of.get("A1")):
+        net = pins_of["A1"] if pins_of.get("A0") == held else pins_of["A0"]
+    else:
+        break
 if net not in driver:
     sys.exit(f"spoil: no gate drives {net} in the cone of {register}")
 index, cell, instance, connections = driver[net]
 kind = re.match(r"sky130_fd_sc_hd__(\w+?)_\d+$", cell).group(1)
+
+# A multiplexer keeps its cell and takes its two data inputs the other way round.
+if kind in ("mux2", "mux2i"):
+    first, second = connections["A0"], connections["A1"]
+    spoiled = re.sub(r"\.A0\(\s*%s\s*\)" % re.escape(first), ".A0(@SECOND@)", statements[index], count=1)
+    spoiled = re.sub(r"\.A1\(\s*%s\s*\)" % re.escape(second), ".A1(%s)" % first.replace("\\", "\\\\"), spoiled, count=1)
+    statements[index] = spoiled.replace("@SECOND@", second)
+    open(copy, "w").write(";".join(statements))
+    print(f"spoil: {instance} ({cell}) driving {net} of {register} with A0 and A1 swapped")
+    sys.exit(0)
+
 if kind not in SWAPS:
     sys.exit(f"spoil: {instance} ({cell}) in the cone of {register} has no swap")
 
