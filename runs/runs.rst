@@ -24,6 +24,10 @@ r10   hand-off views        views         -           -       -           -     
 r11   hold, slew, trees     GDS           +1.397      0       +0.081      0         0    447,687      r11_paths_slews_trees
 r12   release, base         GDS           +1.397      0       +0.081      0         0    447,687      r12_release_signoff
 r12   release, saturating   ECO, GDS      +0.317      0       +0.047      0         0    449,914      r12_release_signoff
+r13   gated SRAM ports      placement     -           -       -           0         -    -            r13_power_and_clock_trees
+r13   trunk, hand leaves    route         -           -       -           0         0    -            r13_power_and_clock_trees
+r13   register gates, base  GDS           +1.504      0       +0.039      0         0    437,493      r13_power_and_clock_trees
+r13   saturating ECO        ECO, GDS      +0.403      0       +0.040      0         0    439,894      r13_power_and_clock_trees
 ====  ====================  ============  ==========  ======  ==========  ========  ===  ===========  ================
 
 runs/signoff.csv is written by the sign-off command's ``--record`` option in the

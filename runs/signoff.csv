@@ -16,17 +16,17 @@ twine_lis,timed_endpoints,33655
 twine_lis,wire_length_um,2.89103e+06
 twine_lis-sat,bench_frame_cycles,4160
 twine_lis-sat,bench_photons_per_frame,2048
-twine_lis-sat,cell_area_um2,449914
+twine_lis-sat,cell_area_um2,439894
 twine_lis-sat,core_area_um2,7.02042e+06
 twine_lis-sat,die_area_um2,7.35512e+06
-twine_lis-sat,eco_cells,342
+twine_lis-sat,eco_cells,357
 twine_lis-sat,excepted_endpoints,261
 twine_lis-sat,exceptions,18
-twine_lis-sat,hold_slack_ns,0.047145
+twine_lis-sat,hold_slack_ns,0.039767
 twine_lis-sat,max_delays_ns,63.333
 twine_lis-sat,period_ns,13.333
-twine_lis-sat,power_mw,114.035
-twine_lis-sat,setup_slack_ns,0.31746
-twine_lis-sat,synth_cells,26450
-twine_lis-sat,timed_endpoints,33541
-twine_lis-sat,wire_length_um,2.95662e+06
+twine_lis-sat,power_mw,70.7019
+twine_lis-sat,setup_slack_ns,0.402906
+twine_lis-sat,synth_cells,24625
+twine_lis-sat,timed_endpoints,33679
+twine_lis-sat,wire_length_um,2.9302e+06
