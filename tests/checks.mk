@@ -137,7 +137,8 @@ check-cases: $(SRAM_LIBS) $(SRAM_LEFS)
 
 # CLOCK-PATH SLEW CASE
 # The clock trees against copies of both SDCs with the clock-path limit lowered. The case passes
-# only when the clock-path slew line of the clocks target fails.
+# only when the clock-path slew line of the clocks target fails. The layout is read as it stands:
+# the lowered limit must not rebuild it.
 CLOCKS_CASE_DIR = $(CHECK_DIR)/cases/clocks
 
 .PHONY: clocks-case
@@ -150,7 +151,7 @@ clocks-case: tests/cases/lower_clock_slew.sed $(SDC_FUNC) $(SDC_SHIFT)
 	  || { echo "clocks-case: no clock-path limit to lower in the $$mode SDC"; exit 1; }; \
 	done
 	@if $(MAKE) --no-print-directory clocks SDC_FUNC=$(CLOCKS_CASE_DIR)/func.sdc SDC_SHIFT=$(CLOCKS_CASE_DIR)/shift.sdc \
-	  CLOCKS_OUT=$(CLOCKS_CASE_DIR) > $(CLOCKS_CASE_DIR)/clocks.log 2>&1; then \
+	  CLOCKS_OUT=$(CLOCKS_CASE_DIR) -o $(CLOCKS_BUILD)/6_final.odb > $(CLOCKS_CASE_DIR)/clocks.log 2>&1; then \
 	  echo "clocks passes a bad input"; exit 1; fi
 	@grep 'CLOCKS FAIL: clock-path slew' $(CLOCKS_CASE_DIR)/clocks.log \
 	  || { echo "clocks-case: the clock-path slew line does not fail"; tail -5 $(CLOCKS_CASE_DIR)/clocks.log; exit 1; }
