@@ -226,3 +226,29 @@ gated registers' lighter loads.
 
 Not done: capture-mode timing (the test notes give the tester's rule), and a
 power figure at ss (sign-off's power is at tt).
+
+Hand-off views
+--------------
+
+``make handoff THREADS=4`` wrote the views of both 1.1 layouts and read each
+back in a tool that did not write it (6 min 21 s for the two); every read-back
+passed. The flat timing of the final netlist with the standalone SDC and the
+flow's SPEF, and the block's timing models in a wrapper, read (ns):
+
+======================  =================  =================
+Timing                  base               saturating
+======================  =================  =================
+func setup, ss          +1.386             +0.099
+func hold, ff           +0.041             +0.041
+shift setup, ss         +18.052            +18.042
+model setup, ss         +5.201             +5.194
+model hold, ss          +0.548             +0.547
+======================  =================  =================
+
+The flat readings use the flow's own extraction and lie 0.12 and 0.30 ns below
+sign-off's on the core clock. A first run of the views read -1.885 ns of setup
+on the base: the bad-input case of the clock report had rebuilt the base
+layout under its lowered clock-path limit, and the repair steps had stretched
+the tree to 40 levels. The case now reads the layout as it stands (commit
+9cf83bc); the layout was rebuilt from its own constraints, with the same tree
+figures as the signed-off one, and the views written again.
