@@ -199,11 +199,11 @@ tt, of which the ten SRAMs take 53.7 mW by their typical views (estimates, run
 record r13). Release 1.0 drew 113.9 mW in the base revision and 114.0 mW in the
 saturating one (run record r12). The specification's limit is 75 mW.
 
-In release 1.0 the static drop inside the block, fed at its edge, was 7.8 mV
-(0.44%) on each rail, with 5 mW counted for each SRAM (run record r12). The 3%
-limit of the specification covers the chip's grid and the block's together,
-since the drops add, so with that drop the chip's grid may drop at most 2.56%
-up to the block's edge.
+In release 1.1 the static drop inside the block, fed at its edge, is 4.8 mV
+(0.27%) on each rail, with 5 mW counted for each SRAM (run record r13; 7.8 mV,
+0.44%, in release 1.0). The 3% limit of the specification covers the chip's grid
+and the block's together, since the drops add, so with that drop the chip's
+grid may drop at most 2.73% up to the block's edge.
 
 Keep-outs
 ---------
@@ -371,7 +371,7 @@ flops that take data from the other clock:
   u_regfile.access_addr[9:0] and u_regfile.access_wdata[31:0],
 * on reg_clk, u_regport.u_ack_sync.first_stage and u_regport.reg_rdata[31:0].
 
-.. list-table:: Shift mode slack of release 1.0 (release sign-off runs of run record r12)
+.. list-table:: Shift mode slack of release 1.1 (sign-off runs of run record r13)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -379,11 +379,11 @@ flops that take data from the other clock:
      - Base
      - Saturating
    * - setup, ss_100C_1v60
-     - +18.263 ns
-     - +18.263 ns
+     - +17.962 ns
+     - +17.950 ns
    * - hold, ff_n40C_1v95
-     - +0.081 ns
-     - +0.047 ns
+     - +0.039 ns
+     - +0.040 ns
 
 Revisions
 ---------
@@ -407,7 +407,7 @@ Revisions
 Software tells the revisions apart by reading ID at address 0x000. Both have the
 same outline, pins, timing budgets and views, so the chip may take either one.
 
-.. list-table:: Sign-off figures of release 1.0 (run record r12)
+.. list-table:: Sign-off figures of release 1.1 (run record r13; release 1.0's, r12, in brackets)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -415,24 +415,27 @@ same outline, pins, timing budgets and views, so the chip may take either one.
      - Base
      - Saturating
    * - setup slack, func at ss_100C_1v60
-     - +1.397 ns
-     - +0.317 ns
+     - +1.504 ns (+1.397)
+     - +0.403 ns (+0.317)
    * - hold slack, func at ff_n40C_1v95
-     - +0.081 ns
-     - +0.047 ns
+     - +0.039 ns (+0.081)
+     - +0.040 ns (+0.047)
    * - register clock-pin slew at tt
-     - 134.2 ps
-     - 140.4 ps
+     - 125.6 ps (134.2)
+     - 128.6 ps (140.4)
    * - port register skew
-     - 0.229 ns
-     - 0.255 ns
+     - 0.231 ns (0.229)
+     - 0.227 ns (0.255)
+   * - workload power (estimate)
+     - 70.6 mW (113.9)
+     - 70.7 mW (114.0)
    * - cells added and moved by the ECO
      -
-     - 334 and 8 (limit 400)
+     - 335 and 22 (334 and 8; limit 400)
 
-The saturating revision's worst setup path is the SRAM write data behind the
-clamp. Its four flag flops are on scan chain 5 (see Test). The sign-off figures
-of release 1.1 are in run record r13. Its ECO adds 336 cells and moves 22.
+The saturating revision's worst setup path is the flag flop of bank 3 and the
+SRAM write data behind the clamp. Its four flag flops are on scan chain 5 (see
+Test).
 
 Estimates
 ---------
