@@ -433,8 +433,8 @@ same outline, pins, timing budgets and views, so the chip may take either one.
      -
      - 335 and 22 (334 and 8; limit 400)
 
-The saturating revision's worst setup path is the flag flop of bank 3 and the
-SRAM write data behind the clamp. Its four flag flops are on scan chain 5 (see
+The saturating revision's worst setup path is bank 0's SRAM write data behind
+the clamp. Its four flag flops are on scan chain 5 (see
 Test).
 
 Estimates
