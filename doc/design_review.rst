@@ -361,14 +361,16 @@ cycles) and one against a read and a write of the same word on one edge.
        +0.074 ns at ff, and the saturating revision's sign-off run.
    * - R4-5
      - Sign-off's RTL equivalence check left 94 of 22,771 compare points of
-       the base (92 of the saturating revision) to random cycles: bits 6 to 16
+       the base (92 of the saturating revision) to random cycles in release
+       1.0, and 94 of 22,791 and 89 of 22,803 in release 1.1: bits 6 to 16
        of the four banks' weight products (44 points, a 9 x 9 multiply) and
        bits 5 to 11 of the twelve lane accumulators (50 and 48 points, a
        five-operand 14-bit sum). Both are hard for SAT sweeping at its
        conflict limit.
      - minor
      - The project's equivalence job proves the whole final netlist of each
-       revision equal to its RTL. Release 1.0's netlists take about 8 s.
+       revision equal to its RTL, about 8 s each on release 1.0's and on
+       release 1.1's netlists.
      - make equiv-final and sat-equiv-final. make equiv-final-case shows a
        spoiled gate in a product cone failing.
    * - R4-6

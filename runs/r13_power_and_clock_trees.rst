@@ -252,3 +252,20 @@ layout under its lowered clock-path limit, and the repair steps had stretched
 the tree to 40 levels. The case now reads the layout as it stands (commit
 9cf83bc); the layout was rebuilt from its own constraints, with the same tree
 figures as the signed-off one, and the views written again.
+
+Release run
+-----------
+
+We ran ``make signoff`` once, as a single command, in a fresh clone of commit
+9cf83bc with ``build/`` linked to an empty cache folder. It built both
+revisions, gave SIGNOFF PASS in a release run on each (30 checks on the base
+and 31 on the saturating revision, the record check holding both to
+runs/signoff.csv), ran the project's checks, proofs, equivalence jobs and clock
+reports, and ended with exit 0 after 3,890 s (65 minutes). The figures equal
+those of the recorded runs above; the lines are in
+excerpts/r13_release_checks.txt. Sign-off's RTL check left 94 of 22,791
+compare points of the base and 89 of 22,803 of the saturating revision to
+random cycles (the weight products and lane sums); the project's equivalence
+job proved both final netlists whole in 6 s each, and failed the spoiled
+product in 67 s. A first clone of 602056c was stopped before its end, when the
+clock report's bad-input case was found to rebuild the layout.
