@@ -10,7 +10,11 @@ the signed-off base revision (specification, floorplan script, constraints,
 run records and layout picture) added R3-1 to R3-11, which concern closure
 rather than function. R4-1 to R4-7 record the faults found in the work of
 release 1.1, which gates the SRAM port and register clocks to meet the power
-goal of the specification.
+goal of the specification. Release 1.2 adds spare cells, decap and a metal
+revision, and makes one change in metal only. R5-1 to R5-8 are the findings of
+the review of its plan, and R6-1 to R6-10 those of a reviewer who had no part
+in the specification's sections for it and was given only the requirements
+and those sections.
 
 The runs named below are runs of the top-level testbench: the workload run,
 the hazard run, the resets run, and edge-case runs. The accumulator pipeline
@@ -394,3 +398,154 @@ cycles) and one against a read and a write of the same word on one edge.
        other clock are masked.
      - make scan-shift (shift through every chain of the final netlist) and
        shift-mode timing in sign-off. Capture is not simulated.
+   * - R5-1
+     - The kit's merged LEF gives decap_3 to decap_12 CLASS CORE, so the
+       saturating ECO's filler removal keeps decap placed in the fill, and
+       the free sites beside each bank's sum registers would be taken.
+       Decap added after routing can also break spacing to wires.
+     - serious
+     - Decap is inserted before detailed routing, with blockages over a window
+       40 um around each bank's sum registers. The saturating ECO removes any
+       decap in that window by master name and fails if decap elsewhere
+       changed.
+     - The saturating ECO on the release 1.2 base places and routes all its
+       cells (run record r14), and DRC at sign-off.
+   * - R5-2
+     - dont_touch on a spare flop stops the tree builder, while free spares
+       are resized by repair, and ties without dont_touch are rebuilt one per
+       load by tie repair.
+     - serious
+     - Spare gates, buffers, diodes and ties are dont_touch from creation,
+       spare flops from the end of the tree stage. A check at every saved
+       stage fails if a spare changed master, place or orientation, or is
+       missing.
+     - The spare check in every stage log, and make spare-check-case, which
+       moves one spare in a copy of a routed database and sees the check fail.
+   * - R5-3
+     - A new net from the register file to bank 0 or 3 runs about 1 mm on
+       met3, far beyond the antenna ratio of a gate input, and a metal change
+       cannot add a diode.
+     - serious
+     - Stations at the ends of the vertical and central channels, every long
+       run ends on a spare buffer input with a spare diode of that group, and
+       the metal stage fails on any antenna violation.
+     - The metal stage's antenna check and sign-off's antenna check on metal
+       revision 1.
+   * - R5-4
+     - Spare flops on core_clk alone leave no usable flop for a change in the
+       register port.
+     - minor
+     - The register port's group has its flops on reg_clk. The pass-through
+       has none.
+     - Spare table by region and clock in Twine-LIS specification (Spare
+       cells).
+   * - R5-5
+     - A tie cell abutting o21ai_0 or and3_1 breaks npc.2, and fixed spare
+       groups are not padded by the placer.
+     - minor
+     - A placement blockage of one site on each side of every spare tie cell.
+     - DRC at sign-off on all three layouts.
+   * - R5-6
+     - Routing the touched nets again lets the router move neighbours, and the
+       saturating revision has 0.04 ns of hold margin at ff with no way to add
+       a hold cell.
+     - minor
+     - Every untouched net is dont_touch with a fixed wire type while the
+       touched nets are routed, and a comparison of the two DEFs fails if any
+       untouched net's wiring changed.
+     - make m1-final (held-net comparison) and hold at ff of metal revision 1
+       against the saturating revision in run record r14.
+   * - R5-7
+     - A clear placed behind the set term lengthens the saturating revision's
+       worst path.
+     - minor
+     - The clear gates the flag where it enters its own next state.
+     - Setup slack of the flag flops in run record r14.
+   * - R5-8
+     - "Metal revision 0 in release 1.2's layouts" contradicted metal revision
+       1.
+     - minor
+     - The field is 0 in the base and saturating layouts and 1 in metal
+       revision 1.
+     - ID reads in the benches of all three revisions.
+   * - R6-1
+     - A flag flop on a gated clock leaf, or a flag held through a second
+       feedback gate, would leave a clear unseen, and metal cannot fix either.
+     - serious
+     - The flag flops are on the sum registers' leaves, which no clock gate
+       drives, and every gate of the flag's next state that reads the flag,
+       also through repair buffers, is found by tracing the D cone and moved
+       to the gated flag.
+     - The sat_clear run clears a flag with the pipeline idle, the
+       equivalence job of metal revision 1, and the stage log listing each
+       moved load.
+   * - R6-2
+     - A write strobe that stayed high for several cycles would clear a flag
+       set on its first edge, and a decode of fewer address bits than the RTL
+       compares would alias.
+     - serious
+     - The strobe is decoded from the pending, write and all ten address
+       bits as the RTL compares them, and pending is high for exactly one
+       core_clk cycle a write (Twine-LIS interface, Status).
+     - The equivalence job of metal revision 1 and the sat_clear run.
+   * - R6-3
+     - "Metal only" and the frozen layers were not defined, so a check on the
+       DEF alone could miss a change below met1.
+     - serious
+     - li1 and every layer below it, via4 and met5 must not differ; mcon,
+       met1 to met4 and via to via3 may. A new connection lands on a li1 pin
+       through a new mcon.
+     - make gds-compare, with a case of one moved cell that fails, and the
+       frozen base layers in sign-off.
+   * - R6-4
+     - The new nets cross channels that are already busy, and every other net
+       is held.
+     - serious
+     - Accepted as a risk of the layout, tried on the routed saturating
+       revision of every trial base. No routing tracks are reserved.
+     - The metal stage's route, DRC and held-net comparison in run record r14.
+   * - R6-5
+     - New wires couple to held neighbours and can take hold margin where no
+       hold cell can be added.
+     - serious
+     - Every group has a delay buffer for a later hold fix, and hold of metal
+       revision 1 is compared with the saturating revision's at ff.
+     - Sign-off of metal revision 1 and the hold comparison in run record r14.
+   * - R6-6
+     - Spare flops with RESET_B tied low would sit in reset and break their
+       chains.
+     - serious
+     - RESET_B and the OR-AND gates' B1 are tied high, all else low.
+     - make scan-shift on all three final netlists.
+   * - R6-7
+     - The free site beside a spare tie cell was not held, and one tie drives
+       up to 47 inputs.
+     - minor
+     - Placement blockages hold the sites. The SDC and the Liberty set no
+       fanout limit, and a group spans about 60 um, so one tie a group is
+       kept.
+     - DRC and the electrical check at sign-off.
+   * - R6-8
+     - Stations were not placed where a vertical channel meets the central
+       channel, and the register file's groups were too small for the
+       change.
+     - minor
+     - Each vertical channel has a station at its south mouth and at the
+       crossing, and the group at the access registers holds a whole register
+       decode.
+     - The metal stage's route report, which lists each hop.
+   * - R6-9
+     - The STATUS text and the outcome table disagreed on reads, a register
+       reset during a clearing write had no outcome, and REVISION was defined
+       by netlists.
+     - minor
+     - The read rule is the outcome row alone, a row covers the register
+       reset, and REVISION tells the base from the saturating revision.
+     - The sat_clear run's resets case.
+   * - R6-10
+     - A spare removed by a repair would not be found by a check of the spares
+       present, and the decap count after the saturating ECO was not checked.
+     - minor
+     - The spare check compares the list both ways, and the saturating ECO
+       fails if decap outside the windows changed.
+     - make spare-check-case and the saturating ECO log.

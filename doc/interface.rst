@@ -329,8 +329,8 @@ and writes to them are ignored. Writes to read-only registers are ignored.
      - ID
      - RO
      - 0x544C0001
-     - block and revision: 0x544C0001 in the base revision, 0x544C0002 in
-       the saturating one
+     - [31:16] block (0x544C), [15:8] METAL_REVISION, [7:0] REVISION
+       (see Identification)
    * - 0x001
      - CONTROL
      - RW
@@ -347,7 +347,9 @@ and writes to them are ignored. Writes to read-only registers are ignored.
      - RO, W1C
      - 0x00000001
      - [0] STOPPED (RO), [1] CLEAR_BUSY (RO), [2] TEMPLATE_ERROR (sticky,
-       write 1 to clear), [7:4] SAT_FLAGS (read 0 in the base revision)
+       write 1 to clear), [7:4] SAT_FLAGS (sticky, read 0 in the base
+       revision, write 1 to clear in metal revision 1 of the saturating
+       revision)
    * - 0x004
      - PHOTON_THRESHOLD
      - RW
@@ -429,6 +431,35 @@ and writes to them are ignored. Writes to read-only registers are ignored.
      - not reset
      - word k of row r at 0x040 + 4r + k, k = 0 to 2
 
+Identification
+~~~~~~~~~~~~~~
+
+ID tells software which layout it talks to. REVISION is set in the RTL and
+tells the base revision from the saturating one. METAL_REVISION counts the
+changes made in the metal layers alone on a revision's layout. Each of its bits
+is driven by a tie cell of its own, so a metal change can rewrite it.
+
+.. list-table:: ID values
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Layout
+     - REVISION
+     - METAL_REVISION
+     - ID
+   * - base
+     - 0x01
+     - 0x00
+     - 0x544C0001
+   * - saturating
+     - 0x02
+     - 0x00
+     - 0x544C0002
+   * - saturating, metal revision 1
+     - 0x02
+     - 0x01
+     - 0x544C0102
+
 Configuration
 ~~~~~~~~~~~~~
 
@@ -460,7 +491,15 @@ Bit 4 + b is set by an update of bank b whose sum would pass 2^32 - 1, on the
 edge that writes the clamped word, and stays set. Every zero write of a stack
 clear clears all four, so they read 0 once CLEAR_BUSY reads 0 after
 CLEAR_STACK. A core reset clears them, and a register reset alone leaves them.
-Writes to bits 7:4 are ignored.
+In the base and saturating layouts, writes to bits 7:4 are ignored.
+
+In metal revision 1 of the saturating revision, SAT_FLAGS are write-one-to-clear.
+A STATUS write with bit 4 + b at 1 clears flag b on the core_clk edge that
+carries out the write, which is the edge that clears TEMPLATE_ERROR. Flags
+whose bits are written 0 keep their value. A saturating update of bank b on
+that same edge leaves flag b set, so that no saturation goes unseen, and a
+zero write of a stack clear on that edge clears it as before. A write is
+carried out on exactly one core_clk edge, so one write clears a flag once.
 
 Counters
 ~~~~~~~~
@@ -638,6 +677,23 @@ below. "Order free" means that either order can happen and both are correct.
      - Order free. The update is counted or lost.
    * - register read and a counter, histogram or status update
      - Order free. The read returns the value before or after the update.
+   * - SAT_FLAGS bit b written 1 and a saturating update of bank b on one
+       edge (metal revision 1)
+     - Flag b is set after the edge. The update is never lost.
+   * - SAT_FLAGS written 1 during a stack clear (metal revision 1)
+     - The flags are 0 once CLEAR_BUSY reads 0, as without the write. A
+       saturating update between two zero writes may set a flag, and the
+       next zero write clears it again.
+   * - SAT_FLAGS bit written 1 while that flag is 0 (metal revision 1)
+     - No effect. The flag stays 0, and flags whose bits are written 0 keep
+       their value.
+   * - register reset while a STATUS write that clears flags is in flight
+       (metal revision 1)
+     - The write is carried out whole or not at all (Resets at the ports).
+       The flags are cleared only if it is carried out. The register reset
+       itself leaves them.
+   * - SAT_FLAGS read and a saturating update on one edge
+     - Order free. The read returns the flag before or after it is set.
    * - TEMPLATE_ERROR cleared and a new template error
      - Cannot meet, since both are register accesses and only one is
        outstanding.

@@ -1325,6 +1325,258 @@ These are the ECO stage's own figures. The sign-off figures of both revisions
 are in run record r13.
 
 
+Metal-fix readiness
+-------------------
+
+A block that integration already holds must take a late fix in the metal masks
+alone. Release 1.2 therefore places spare cells, puts decoupling capacitance
+into the fill and makes the metal revision a field of ID. The saturating
+revision then takes one functional change in metal only (Metal revision 1).
+
+Spare cells
+~~~~~~~~~~~
+
+The spare plan is sized from three changes that a metal fix must be able to
+absorb, each placed where the specification's late changes land.
+
+.. list-table:: Changes the spares must absorb
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Change
+     - Cells
+     - Where
+   * - a few gates on a decode or a status bit (a write-one-to-clear of one
+       register: a zero test of eight address bits, two bits, the write
+       strobe and one gate a bit)
+     - about 10 two-input gates and an inverter
+     - register file
+   * - a register bit with its write and read path
+     - a scan flop with reset, a MUX2 for the load, an AND-OR into the read
+       multiplexer, an inverter
+     - register file, frame control and selector, extractor, banks
+   * - a net across the macro field between the register file and the banks
+     - a buffer at each end of a run of at most about 1 mm and a diode where
+       the run ends on a gate
+     - along the vertical channels and the central channel
+
+Two kinds of group are placed. A full group holds the cells of the first two
+changes once over. A channel station holds buffers and diodes for four nets
+side by side, which a write-one-to-clear of the four banks' flags needs, and a
+few gates.
+
+.. list-table:: Contents of a spare group
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Cell
+     - Full group
+     - Channel station
+   * - sdfrtp_1 (scan flop with reset)
+     - 2
+     - 0
+   * - nand2_1
+     - 4
+     - 1
+   * - nor2_1
+     - 4
+     - 1
+   * - inv_2
+     - 2
+     - 1
+   * - mux2_1
+     - 2
+     - 0
+   * - a21o_1 (AND-OR, B1 tied low: an AND2)
+     - 2
+     - 0
+   * - o21a_1 (OR-AND, B1 tied high: an OR2)
+     - 2
+     - 0
+   * - xor2_1, xnor2_1
+     - 1, 1
+     - 0
+   * - buf_8
+     - 2
+     - 4
+   * - dlygate4sd3_1 (delay buffer for a hold fix)
+     - 1
+     - 1
+   * - diode_2
+     - 4
+     - 4
+   * - conb_1 (tie)
+     - 1
+     - 1
+   * - cells
+     - 28
+     - 13
+
+The group at the register file's access registers is a decode group. It holds
+a whole register decode and the start of four nets across the field: 8 NAND2,
+8 NOR2, 4 inverters, 4 AND-OR gates and 4 buffers, with the rest as in a full
+group, 42 cells in all. A buf_8 drives about 2 mm of met3 at ss within the
+clock-path slew limit of 0.45 ns, so it can carry a net from one station to
+the next. The a21o and
+o21a are tied so that they serve as AND2 and OR2 without a change to their
+third input.
+
+.. list-table:: Spare groups by region
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Region
+     - Full groups
+     - Stations
+     - Clock of the spare flops
+   * - register file (one decode group)
+     - 2
+     - 0
+     - core_clk
+   * - register port
+     - 1
+     - 0
+     - reg_clk
+   * - frame control and selector
+     - 2
+     - 0
+     - core_clk
+   * - extractor
+     - 1
+     - 0
+     - core_clk
+   * - bank pipelines, central channel
+     - 4
+     - 0
+     - core_clk
+   * - front end
+     - 2
+     - 0
+     - core_clk
+   * - correlator and template store
+     - 2
+     - 0
+     - core_clk
+   * - tile store
+     - 1
+     - 0
+     - core_clk
+   * - histogram
+     - 1
+     - 0
+     - core_clk
+   * - readout and stack FIFO
+     - 1
+     - 0
+     - core_clk
+   * - photon stage
+     - 1
+     - 0
+     - core_clk
+   * - central channel ends, vertical channel mouths
+     - 0
+     - 8
+     - none
+   * - total
+     - 18 (518 cells)
+     - 8 (104 cells)
+     - 36 flops
+
+The 622 spare cells are 1.7% of the 37,199 placed cells of release 1.1, tap,
+decap and fill cells left out. The pass-through gets no spare flop, since its two
+stages are fixed by the neighbouring blocks.
+
+Each full group stands at the centre of its region's registers, found by
+query from the register names after the first global placement, and moved to
+the nearest free rows. A bank's group stands beside its sum registers, outside
+the window that the saturating ECO needs. The stations stand at both ends of
+the central channel and at both ends of each vertical channel, so that no run
+between a group and the next is longer than about 1 mm. A vertical channel's
+stations stand at its south mouth and where it meets the central channel. A
+net from the register file to bank 0 or bank 3 then passes two stations and
+ends on the buffers of the bank's own group.
+
+The spares are placed by script after the first global placement, legalized
+in free rows, fixed and named spare_*. Every input is tied to the group's
+tie cell, which has a free site on each side held by a placement blockage
+(npc.2). Inputs are tied low, except that the OR-AND gates' B1 and the flops'
+RESET_B are tied high, so no spare flop is held in reset. Outputs are open.
+The flops take D from the tie cell, scan_en on SCE, and their clock
+from the clock root of their region (core_clk, or reg_clk in the register
+port), so the tree builder puts each on an ungated leaf and a metal change
+that uses one adds no sink. The flops are stitched into their region's chain
+with the rest.
+
+Spare gates, buffers, diodes and ties are dont_touch from their creation, so
+no repair step resizes, removes or rebuilds them. Spare flops become
+dont_touch once the clock tree is built, since a dont_touch flop would stop the
+tree builder. After each stage a flow check compares every spare_* cell's
+master, place and orientation with the list written when they were made, and
+stops the flow on any change.
+
+Decoupling capacitance
+~~~~~~~~~~~~~~~~~~~~~~
+
+Decap cells are inserted after global routing and before detailed routing,
+where the power grid analysis finds the largest drops, and filler cells fill
+the rest after routing. The kit's merged LEF gives the decap cells CLASS CORE,
+so an ECO's removal of fillers keeps them. The free sites around each bank's
+sum registers are kept free of decap, in a window 40 um beyond the registers'
+bounding box, because the saturating ECO places its clamp and flag cells
+there. The saturating ECO stage removes decap by master name inside that
+window if it still finds any, and fills again before its detailed route. A
+metal change leaves every decap and filler cell in place.
+
+Metal revision field
+~~~~~~~~~~~~~~~~~~~~
+
+ID[15:8] is the metal revision (Twine-LIS interface, Identification). Each bit
+comes from its own tie cell in the register file, instantiated in the RTL
+behind a wrapper. The RTL selects the tie cell's HI or LO output, synthesis
+keeps the cell, and the layout holds it dont_touch from the floorplan on. A
+metal change moves a bit's load from one output of its tie cell to the other.
+The field is 0 in the base and saturating layouts and 1 in metal revision 1.
+
+Metal revision 1
+~~~~~~~~~~~~~~~~
+
+The saturating revision's flags become write-one-to-clear (Twine-LIS
+interface, Status). The change is an RTL patch on top of the saturating patch
+and a bench patch with its tests. In the netlist it is:
+
+* the write strobe of STATUS, decoded anew from the access registers of the
+  register file (the pending and write bits and all ten address bits, as the
+  RTL compares them). The pending bit is high for exactly one core_clk cycle
+  a write, so the strobe clears once,
+* for each bank b, a NAND of that strobe and access data bit 4 + b, which is
+  the clear of flag b, active low,
+* for each bank b, an AND of flag b and its active-low clear, which replaces
+  the flag's own output at the gate of the flag's next state that holds the
+  flag.
+
+The clear so acts on the hold path of the flag. The set term, the saturating
+revision's worst path, keeps its gates, and a set on the edge of the clear
+wins. The four clear nets run from the register file to the banks through the
+stations of the vertical and central channels.
+
+The change is made by a stage script on the saturating revision's final routed
+database. It builds the logic from spare cells only, reconnects their tied
+inputs, moves the tie connection of ID bit 8 from LO to HI, and routes the
+touched nets again. Every other net is held dont_touch, so the router routes
+around it and moves none of its wire. The stage adds, removes, moves and
+resizes no cell, fails if any untouched net's wiring changed, and fails on an
+antenna violation. A long run is protected by ending it on a spare buffer
+input and by connecting a spare diode of the group where it ends, since no
+diode can be added.
+
+The saturating revision has 0.04 ns of hold margin at ff, and no hold buffer
+can be added. The new nets are long and start at registers of the register
+file, so hold on them is not at risk. Other wires do not move, but the new
+wires couple to their neighbours, so hold is compared endpoint by endpoint
+between the saturating revision and metal revision 1 at ff. Should a later
+change need a hold fix, each group has a delay buffer.
+
+
 Power
 -----
 
@@ -1423,8 +1675,12 @@ Sign-off
    * - base revision
      - signoff/twine_lis.toml
    * - saturating revision
-     - signoff/twine_lis_sat.toml, same limits, with a frozen table and its
-       own targets
+     - signoff/twine_lis_sat.toml, same limits, starting from the base's final
+       DEF (an ECO on all layers, at most 400 cells added or moved)
+   * - saturating revision, metal revision 1
+     - signoff/twine_lis_sat_m1.toml, same limits, starting from the
+       saturating revision's final DEF, with base layers, ports, pins, pin
+       order, outline and clock tree frozen, and no cell added or moved
    * - modes
      - func, shift
    * - corners
