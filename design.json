@@ -4,6 +4,7 @@
     "rtl/twine_reset_sync.v",
     "rtl/twine_sync.v",
     "rtl/twine_clock_gate.v",
+    "rtl/twine_metal_revision.v",
     "rtl/twine_sram_map.v",
     "rtl/twine_sram_word.v",
     "rtl/twine_fs_stage.v",

@@ -80,6 +80,15 @@ module twine_regfile (
 
   localparam [4:0] TILE_ORIGIN_MAX = 5'd24;
 
+  // METAL REVISION
+  wire [7:0] metal_revision;
+
+  twine_metal_revision #(
+    .VALUE (8'h00)
+  ) u_metal_revision (
+    .revision (metal_revision)
+  );
+
   // REQUEST SYNCHRONIZER
   wire req_sync;
 
@@ -226,7 +235,7 @@ module twine_regfile (
     end else begin
       case (access_addr)
         ADDR_ID: begin
-          read_value = ID_VALUE;
+          read_value = {ID_VALUE[31:16], metal_revision, ID_VALUE[7:0]};
         end
         ADDR_CONTROL: begin
           read_value[0] = cfg_run;
