@@ -92,4 +92,11 @@ clock_tree_synthesis \
 repair_clock_nets
 detailed_placement
 
+# The spare flops now hang on their leaves and are kept from every later repair.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match "spare_*" [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 save_stage 4_1_cts

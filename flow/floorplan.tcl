@@ -13,6 +13,15 @@ link_design $design
 set block [ord::get_db_block]
 set db [ord::get_db]
 set units [$block getDbUnitsPerMicron]
+file delete $build/spares.txt
+
+# METAL REVISION TIES
+# Each bit of the metal revision keeps its own tie cell, which tie repair would otherwise rebuild.
+foreach inst [$block getInsts] {
+  if {[string match "u_regfile.u_metal_revision.*" [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 
 # OUTLINE
 # The outline was fixed at RTL freeze, when 45% utilization of cells, taps and macros gave this

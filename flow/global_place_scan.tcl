@@ -6,6 +6,7 @@ open_stage 2_floorplan
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_placement -density 0.55
 
+source flow/spares.tcl
 source flow/scan_stitch.tcl
 global_connect
 

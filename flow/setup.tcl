@@ -133,6 +133,18 @@ proc free_test_pins {} {
   }
 }
 
+# The SDC picks the reference register of each port budget when it is read, and open_stage reads
+# it before any scene or wire exists. The register picked then lay 0.03 ns (ff) to 0.12 ns (ss)
+# after the mean arrival that sign-off finds on its extraction. Behind the tree a stage therefore
+# reads the SDC again once its wires are estimated or extracted, and frees the test pins only after
+# that, because the SDC holds them again.
+proc reread_constraints {} {
+  global modes
+  dict for {mode sdc} $modes {
+    read_sdc -mode $mode $sdc
+  }
+}
+
 # STAGES
 # Behind the clock tree the port budgets count from the tree's mean arrival, which the SDC reads
 # once clock_tree_built is set.
@@ -144,8 +156,13 @@ proc open_stage {name {tree_built 0}} {
   read_constraints
 }
 
+source flow/check_spares.tcl
+
 proc save_stage {name} {
   global build
+  if {[file exists $build/spares.txt]} {
+    check_spares $build/spares.txt
+  }
   write_db $build/$name.odb
   write_def $build/$name.def
 }
