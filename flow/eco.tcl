@@ -9,14 +9,23 @@ read_extracted_parasitics 5_2_eco
 free_test_pins
 
 # REPAIR
-# The extraction here reads slews a few percent above sign-off's, so a smaller margin than at
-# global route is enough.
+# The extraction here reads slews a few percent above sign-off's, but the nets routed again after
+# the repair can come out longer, which left four pins up to 0.556 ns against the 0.5 ns limit
+# with a margin of 10%, so the margin is that of global route.
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 20
+
+# SETUP ON EXTRACTED WIRES
+# The repairs before routing aim at 1.5 ns on estimated wires, which left 0.6 to 1.1 ns at
+# sign-off. Cells are sized here on the extracted wires, with the test pins held as the modes
+# hold them, to 1.6 ns; sizing keeps the placement and the wires of all other nets.
+reread_constraints
+repair_timing -setup -setup_margin 1.6 -sequence size
+free_test_pins
 
 # LEGALIZE
 # Cells that are neither new nor resized are locked, so that only those move.

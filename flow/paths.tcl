@@ -12,6 +12,7 @@ dict for {corner views} $corners {
     read_spef -corner ${mode}_$corner $spef.$corner.spef
   }
 }
+reread_constraints
 
 # WORST PATHS
 # Ten worst setup paths of each clock in each mode at the slow corner, and hold at the fast one.

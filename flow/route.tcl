@@ -46,10 +46,18 @@ global_route -guide_file $build/5_1_route.guide -congestion_iterations 50 \
 
 # REPAIR ON ROUTES
 # Routed wires are longer than placed ones: slew and load limits are met again before timing.
-free_test_pins
+# Setup is repaired to the margin of the clock-tree stage (see there), with the test pins held as
+# both modes hold them. With them free the repair
+# went by paths that no mode times (-14 ns into the pass-through's resets), and its 2,100
+# buffers and 5,700 resized cells crowded the channel between the score and map SRAMs. Hold is
+# repaired with them free, so that the shift paths are covered.
 estimate_parasitics -global_routing
+reread_constraints
+free_test_pins
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.0
+reread_constraints
+repair_timing -setup -setup_margin 1.5
+free_test_pins
 repair_timing -hold -hold_margin 0.12
 
 # ANTENNAS
@@ -59,6 +67,8 @@ repair_antennas -iterations 5 -ratio_margin 30
 # The antenna buffers load the nets that they protect, so slew and load are met once more.
 estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 20
+
+source flow/decap.tcl
 
 # DETAILED ROUTE
 detailed_route -output_drc $build/reports/5_1_route.drc.rpt -droute_end_iter 64 \
