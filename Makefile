@@ -76,7 +76,7 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) $(SRAM_LIBS) $(SRAM_L
 
 # LAYOUT
 # Each step starts from the database of the step before it and leaves its own, with a DEF beside it.
-LAYOUT_INPUTS := flow/setup.tcl $(SDC_FUNC) $(SDC_SHIFT)
+LAYOUT_INPUTS := flow/setup.tcl flow/check_spares.tcl $(SDC_FUNC) $(SDC_SHIFT)
 define layout_step
 $(PLACE_AND_ROUTE) $(1) > $(BUILD)/logs/$(2).log 2>&1 || { tail -20 $(BUILD)/logs/$(2).log; exit 1; }
 endef
@@ -88,7 +88,7 @@ $(FLOORPLAN_DB): $(SYNTH_NETLIST) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn
 
 place: $(PLACE_DB) $(BUILD)/reports/3_4_place.rpt
 
-$(SCAN_DB): $(FLOORPLAN_DB) flow/global_place_scan.tcl flow/scan_stitch.tcl $(LAYOUT_INPUTS)
+$(SCAN_DB): $(FLOORPLAN_DB) flow/global_place_scan.tcl flow/spares.tcl flow/scan_stitch.tcl $(LAYOUT_INPUTS)
 	$(call layout_step,flow/global_place_scan.tcl,3_1_scan)
 
 $(GLOBAL_DB): $(SCAN_DB) flow/global_place.tcl $(LAYOUT_INPUTS)
@@ -162,7 +162,7 @@ $(BUILD)/4_1_cts.odb: $(PLACE_DB) flow/cts.tcl $(LAYOUT_INPUTS)
 $(CTS_DB): $(BUILD)/4_1_cts.odb flow/cts_repair.tcl $(LAYOUT_INPUTS)
 	$(call layout_step,flow/cts_repair.tcl,4_2_cts)
 
-$(ROUTE_DB): $(CTS_DB) flow/route.tcl $(LAYOUT_INPUTS)
+$(ROUTE_DB): $(CTS_DB) flow/route.tcl flow/decap.tcl $(LAYOUT_INPUTS)
 	@mkdir -p $(BUILD)/reports
 	$(call layout_step,flow/route.tcl,5_1_route)
 
@@ -185,6 +185,7 @@ paths: $(FINAL_DB) flow/paths.tcl
 # The layout is read from CLOCKS_BUILD, and reports and logs go to CLOCKS_OUT.
 CLOCKS_BUILD ?= $(BUILD)
 CLOCKS_OUT ?= $(CLOCKS_BUILD)
+CLOCKS_SPEF ?= $(CLOCKS_BUILD)/5_2_eco
 CLOCK_SCENES := $(foreach mode,$(CLOCK_MODES),$(CLOCK_CORNERS:%=$(mode).%))
 CLOCK_REPORTS = $(CLOCK_SCENES:%=$(CLOCKS_OUT)/reports/6_final.clocks.%.rpt)
 
@@ -195,7 +196,7 @@ clocks: $(CLOCK_REPORTS) flow/clock_targets.tcl
 $(CLOCKS_OUT)/reports/6_final.clocks.%.rpt: $(CLOCKS_BUILD)/6_final.odb flow/clocks.tcl $(LAYOUT_INPUTS)
 	@mkdir -p $(CLOCKS_OUT)/reports $(CLOCKS_OUT)/logs
 	CLOCKS_MODE=$(basename $*) CLOCKS_CORNER=$(subst .,,$(suffix $*)) CLOCKS_DB=$< \
-	  CLOCKS_SPEF=$(CLOCKS_BUILD)/5_2_eco CLOCKS_REPORTS=$(CLOCKS_OUT)/reports \
+	  CLOCKS_SPEF=$(CLOCKS_SPEF) CLOCKS_REPORTS=$(CLOCKS_OUT)/reports \
 	  $(PLACE_AND_ROUTE) flow/clocks.tcl > $(CLOCKS_OUT)/logs/6_final.clocks.$*.log 2>&1 \
 	  || { tail -5 $(CLOCKS_OUT)/logs/6_final.clocks.$*.log; exit 1; }
 
@@ -239,20 +240,24 @@ doc/twine_lis_layout.png: $(FINAL_DB) flow/picture.tcl
 	  || { tail -5 $(BUILD)/logs/doc_picture.log; exit 1; }
 
 # FULL SIGN-OFF
-# Both revisions from a clean checkout: the base to GDS, then the saturating revision by its ECO
-# on the base's final database, a release run of the sign-off command on each, and the project's
-# own checks and proofs, the equivalence of both final netlists with their RTL, and the clock
-# trees. The clock-tree runs go on past a failure, so that both layouts are reported. It runs
-# outside CI.
+# Three layouts from a clean checkout: the base to GDS, the saturating revision by its ECO on the
+# base's final database, and metal revision 1 by its metal change on the saturating revision's. A
+# release run of the sign-off command on each, then the project's own checks and proofs, the
+# equivalence of every final netlist with its RTL, the layer comparison of the metal revision, and
+# the clock trees. The clock-tree runs go on past a failure, so that every layout is reported. It
+# runs outside CI.
 .PHONY: signoff
 signoff:
 	$(MAKE) gds
 	$(MAKE) sat-gds sat-source
+	$(MAKE) m1-gds m1-source m1-synth
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --release
 	signoff run signoff/$(SAT_DESIGN).toml -j $(SIGNOFF_JOBS) --release
-	$(MAKE) checks check-cases sat-checks proof proof-case counter-wrap
-	$(MAKE) equiv-final sat-equiv-final equiv-final-case
-	$(MAKE) -k clocks-case clocks sat-clocks
+	signoff run signoff/$(M1_DESIGN).toml -j $(SIGNOFF_JOBS) --release
+	$(MAKE) checks check-cases sat-checks m1-checks proof proof-case counter-wrap spare-check-case
+	$(MAKE) equiv-final sat-equiv-final m1-equiv-final equiv-final-case
+	$(MAKE) gds-compare gds-compare-case
+	$(MAKE) -k clocks-case clocks sat-clocks m1-clocks
 
 # HAND-OFF
 # The views of both revisions, each read back by another tool.
@@ -260,9 +265,12 @@ signoff:
 handoff:
 	$(MAKE) views views-check
 	$(MAKE) views views-check BUILD=$(SAT_BUILD)
+	$(MAKE) views views-check BUILD=$(M1_BUILD)
 
 include eco/eco.mk
 include flow/views.mk
 include tests/checks.mk
 include tests/formal.mk
 include tests/lanes.mk
+include tests/gds_compare.mk
+include flow/pictures.mk

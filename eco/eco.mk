@@ -61,6 +61,7 @@ $(SAT_ECO_DB) $(SAT_FINAL_DB): BUILD := $(SAT_BUILD)
 
 $(SAT_ECO_DB): $(SAT_BASE)/6_final.def $(SAT_SYNTH_NETLIST) flow/saturate.tcl $(LAYOUT_INPUTS)
 	@mkdir -p $(SAT_BUILD)/logs $(SAT_BUILD)/reports
+	cp $(SAT_BASE)/spares.txt $(SAT_BUILD)/spares.txt
 	ECO_START=$(SAT_BASE)/6_final.odb ECO_NETLIST=$(SAT_SYNTH_NETLIST) \
 	  $(call layout_step,flow/saturate.tcl,5_2_eco)
 
@@ -76,3 +77,83 @@ $(SAT_GDS): $(SAT_FINAL_DB) flow/merge_gds.py
 # SIGN-OFF
 sat-signoff: $(SAT_GDS) $(SAT_BUILD)/design.json
 	signoff run signoff/$(SAT_DESIGN).toml -j $(SIGNOFF_JOBS) --out build/signoff/sat_full
+
+# METAL REVISION 1
+# The saturation flags become write-one-to-clear, on top of the saturating revision's patches.
+# The change is meant for spare cells in the metal layers, so only its sources and synthesis stand
+# here.
+M1_DESIGN := twine_lis_sat_m1
+M1_BUILD := build/$(M1_DESIGN)
+M1_SRC := $(M1_BUILD)/src
+M1_PATCHES := eco/rtl.patch eco/tb.patch eco/m1_rtl.patch $(wildcard eco/m1_tb.patch)
+M1_RTL_FILES := $(addprefix $(M1_SRC)/,$(RTL_FILES))
+M1_SYNTH_NETLIST := $(M1_BUILD)/1_synth.v
+
+# The flag clearing run exists only once the bench has its patch for this revision.
+M1_TESTS := saturate $(if $(wildcard eco/m1_tb.patch),sat_clear)
+
+.PHONY: m1-source m1-synth
+
+# SOURCES
+m1-source: $(M1_SRC)/patched $(M1_BUILD)/design.json
+
+$(M1_SRC)/patched: $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.v) $(M1_PATCHES)
+	rm -rf $(M1_SRC) && mkdir -p $(M1_SRC)
+	cp -r rtl tb $(M1_SRC)/
+	for patch in $(M1_PATCHES); do patch -p1 -s -d $(M1_SRC) < $$patch || exit 1; done
+	touch $@
+
+$(M1_RTL_FILES): $(M1_SRC)/patched ;
+
+$(M1_BUILD)/design.json: design.json $(M1_SRC)/patched
+	python3 -c 'import json, sys; \
+	  design = json.load(open("design.json")); \
+	  moved = lambda path: sys.argv[1] + "/" + path if path.split("/")[0] in ("rtl", "tb") else path; \
+	  design["files"] = [moved(path) for path in design["files"]]; \
+	  design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]; \
+	  design["model"] = moved(design["model"]); \
+	  design["bench"]["plusargs"] += ["+test=" + test for test in sys.argv[3:]]; \
+	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(M1_SRC) $@ $(M1_TESTS)
+
+# SYNTHESIS
+m1-synth: $(M1_SYNTH_NETLIST)
+
+$(M1_SYNTH_NETLIST): $(M1_RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) $(SRAM_LIBS) $(SRAM_LEFS)
+	@mkdir -p $(M1_BUILD)/logs
+	rm -rf $(M1_BUILD)/1_synth.stages
+	BUILD=$(M1_BUILD) RTL_FILES="$(M1_RTL_FILES)" SYNTH_NETLIST=$@ SYNTH_STAGES=$(M1_BUILD)/1_synth.stages \
+	  $(SYNTHESIZE) > $(M1_BUILD)/logs/1_synth.log 2>&1 || { tail -20 $(M1_BUILD)/logs/1_synth.log; exit 1; }
+	@$(SYNTH_SUMMARY) $(M1_BUILD)/logs/1_synth.log || true
+
+# METAL CHANGE ON THE ROUTED DATABASE
+# The saturating revision's final database takes the change in its metal layers alone. The stage
+# fails on any cell added, removed, moved or resized and on an antenna violation, and the DEFs
+# then show that every net that the change did not touch kept its wiring.
+M1_BASE ?= $(SAT_BUILD)
+M1_FINAL_DB := $(M1_BUILD)/6_final.odb
+M1_GDS := $(M1_BUILD)/6_final.gds
+
+.PHONY: m1-final m1-gds
+m1-final: $(M1_BUILD)/6_final.held
+m1-gds: $(M1_GDS)
+
+$(M1_FINAL_DB): BUILD := $(M1_BUILD)
+
+$(M1_FINAL_DB): $(M1_BASE)/6_final.def flow/metal_eco.tcl $(LAYOUT_INPUTS)
+	@mkdir -p $(M1_BUILD)/logs $(M1_BUILD)/reports
+	cp $(M1_BASE)/spares.txt $(M1_BUILD)/spares.txt
+	ECO_START=$(M1_BASE)/6_final.odb $(call layout_step,flow/metal_eco.tcl,6_final)
+	@grep -E '^METAL CHANGE|^metal: [0-9]+ nets' $(M1_BUILD)/logs/6_final.log
+
+$(M1_BUILD)/6_final.held: $(M1_FINAL_DB) flow/held_nets.py
+	python3 flow/held_nets.py $(M1_BASE)/6_final.def $(M1_FINAL_DB:.odb=.def) \
+	  $(M1_BUILD)/reports/metal_eco.touched.txt > $(M1_BUILD)/reports/metal_eco.held.rpt \
+	  || { tail -20 $(M1_BUILD)/reports/metal_eco.held.rpt; exit 1; }
+	@tail -1 $(M1_BUILD)/reports/metal_eco.held.rpt
+	touch $@
+
+$(M1_GDS): $(M1_BUILD)/6_final.held flow/merge_gds.py
+	klayout -zz -r flow/merge_gds.py -rd lyt=$(PLATFORM_DIR)/sky130hd.lyt -rd design=$(DESIGN) \
+	  -rd def_file=$(M1_FINAL_DB:.odb=.def) -rd out=$@ \
+	  -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS))" -rd gds_files="$(CELL_GDS) $(SRAM_GDS)" \
+	  > $(M1_BUILD)/logs/6_gds.log 2>&1 || { tail -5 $(M1_BUILD)/logs/6_gds.log; exit 1; }

@@ -21,6 +21,7 @@ dict for {corner views} $corners {
     read_spef -corner ${mode}_$corner $base/5_2_eco.$corner.spef
   }
 }
+reread_constraints
 set block [ord::get_db_block]
 set db [ord::get_db]
 set units [$block getDbUnitsPerMicron]
@@ -155,6 +156,36 @@ foreach inst [$block getInsts] {
   dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 remove_fillers
+
+# DECAP
+# The base keeps decap out of a window around each bank's sum registers, where the clamp and flag
+# cells go. Any decap found there now goes, by master name, and the decap elsewhere must stay.
+proc is_decap {inst} {
+  string match "sky130_fd_sc_hd__decap_*" [[$inst getMaster] getName]
+}
+proc in_window {inst windows} {
+  set box [$inst getBBox]
+  foreach window $windows {
+    lassign $window x0 y0 x1 y1
+    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+      return 1
+    }
+  }
+  return 0
+}
+set windows [split [string trim [read [open $base/sum_windows.txt]]] "\n"]
+set decap_removed 0
+set decap_kept 0
+foreach inst [$block getInsts] {
+  if {![is_decap $inst]} continue
+  if {[in_window $inst $windows]} {
+    odb::dbInst_destroy $inst
+    incr decap_removed
+  } else {
+    incr decap_kept
+  }
+}
+puts "saturate: $decap_removed decap cells removed from the sum-register windows, $decap_kept kept"
 set before_route [snapshot]
 global_route -start_incremental
 
@@ -217,11 +248,11 @@ proc is_register {master} {
 }
 
 proc is_buffer {master} {
-  regexp {__(buf|clkbuf)_\d+$} $master
+  regexp {__(buf|bufbuf|clkbuf|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d+)_\d+$} $master
 }
 
 proc is_inverter {master} {
-  regexp {__(inv|clkinv)_\d+$} $master
+  regexp {__(inv|bufinv|clkinv)_\d+$} $master
 }
 
 # Buffers and pairs of inverters are seen through, so that a copied gate takes the signal itself.
@@ -860,7 +891,9 @@ for {set chain 0} {$chain < 6} {incr chain} {
       set clock [clock_port $member]
       lappend chain_lines "$chain flop [$member getName] $clock"
       dict incr lengths $chain
-      if {$previous ne "" && $clock eq "core_clk" && [[$member findITerm SCD] getNet] eq $net} {
+      # A spare flop keeps its scan input, since it is dont_touch.
+      if {$previous ne "" && $clock eq "core_clk" && [[$member findITerm SCD] getNet] eq $net
+          && ![$member isDoNotTouch]} {
         lappend links [list $chain $previous $member]
       }
       set previous [expr {$clock eq "core_clk" ? $member : ""}]
@@ -1064,12 +1097,23 @@ dict for {name cell} $start_cells {
     lappend changed_cells "removed $name [lindex $cell 0]"
   }
 }
+set decap_now 0
+foreach inst [$block getInsts] {
+  if {[is_decap $inst]} {
+    incr decap_now
+  }
+}
+if {$decap_now != $decap_kept} {
+  error "saturate: $decap_now decap cells left of the $decap_kept outside the windows"
+}
+
 set channel [open $build/reports/5_2_eco.changes.rpt w]
 puts $channel "cells added [dict get $counts added], moved [dict get $counts moved],\
   removed [dict get $counts removed], resized [dict get $counts resized]"
 puts $channel "loads moved from the wrapped sums $moved_loads, read data join $joined cells\
   (whole cones $whole_cones)"
 puts $channel "antenna violations $antenna_violations, slew and load violations $violations_left"
+puts $channel "decap removed from the sum-register windows $decap_removed, kept $decap_kept"
 puts $channel "slack at ss before: loops $slack_before"
 puts $channel "slack at ss after: loops $slack_after"
 puts $channel [join $changed_cells "\n"]

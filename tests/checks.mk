@@ -177,3 +177,58 @@ sat-checks: $(SAT_FINAL_DB) $(SAT_SRC)/patched
 .PHONY: sat-clocks
 sat-clocks: $(SAT_FINAL_DB)
 	$(MAKE) --no-print-directory clocks CLOCKS_BUILD=$(SAT_BUILD)
+
+# SPARE CHECK CASE
+# The check that every stage runs on the spare cells passes on the final layout and fails once a
+# spare has moved.
+.PHONY: spare-check-case
+spare-check-case: $(BUILD)/6_final.odb tests/cases/move_spare.tcl flow/check_spares.tcl
+	@mkdir -p $(CASE_DIR)
+	SPARE_DB=$(BUILD)/6_final.odb SPARE_LIST=$(BUILD)/spares.txt \
+	  $(PLACE_AND_ROUTE) tests/cases/move_spare.tcl > $(CASE_DIR)/spare_check.log 2>&1 \
+	  || { tail -5 $(CASE_DIR)/spare_check.log; exit 1; }
+	@grep -E '^SPARE CHECK|^moved|^CASE PASS' $(CASE_DIR)/spare_check.log
+
+# METAL REVISION 1
+# The same checks on the metal revision: its scan chains, which the change leaves as they were,
+# its RTL after each reset, and its clock trees and routing layers. Its port traces on the
+# workload and hazard runs are compared with the saturating revision's RTL, and its bench runs on
+# the final netlist as well: the saturation run and the run that clears the flags.
+M1_CHECK_DIR = $(M1_BUILD)/checks
+M1_MODELS = $(addprefix $(M1_SRC)/,$(RTL_MODELS))
+M1_REFERENCE = $(M1_BUILD)/reference
+M1_BENCH_FILES = $(addprefix $(M1_SRC)/,$(BENCH_FILES))
+
+$(M1_REFERENCE)/taken: $(SAT_SRC)/patched
+	rm -rf $(M1_REFERENCE) && mkdir -p $(M1_REFERENCE)
+	cp -r $(SAT_SRC)/rtl $(M1_REFERENCE)/
+	touch $@
+
+.PHONY: m1-checks m1-netlist-bench
+m1-checks: $(M1_BUILD)/6_final.held $(M1_SRC)/patched $(M1_REFERENCE)/taken
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(M1_BUILD)/6_final.v \
+	  CHAIN_LIST=$(SAT_BUILD)/scan_chains.txt CHECK_DIR=$(M1_CHECK_DIR)
+	$(MAKE) --no-print-directory xcheck RTL_FILES="$(M1_RTL_FILES)" RTL_MODELS="$(M1_MODELS)" \
+	  XCHECK_ARGS=+id=544c0102 CHECK_DIR=$(M1_CHECK_DIR)
+	$(MAKE) --no-print-directory traces TRACE_NETLIST=$(M1_BUILD)/6_final.v \
+	  TRACE_RTL_DIR=$(M1_REFERENCE) CHECK_DIR=$(M1_CHECK_DIR)
+	$(MAKE) --no-print-directory targets TARGETS_DEF=$(M1_BUILD)/6_final.def CHECK_DIR=$(M1_CHECK_DIR)
+	$(MAKE) --no-print-directory m1-netlist-bench
+
+M1_BENCH_RUNS := saturate sat_clear
+m1-netlist-bench: SIM_TOP := twine_lis_tb
+m1-netlist-bench: $(M1_SRC)/patched
+	@$(call need_files,BENCH,$(M1_BUILD)/6_final.v $(M1_BENCH_FILES))
+	@mkdir -p $(M1_CHECK_DIR)/bench
+	@failed=0; \
+	for run in $(M1_BENCH_RUNS); do \
+	  $(SIMULATE) $(SIM_NETLIST) $(CELL_MODELS) $(M1_MODELS) $(M1_BUILD)/6_final.v $(M1_BENCH_FILES) \
+	    +test=$$run > $(M1_CHECK_DIR)/bench/$$run.log 2>&1; \
+	  if $(call bench_passed,$(M1_CHECK_DIR)/bench/$$run.log); then echo "bench: netlist $$run run passes"; \
+	  else echo "bench: netlist $$run run fails"; failed=1; fi; \
+	done; \
+	test $$failed -eq 0 && echo "BENCH PASS: $(M1_BUILD)/6_final.v" || { echo "BENCH FAIL: $(M1_BUILD)/6_final.v"; exit 1; }
+
+.PHONY: m1-clocks
+m1-clocks: $(M1_BUILD)/6_final.held
+	$(MAKE) --no-print-directory clocks CLOCKS_BUILD=$(M1_BUILD) CLOCKS_SPEF=$(M1_BUILD)/metal_eco

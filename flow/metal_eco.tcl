@@ -1,0 +1,456 @@
+source flow/setup.tcl
+set ::clock_tree_built 1
+
+# SATURATING REVISION
+# The saturating revision's final database. Nothing here may add, remove, move or resize a cell:
+# the change is made from spare cells in the metal layers alone.
+read_db $::env(ECO_START)
+read_libraries
+read_constraints
+set block [ord::get_db_block]
+set db [ord::get_db]
+set units [$block getDbUnitsPerMicron]
+file mkdir $build/reports
+
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# LOOK-UP
+proc is_buffer {master} {
+  regexp {__(buf|bufbuf|clkbuf|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d+)_\d+$} $master
+}
+
+proc distance {a b} {
+  global units
+  expr {(abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])) / double($units)}
+}
+
+proc register_named {pattern} {
+  global block
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "metal: [llength $found] registers match $pattern"
+  }
+  return [lindex $found 0]
+}
+
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  error "metal: [$inst getName] drives no net"
+}
+
+proc centre_of_net {net} {
+  set x 0.0
+  set y 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] px py
+    set x [expr {$x + $px}]
+    set y [expr {$y + $py}]
+    incr count
+  }
+  list [expr {$x / $count}] [expr {$y / $count}]
+}
+
+# SPARES
+# The nearest unused spare of a kind, from the groups given.
+set used [dict create]
+proc take_spare {kind groups point} {
+  global block used
+  lassign $point px py
+  set best ""
+  set best_distance 1e30
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $used $name]} continue
+    set match 0
+    foreach group $groups {
+      if {[string match "spare_${group}_${kind}_*" $name]} {
+        set match 1
+      }
+    }
+    if {!$match} continue
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "metal: no spare $kind left in $groups"
+  }
+  dict set used [$best getName] $best
+  $best setDoNotTouch 0
+  return $best
+}
+
+# Touched nets are routed again; every other net is held as it is.
+set touched [dict create]
+proc touch {net} {
+  global touched
+  dict set touched [$net getName] $net
+}
+
+# A spare input leaves its tie net for the given net.
+proc wire_input {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    touch $old
+    $iterm disconnect
+  }
+  $iterm connect $net
+  touch $net
+}
+
+# A gate from the spare of its kind nearest the given point, or nearest its inputs.
+set new_nets 0
+proc gate {kind groups name args} {
+  set x 0.0
+  set y 0.0
+  foreach {pin net} $args {
+    lassign [centre_of_net $net] px py
+    set x [expr {$x + $px / ([llength $args] / 2)}]
+    set y [expr {$y + $py / ([llength $args] / 2)}]
+  }
+  gate_at $kind $groups $name [list $x $y] {*}$args
+}
+
+# Of a net and the copies that repair buffers make of it, the one with a pin nearest the point.
+proc nearest_copy {net point} {
+  set best $net
+  set best_distance 1e30
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets candidate]
+    foreach iterm [$candidate getITerms] {
+      set inst [$iterm getInst]
+      set distance [distance [$inst getLocation] $point]
+      if {$distance < $best_distance} {
+        set best $candidate
+        set best_distance $distance
+      }
+      if {![$iterm isOutputSignal] && [is_buffer [[$inst getMaster] getName]]} {
+        lappend nets [output_of $inst]
+      }
+    }
+  }
+  return $best
+}
+
+proc gate_at {kind groups name point args} {
+  global block new_nets
+  set inst [take_spare $kind $groups $point]
+  foreach {pin net} $args {
+    wire_input $inst $pin [nearest_copy $net [$inst getLocation]]
+  }
+  set output [odb::dbNet_create $block "metal_$name"]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $output
+    }
+  }
+  touch $output
+  incr new_nets
+  puts "metal: $name on [$inst getName]"
+  return $output
+}
+
+# A spare diode of the group joins a net that ends a long run there.
+proc protect {net group} {
+  set diode [take_spare diode_2 [list $group] [centre_of_net $net]]
+  [$diode findITerm DIODE] connect $net
+  touch $net
+  puts "metal: diode [$diode getName] on [$net getName]"
+}
+
+global_route -start_incremental
+
+# STATUS WRITE STROBE
+# The access registers of the register file give the strobe that clears TEMPLATE_ERROR: pending
+# and write, and address 0x003 on all ten bits.
+proc access_bit {name} {
+  output_of [register_named "^u_regfile\\.${name}(\\\$|$)"]
+}
+set address {}
+for {set bit 0} {$bit < 10} {incr bit} {
+  lappend address [access_bit "access_addr\\\\\\\[$bit\\\\\\\]"]
+}
+set pending [access_bit access_pending]
+set write [access_bit access_we]
+set regfile {regfile_0}
+
+set zero_pairs {}
+foreach bit {2 4 6 8} {
+  lappend zero_pairs [gate nor2_1 $regfile "address_zero_$bit" \
+    A [lindex $address $bit] B [lindex $address [expr {$bit + 1}]]]
+}
+set upper_low [gate nand2_1 $regfile address_upper_low_n A [lindex $zero_pairs 0] B [lindex $zero_pairs 1]]
+set upper_high [gate nand2_1 $regfile address_upper_high_n A [lindex $zero_pairs 2] B [lindex $zero_pairs 3]]
+set upper_zero [gate nor2_1 $regfile address_upper_zero A $upper_low B $upper_high]
+set lower_three [gate nand2_1 $regfile address_lower_n A [lindex $address 0] B [lindex $address 1]]
+set write_access [gate a21o_1 $regfile write_access A1 $pending A2 $write]
+set write_upper [gate nand2_1 $regfile write_upper_n A $upper_zero B $write_access]
+set write_status [gate nor2_1 $regfile write_status A $write_upper B $lower_three]
+
+# FLAG HOLD
+# The flag's own output, where it enters the logic of its next state, is replaced by the flag
+# gated with its clear. The set term keeps its gates, so a set on the edge of a clear wins. The
+# scan path and the read path keep the flag itself. Repair may have buffered the flag on its way,
+# so the buffers are followed.
+proc d_cone {flop} {
+  set cone [dict create]
+  set nets [list [[$flop findITerm D] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      if {[$driver findITerm CLK] ne "NULL" || [dict exists $cone [$driver getName]]} continue
+      dict set cone [$driver getName] 1
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend nets [$input getNet]
+        }
+      }
+    }
+  }
+  return $cone
+}
+
+proc hold_loads_of {bank flag_net cone} {
+  set loads {}
+  set carriers [list $flag_net]
+  while {[llength $carriers] > 0} {
+    set carriers [lassign $carriers net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[is_buffer $master]} {
+        lappend carriers [output_of $load]
+      } elseif {[dict exists $cone [$load getName]]} {
+        if {[regexp {__(inv|bufinv|clkinv)_\d+$} $master]} {
+          error "metal: the flag of bank $bank reaches its next state through inverter [$load getName]"
+        }
+        lappend loads $iterm
+      }
+    }
+  }
+  if {[llength $loads] == 0} {
+    error "metal: flag of bank $bank feeds nothing in its own next state"
+  }
+  return $loads
+}
+
+# CLEAR ROUTES
+# A clear leaves the register file on a spare buffer and hops from station to station while its
+# goal is more than 1.1 mm away, taking each time the station within 1.2 mm that lies nearest the
+# goal. Each run ends on a buffer or gate input with a spare diode of that group beside it.
+proc group_point {group} {
+  global block
+  [$block findInst "spare_${group}_tie"] getLocation
+}
+set stations {}
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_(channel_\d+)_tie$} [$inst getName] -> station]} {
+    lappend stations $station
+  }
+}
+proc hops {from goal} {
+  global stations
+  set path {}
+  set here $from
+  while {[distance $here $goal] > 1100} {
+    set best ""
+    set best_left [distance $here $goal]
+    foreach station $stations {
+      set point [group_point $station]
+      if {$station in $path || [distance $here $point] > 1200} continue
+      if {[distance $point $goal] < $best_left} {
+        set best $station
+        set best_left [distance $point $goal]
+      }
+    }
+    if {$best eq ""} {
+      error "metal: no station leads on from $here toward $goal"
+    }
+    lappend path $best
+    set here [group_point $best]
+  }
+  return $path
+}
+
+set bank_groups {bank0_0 bank1_0 bank2_0 bank3_0}
+set route_report {}
+foreach bank {0 1 2 3} {
+  set flag [register_named "^u_bank$bank\\.saturated"]
+  set flag_net [output_of $flag]
+  set loads [hold_loads_of $bank $flag_net [d_cone $flag]]
+  set goal [[[lindex $loads 0] getInst] getLocation]
+
+  set data [access_bit "access_wdata\\\\\\\[[expr {4 + $bank}]\\\\\\\]"]
+  set clear [gate nand2_1 $regfile "clear_${bank}_n" A $write_status B $data]
+  set clear [gate buf_8 $regfile "clear_${bank}_n_0" A $clear]
+  set hop 1
+  set kept_group [lindex [lsort -real -index 1 [lmap group $bank_groups {
+    list $group [distance [group_point $group] $goal]
+  }]] 0 0]
+  set path [hops [group_point [lindex $regfile 0]] [group_point $kept_group]]
+  foreach station $path {
+    set far [gate buf_8 [list $station] "clear_${bank}_n_$hop" A $clear]
+    protect $clear $station
+    set clear $far
+    incr hop
+  }
+
+  # The gate takes the flag from the copy that reaches the hold load, so that the flop's own
+  # output gains no long wire.
+  set carrier [[lindex $loads 0] getNet]
+  foreach iterm $loads {
+    if {[$iterm getNet] ne $carrier} {
+      error "metal: the flag of bank $bank enters its next state on two copies"
+    }
+  }
+  set kept [gate_at a21o_1 [list $kept_group] "flag_${bank}_kept" $goal A1 $carrier A2 $clear]
+  protect $clear $kept_group
+  foreach iterm $loads {
+    touch [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $kept
+    puts "metal: bank $bank flag hold [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  lappend route_report "bank $bank: register file, [join $path {, }], $kept_group"
+}
+set out [open $build/reports/metal_eco.routes.txt w]
+puts $out [join $route_report "\n"]
+close $out
+
+# METAL REVISION
+# ID bit 8 takes its tie cell's HI output in place of LO.
+set tie ""
+foreach inst [$block getInsts] {
+  if {[regexp {^u_regfile\.u_metal_revision\.g_bit\\\[0\\\]\.u_tie$} [$inst getName]]} {
+    set tie $inst
+  }
+}
+if {$tie eq ""} {
+  error "metal: no tie cell for metal revision bit 0"
+}
+set low [[$tie findITerm LO] getNet]
+set high [[$tie findITerm HI] getNet]
+if {$low eq "NULL" || ($high ne "NULL" && [llength [$high getITerms]] > 1)} {
+  error "metal: metal revision bit 0 is not on LO alone"
+}
+$tie setDoNotTouch 0
+set removed_nets {}
+if {$high ne "NULL"} {
+  lappend removed_nets [$high getName]
+  [$tie findITerm HI] disconnect
+  odb::dbNet_destroy $high
+}
+[$tie findITerm LO] disconnect
+[$tie findITerm HI] connect $low
+$tie setDoNotTouch 1
+touch $low
+
+# The spares that were used are kept as they now stand.
+dict for {name inst} $used {
+  $inst setDoNotTouch 1
+}
+
+# ROUTE
+# Only the touched nets are routed again. The others are dont_touch, so the router takes their
+# wires as they are and routes around them. Antennas are cured with metal bridges, which add no
+# cell.
+set held 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
+  $net setDoNotTouch 1
+  $net setWireType FIXED
+  incr held
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+set out [open $build/reports/metal_eco.touched.txt w]
+puts $out [join [lsort [concat [dict keys $touched] $removed_nets]] "\n"]
+close $out
+puts "metal: [dict size $touched] nets routed again, $held held, $new_nets new"
+global_route -end_incremental
+detailed_route -output_drc $build/reports/metal_eco.drc.rpt -droute_end_iter 64 \
+  -bottom_routing_layer met1 -top_routing_layer met4 -bridge_antennas
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    $net setWireType ROUTED
+  }
+}
+
+# CHECKS
+# Cells must stand exactly as they were, and no antenna rule may be broken.
+set faults {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_cells $name]} {
+    lappend faults "added $name"
+    continue
+  }
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {$now ne [dict get $start_cells $name]} {
+    lappend faults "changed $name: $now, was [dict get $start_cells $name]"
+  }
+}
+if {[llength [$block getInsts]] != [dict size $start_cells]} {
+  lappend faults "cell count [llength [$block getInsts]], was [dict size $start_cells]"
+}
+set antenna_violations [check_antennas -report_file $build/reports/metal_eco.antenna.rpt]
+if {$antenna_violations > 0} {
+  lappend faults "$antenna_violations antenna violations"
+}
+if {[llength $faults] > 0} {
+  puts "METAL CHANGE FAIL"
+  puts [join [lrange $faults 0 19] "\n"]
+  error "metal: the change broke the layout rules of a metal revision"
+}
+
+# TIMING
+# The new paths at ss and ff on extracted wires.
+read_extracted_parasitics metal_eco
+reread_constraints
+set report $build/reports/metal_eco.timing.rpt
+set flags [lmap bank {0 1 2 3} { register_named "^u_bank$bank\\.saturated" }]
+foreach corner {ss_100C_1v60 ff_n40C_1v95} {
+  set_mode func
+  report_checks -path_delay max -to [lmap flag $flags { get_pins [$flag getName]/D }] \
+    -scenes func_$corner -format end >> $report
+  report_checks -path_delay max -to [lmap flag $flags { get_pins [$flag getName]/D }] \
+    -scenes func_$corner -fields {slew capacitance fanout} -digits 3 >> $report
+  report_checks -path_delay min -to [lmap flag $flags { get_pins [$flag getName]/D }] \
+    -scenes func_$corner -format end >> $report
+}
+foreach {delay scene} {max func_ss_100C_1v60 min func_ff_n40C_1v95 max shift_ss_100C_1v60 min shift_ff_n40C_1v95} {
+  report_checks -path_delay $delay -scenes $scene -group_path_count 5 -format end >> $report
+}
+report_checks -path_delay max -scenes func_ss_100C_1v60 -group_path_count 3 -endpoint_path_count 1 \
+  -fields {capacitance fanout} -digits 3 >> $report
+puts "METAL CHANGE PASS: [dict size $used] spares used, no cell added, removed, moved or resized,\
+  no antenna violation"
+
+save_stage 6_final
+write_verilog $build/6_final.v
