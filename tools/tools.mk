@@ -74,6 +74,12 @@ sat-equiv-final:
 	$(MAKE) --no-print-directory equiv-final EQUIV_FINAL_NETLIST=$(SAT_BUILD)/6_final.v \
 	  EQUIV_FINAL_RTL="$(SAT_RTL_FILES)" EQUIV_FINAL_DIR=$(SAT_BUILD)/equiv_final
 
+# METAL REVISION 1
+.PHONY: m1-equiv-final
+m1-equiv-final:
+	$(MAKE) --no-print-directory equiv-final EQUIV_FINAL_NETLIST=$(M1_BUILD)/6_final.v \
+	  EQUIV_FINAL_RTL="$(M1_RTL_FILES)" EQUIV_FINAL_DIR=$(M1_BUILD)/equiv_final
+
 # BAD INPUT
 # One gate in the cone of bank 0's weight product is swapped in a copy of the netlist. The case
 # passes only when the check ends with a difference (exit 1), because a refusal or no answer
