@@ -1000,10 +1000,11 @@ read_extracted_parasitics 5_2_eco
 step_done "routing"
 
 # REPAIR ON EXTRACTED WIRES
-# Slew, load and setup are repaired on the nets that the change touched, with the test pins free
-# so that scan_en nets get buffers too; every other net is held, so that the margin of the repair
-# does not reach the base's own nets. Setup is repaired by sizing alone, which adds no cell and
-# leaves the frozen clock tree as it is. The changed nets are then routed again.
+# Slew and load are repaired on the nets that the change touched, with the test pins free so that
+# scan_en nets get buffers too; every other net is held, so that the margin of the repair does not
+# reach the base's own nets. Setup is repaired by sizing alone, which adds no cell and leaves the
+# frozen clock tree as it is, with the test pins held again: free, the repair sized cells on paths
+# that no mode times and moved them. The changed nets are then routed again.
 proc hold_untouched {state} {
   global block
   set held {}
@@ -1033,11 +1034,11 @@ for {set round 1} {$round <= 3 && ([violations] > $base_violations || [setup_mis
   free_test_pins
   set held [hold_untouched $before_route]
   repair_design -slew_margin 10 -cap_margin 10
+  hold_test_pins
   repair_timing -setup -setup_margin 0.0 -sequence size -skip_last_gasp
   foreach net $held {
     $net setDoNotTouch 0
   }
-  hold_test_pins
   legalize $round_masters
   route_changes $state repair$round
   read_extracted_parasitics 5_2_eco
