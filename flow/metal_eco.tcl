@@ -372,35 +372,155 @@ dict for {name inst} $used {
 }
 
 # ROUTE
-# Only the touched nets are routed again. The others are dont_touch, so the router takes their
-# wires as they are and routes around them. Antennas are cured with metal bridges, which add no
-# cell.
-set held 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
-  $net setDoNotTouch 1
-  $net setWireType FIXED
-  incr held
+# Only the touched nets are routed again. The others are dont_touch with a fixed wire type, so
+# the router takes their wires as they are and routes around them. Antennas are cured with metal
+# bridges, which add no cell.
+proc route_nets {nets {started 1}} {
+  global block build
+  if {!$started} {
+    global_route -start_incremental
+  }
+  set held 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [lsearch -exact $nets $net] >= 0} continue
+    $net setDoNotTouch 1
+    $net setWireType FIXED
+    incr held
+  }
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $build/reports/metal_eco.drc.rpt -droute_end_iter 64 \
+    -bottom_routing_layer met1 -top_routing_layer met4 -bridge_antennas
+  foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      $net setWireType ROUTED
+    }
+  }
+  return $held
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+
+set held [route_nets [dict values $touched]]
+puts "metal: [dict size $touched] nets routed again, $held held, $new_nets new"
+
+# DESIGN RULES
+# Where the router cannot close the rules around a rewired spare with every neighbour fixed, the
+# nets named in the violations and the nets of every cell within 10 um of them (20 and 30 um in
+# later rounds) are routed again with the change; at most three rounds. They count as touched,
+# and the run record lists them.
+proc drc_faults {report} {
+  global units
+  set nets {}
+  set boxes {}
+  set in [open $report]
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\s+srcs:(.*)$} $line -> sources]} {
+      foreach source $sources {
+        if {[regexp {^net:(.+)$} $source -> name]} {
+          lappend nets $name
+        }
+      }
+    }
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      lappend boxes [lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $units)} }]
+    }
+  }
+  close $in
+  list [lsort -unique $nets] $boxes
+}
+set released {}
+for {set round 1} {$round <= 3} {incr round} {
+  lassign [drc_faults $build/reports/metal_eco.drc.rpt] names boxes
+  if {[llength $names] == 0} break
+  set reach [expr {10 * $round * $units}]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    foreach fault $boxes {
+      lassign $fault x0 y0 x1 y1
+      if {[$box xMin] < $x1 + $reach && [$box xMax] > $x0 - $reach
+          && [$box yMin] < $y1 + $reach && [$box yMax] > $y0 - $reach} {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial]} {
+            lappend names [$net getName]
+          }
+        }
+        break
+      }
+    }
+  }
+  set nets {}
+  foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    if {![dict exists $touched $name]} {
+      lappend released $name
+      touch $net
+    }
+    lappend nets $net
+  }
+  puts "metal: design rule round $round, [llength $nets] nets routed again"
+  route_nets $nets 0
+}
+if {[llength [lindex [drc_faults $build/reports/metal_eco.drc.rpt] 0]] > 0} {
+  error "metal: design rule violations are left after three rounds"
+}
+puts "metal: [llength $released] neighbouring nets routed again for the design rules: $released"
+
+# ANTENNA CURE
+# A net that still breaks the antenna rule takes the free spare diode nearest the pin that it
+# endangers, and is routed again; at most three rounds.
+proc antenna_faults {report} {
+  set faults [dict create]
+  set net ""
+  set pin ""
+  set in [open $report]
+  while {[gets $in line] >= 0} {
+    if {[regexp {^Net: (\S+)} $line -> net]} continue
+    if {[regexp {^\s+Pin:\s+(\S+)/(\S+)} $line -> pin]} continue
+    if {[string match "*VIOLATED*" $line] && $net ne ""} {
+      dict set faults $net $pin
+    }
+  }
+  close $in
+  return $faults
+}
+set all_groups {}
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_(.+)_tie$} [$inst getName] -> group]} {
+    lappend all_groups $group
   }
 }
+for {set round 1} {$round <= 3} {incr round} {
+  check_antennas -report_file $build/reports/metal_eco.antenna.$round.rpt
+  set faults [antenna_faults $build/reports/metal_eco.antenna.$round.rpt]
+  if {[dict size $faults] == 0} break
+  global_route -start_incremental
+  set cured {}
+  dict for {name pin_inst} $faults {
+    set net [$block findNet $name]
+    set point [[$block findInst $pin_inst] getLocation]
+    set diode [take_spare diode_2 $all_groups $point]
+    [$diode findITerm DIODE] connect $net
+    $diode setDoNotTouch 1
+    touch $net
+    lappend cured $net
+    puts "metal: round $round, diode [$diode getName] on $name at $pin_inst"
+  }
+  route_nets $cured
+  if {[llength [lindex [drc_faults $build/reports/metal_eco.drc.rpt] 0]] > 0} {
+    error "metal: the antenna round left design rule violations"
+  }
+}
+
 set out [open $build/reports/metal_eco.touched.txt w]
 puts $out [join [lsort [concat [dict keys $touched] $removed_nets]] "\n"]
 close $out
-puts "metal: [dict size $touched] nets routed again, $held held, $new_nets new"
-global_route -end_incremental
-detailed_route -output_drc $build/reports/metal_eco.drc.rpt -droute_end_iter 64 \
-  -bottom_routing_layer met1 -top_routing_layer met4 -bridge_antennas
-foreach net [$block getNets] {
-  if {[$net isDoNotTouch]} {
-    $net setDoNotTouch 0
-    $net setWireType ROUTED
-  }
-}
 
 # CHECKS
 # Cells must stand exactly as they were, and no antenna rule may be broken.
