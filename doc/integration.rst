@@ -403,9 +403,17 @@ Revisions
      - A sum that would pass 2^32 - 1 holds at 2^32 - 1 and sets its bank's
        flag in STATUS[7:4] (bit 4 + b for bank b). CLEAR_STACK and a core reset
        clear the flags.
+   * - saturating, metal revision 1
+     - 0x544C0102
+     - As the saturating revision, and a STATUS write with bit 4 + b at 1
+       clears flag b. A saturating update on the edge of the clear leaves the
+       flag set.
 
-Software tells the revisions apart by reading ID at address 0x000. Both have the
-same outline, pins, timing budgets and views, so the chip may take either one.
+Software tells the revisions apart by reading ID at address 0x000: bits 7:0
+give the revision and bits 15:8 the metal revision (Twine-LIS interface,
+Identification). All three have the same outline, pins, timing budgets and
+views, so the chip may take any one. Metal revision 1 differs from the
+saturating revision in its metal masks alone (Metal revision masks below).
 
 .. list-table:: Sign-off figures of release 1.1 (run record r13; release 1.0's, r12, in brackets)
    :header-rows: 1

@@ -1224,7 +1224,12 @@ Timing targets and crossings
      - 18 ns
 
 Port budgets count from the mean clock arrival at the port registers. Setup is
-met at ss, 1.60 V, 100 C with on-chip variation, and hold also at ff. Every
+met at ss, 1.60 V, 100 C with on-chip variation, and hold also at ff. The SDC
+picks the register of that mean arrival when it is read, so the flow reads it
+again behind the tree once wires are estimated or extracted, and its repairs
+then time the ports as sign-off does. Setup is repaired to 1.5 ns before
+routing and sized to 1.6 ns on the extracted wires, which keeps release 1.1's
+slack for the metal revision's taps on the register file's access registers. Every
 output port is driven from a register (pix_ready, stk_valid, stk_last,
 stk_data, reg_ack, reg_rdata, fs_out).
 
@@ -1488,7 +1493,9 @@ stages are fixed by the neighbouring blocks.
 
 Each full group stands at the centre of its region's registers, found by
 query from the register names after the first global placement, and moved to
-the nearest free rows. A bank's group stands beside its sum registers, outside
+the nearest free rows. No group stands in the channel between the score and
+map SRAMs: the register file, selector and frame control crowd it, and groups
+placed there tripled its overflow at global route in a trial layout. A bank's group stands beside its sum registers, outside
 the window that the saturating ECO needs. The stations stand at both ends of
 the central channel and at both ends of each vertical channel, so that no run
 between a group and the next is longer than about 1 mm. A vertical channel's
@@ -1562,12 +1569,18 @@ stations of the vertical and central channels.
 The change is made by a stage script on the saturating revision's final routed
 database. It builds the logic from spare cells only, reconnects their tied
 inputs, moves the tie connection of ID bit 8 from LO to HI, and routes the
-touched nets again. Every other net is held dont_touch, so the router routes
-around it and moves none of its wire. The stage adds, removes, moves and
-resizes no cell, fails if any untouched net's wiring changed, and fails on an
-antenna violation. A long run is protected by ending it on a spare buffer
-input and by connecting a spare diode of the group where it ends, since no
-diode can be added.
+touched nets again. Every other net is held dont_touch with a fixed wire type,
+so the router routes around it and moves none of its wire. Where the router
+cannot then close the design rules beside a rewired spare, the neighbouring
+nets named in the violations are routed again with the change, and the run
+record lists them. A long run is protected by ending it on a spare buffer
+input with a spare diode of the group where it ends, since no diode can be
+added, and a net that still breaks the antenna rule takes the nearest free
+spare diode. Each gate takes its inputs from the copy of the signal (through
+repair buffers) nearest to it, so that a register output gains no long wire.
+The stage adds, removes, moves and resizes no cell, fails on an antenna or
+design-rule violation, and the two DEFs are then compared to show that every
+net outside the change kept its wiring.
 
 The saturating revision has 0.04 ns of hold margin at ff, and no hold buffer
 can be added. The new nets are long and start at registers of the register
