@@ -27,47 +27,109 @@ reread_constraints
 repair_timing -setup -setup_margin 1.6 -sequence size
 free_test_pins
 
-# LEGALIZE
-# Cells that are neither new nor resized are locked, so that only those move.
-set touched {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+# LEGALIZE AND REROUTE
+# Cells that are neither new nor resized are locked, so that only those move, and every net on a
+# new or resized cell loses its wires and is routed again.
+proc legalize_and_route {masters} {
+  global block build
+  set touched {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      lappend touched $inst
     }
-  } else {
-    lappend touched $inst
   }
-}
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set nets [dict create]
+  foreach inst $touched {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $build/reports/5_2_eco.drc.rpt -droute_end_iter 64 \
+    -bottom_routing_layer met1 -top_routing_layer met4
 }
 
-# REROUTE
-# Every net on a new or resized cell loses its wires and is routed again.
-set nets [dict create]
-foreach inst $touched {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
-    }
+proc masters_now {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
   }
+  return $masters
 }
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+
+proc limit_violations {} {
+  with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+  regexp -all {VIOLATED} $text
+}
+
+# Clock nets are left to the tree builder's cells, so a clock net that routing made too long for
+# its driver gets the next larger clock buffer.
+proc upsize_clock_drivers {} {
+  set block [ord::get_db_block]
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  set count 0
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> inst_name pin]} continue
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} continue
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL" || ![string match "clknet*" [$net getName]]} continue
+    set driver [[$net getFirstOutput] getInst]
+    if {![regexp {__clkbuf_(\d+)$} [[$driver getMaster] getName] -> size] || $size >= 16} continue
+    replace_cell [$driver getName] sky130_fd_sc_hd__clkbuf_[expr {$size * 2}]
+    puts "eco: [$driver getName] to clkbuf_[expr {$size * 2}] for [$net getName]"
+    incr count
   }
+  return $count
 }
-global_route -end_incremental
-detailed_route -output_drc $build/reports/5_2_eco.drc.rpt -droute_end_iter 64 \
-  -bottom_routing_layer met1 -top_routing_layer met4
+
+legalize_and_route $masters
+
+# A net routed again can come out longer than its estimate, so slew and load are repaired once
+# more on the new extraction while any pin is over its limit; at most three more rounds.
+for {set round 1} {$round <= 3} {incr round} {
+  read_extracted_parasitics 5_2_eco
+  free_test_pins
+  set count [limit_violations]
+  puts "eco: $count slew and load violations before round $round"
+  if {$count == 0} break
+  set masters [masters_now]
+  global_route -start_incremental
+  repair_design -slew_margin 20 -cap_margin 20
+  upsize_clock_drivers
+  legalize_and_route $masters
+}
+
+# HOLD
+# A larger clock buffer takes its sinks' clock earlier, so hold is repaired once more at the
+# margin of the route stage, on the final extraction, and the hold cells are placed and routed.
+read_extracted_parasitics 5_2_eco
+free_test_pins
+set masters [masters_now]
+global_route -start_incremental
+repair_timing -hold -hold_margin 0.12
+legalize_and_route $masters
 check_antennas
 
 # REPORTS
