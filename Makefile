@@ -99,7 +99,7 @@ $(CI_NETLIST): $(GLOBAL_DB) ;
 $(REPAIR_DB): $(GLOBAL_DB) flow/repair.tcl $(LAYOUT_INPUTS)
 	$(call layout_step,flow/repair.tcl,3_3_repair)
 
-$(PLACE_DB): $(REPAIR_DB) flow/detail_place.tcl $(LAYOUT_INPUTS)
+$(PLACE_DB): $(REPAIR_DB) flow/detail_place.tcl flow/spares.tcl $(LAYOUT_INPUTS)
 	$(call layout_step,flow/detail_place.tcl,3_4_place)
 
 # REPORTS

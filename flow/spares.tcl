@@ -1,6 +1,12 @@
 # SPARE CELLS
 # Groups of spare cells for later metal fixes, placed at the registers of each region after the
-# first global placement, then fixed. The counts follow the spare plan of the specification.
+# first global placement, then fixed. The counts follow the spare plan of the specification. The
+# decode group goes in after detailed placement (spare_stage decode), beside the register file's
+# access registers where they finally stand, since the first placement left them 250 um from the
+# port that they end at; it holds no flop, so the chains are stitched without it.
+if {![info exists spare_stage]} {
+  set spare_stage first
+}
 set block [ord::get_db_block]
 set db [ord::get_db]
 set units [$block getDbUnitsPerMicron]
@@ -13,15 +19,14 @@ set station {nand2_1 1 nor2_1 1 inv_2 1 buf_8 4 dlygate4sd3_1 1 diode_2 4}
 
 # The group at the register file's access registers holds a whole register decode.
 set decode_group {
-  sdfrtp_1 2 nand2_1 8 nor2_1 8 inv_2 4 mux2_1 2 a21o_1 4 o21a_1 2 xor2_1 1 xnor2_1 1
+  nand2_1 8 nor2_1 8 inv_2 4 mux2_1 2 a21o_1 4 o21a_1 2 xor2_1 1 xnor2_1 1
   buf_8 4 dlygate4sd3_1 1 diode_2 4
 }
 
 # REGIONS
 # Name, register name patterns, number of groups, clock of the spare flops, contents.
 set regions {
-  regfile    {u_regfile.access_*}                 1 core_clk decode_group
-  regfile    {u_regfile.*}                        1 core_clk full_group
+  regfile    {u_regfile.*}                        2 core_clk full_group
   regport    {u_regport.*}                        1 reg_clk  full_group
   control    {u_frame_ctrl.* u_selector.*}        2 core_clk full_group
   extractor  {u_extractor.*}                      1 core_clk full_group
@@ -31,6 +36,9 @@ set regions {
   histogram  {u_histogram.*}                      1 core_clk full_group
   readout    {u_readout.* u_stack_fifo.*}         1 core_clk full_group
   photons    {u_photon_stage.*}                   1 core_clk full_group
+}
+if {$spare_stage eq "decode"} {
+  set regions {decode {u_regfile.access_*} 1 core_clk decode_group}
 }
 
 proc is_register {inst} {
@@ -145,7 +153,7 @@ proc overlaps {a0 a1 b0 b1} {
   expr {$a0 < $b1 && $b0 < $a1}
 }
 foreach inst [$block getInsts] {
-  if {![$inst isFixed]} continue
+  if {$spare_stage eq "first" ? ![$inst isFixed] : [$inst getPlacementStatus] eq "NONE"} continue
   set box [$inst getBBox]
   foreach row $rows {
     lassign $row left bottom right top site orient name
@@ -298,42 +306,44 @@ foreach {region patterns count clock contents} $regions {
 }
 
 # The bank groups stand above the sum-register windows in the central channel.
-foreach bank {0 1 2 3} {
-  lassign [lindex $sum_windows $bank] x0 y0 x1 y1
-  set target [list [expr {($x0 + $x1) / 2}] [expr {$y1 + 20 * $units}]]
-  lappend spares {*}[make_group bank${bank}_0 $full_group $target $core_clock]
-}
-
-# CHANNEL STATIONS
-# At both ends of the central channel and of each vertical channel between the south macros, so
-# that a net from the logic to any bank ends every run of about 1 mm on a spare buffer.
-set macros {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "BLOCK" && [string match "u_bank*" [$inst getName]]} {
-    lappend macros [$inst getBBox]
+if {$spare_stage eq "first"} {
+  foreach bank {0 1 2 3} {
+    lassign [lindex $sum_windows $bank] x0 y0 x1 y1
+    set target [list [expr {($x0 + $x1) / 2}] [expr {$y1 + 20 * $units}]]
+    lappend spares {*}[make_group bank${bank}_0 $full_group $target $core_clock]
   }
-}
-set field_left [tcl::mathfunc::min {*}[lmap box $macros { $box xMin }]]
-set field_right [tcl::mathfunc::max {*}[lmap box $macros { $box xMax }]]
-set lows [lsort -integer -unique [lmap box $macros { $box yMin }]]
-set south_bottom [lindex $lows 0]
-set north_bottom [lindex $lows end]
-set south_top [lindex [lsort -integer [lmap box $macros { expr {[$box yMin] == $south_bottom ? [$box yMax] : 0} }]] end]
-set channel_y [expr {($south_top + $north_bottom) / 2}]
-set lefts [lsort -integer -unique [lmap box $macros { $box xMin }]]
-set rights [lsort -integer -unique [lmap box $macros { $box xMax }]]
-set station_targets [list \
-  [list [expr {$field_left - 60 * $units}] $channel_y] \
-  [list [expr {$field_right + 60 * $units}] $channel_y]]
-foreach right [lrange $rights 0 end-1] left [lrange $lefts 1 end] {
-  set x [expr {($right + $left) / 2}]
-  lappend station_targets [list $x [expr {$south_bottom - 15 * $units}]]
-  lappend station_targets [list $x [expr {$south_top + 15 * $units}]]
-}
-set index 0
-foreach target $station_targets {
-  lappend spares {*}[make_group channel_$index $station $target "NULL"]
-  incr index
+
+  # CHANNEL STATIONS
+  # At both ends of the central channel and of each vertical channel between the south macros, so
+  # that a net from the logic to any bank ends every run of about 1 mm on a spare buffer.
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK" && [string match "u_bank*" [$inst getName]]} {
+      lappend macros [$inst getBBox]
+    }
+  }
+  set field_left [tcl::mathfunc::min {*}[lmap box $macros { $box xMin }]]
+  set field_right [tcl::mathfunc::max {*}[lmap box $macros { $box xMax }]]
+  set lows [lsort -integer -unique [lmap box $macros { $box yMin }]]
+  set south_bottom [lindex $lows 0]
+  set north_bottom [lindex $lows end]
+  set south_top [lindex [lsort -integer [lmap box $macros { expr {[$box yMin] == $south_bottom ? [$box yMax] : 0} }]] end]
+  set channel_y [expr {($south_top + $north_bottom) / 2}]
+  set lefts [lsort -integer -unique [lmap box $macros { $box xMin }]]
+  set rights [lsort -integer -unique [lmap box $macros { $box xMax }]]
+  set station_targets [list \
+    [list [expr {$field_left - 60 * $units}] $channel_y] \
+    [list [expr {$field_right + 60 * $units}] $channel_y]]
+  foreach right [lrange $rights 0 end-1] left [lrange $lefts 1 end] {
+    set x [expr {($right + $left) / 2}]
+    lappend station_targets [list $x [expr {$south_bottom - 15 * $units}]]
+    lappend station_targets [list $x [expr {$south_top + 15 * $units}]]
+  }
+  set index 0
+  foreach target $station_targets {
+    lappend spares {*}[make_group channel_$index $station $target "NULL"]
+    incr index
+  }
 }
 
 # DONT TOUCH
@@ -346,7 +356,7 @@ foreach inst $spares {
 
 # LIST
 # The names, masters and places that the spare check compares after every stage.
-set out [open $build/spares.txt w]
+set out [open $build/spares.txt [expr {$spare_stage eq "first" ? "w" : "a"}]]
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $spares] {
   lassign [$inst getLocation] x y
   puts $out "[$inst getName] [[$inst getMaster] getName] $x $y [$inst getOrient]"
@@ -359,6 +369,6 @@ foreach inst [$block getInsts] {
     incr placed
   }
 }
-puts "spares: $spare_count cells in [llength $station_targets] stations and [expr {[dict size $by_region] - 1}] regions, of $placed cells"
+puts "spares: $spare_count cells in [dict size $by_region] regions, of $placed cells"
 puts "spares by region: $by_region"
 puts "spares by kind: $kinds"
