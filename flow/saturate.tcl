@@ -145,7 +145,7 @@ proc route_changes {state name} {
   puts "saturate: $count nets routed again"
   global_route -end_incremental
   detailed_route -output_drc $build/reports/5_2_eco.$name.drc.rpt -droute_end_iter 64 \
-    -bottom_routing_layer met1 -top_routing_layer met4
+    -bottom_routing_layer met1 -top_routing_layer met4 -bridge_antennas
 }
 
 # START STATE
@@ -159,7 +159,9 @@ remove_fillers
 
 # DECAP
 # The base keeps decap out of a window around each bank's sum registers, where the clamp and flag
-# cells go. Any decap found there now goes, by master name, and the decap elsewhere must stay.
+# cells go. The clamped sums also run to the SRAM data pins along the macros' edges, so the decap
+# in each bank's column of the central channel goes too, by master name: with it in place the
+# ECO needed more than 400 cells. The decap elsewhere must stay.
 proc is_decap {inst} {
   string match "sky130_fd_sc_hd__decap_*" [[$inst getMaster] getName]
 }
@@ -174,6 +176,18 @@ proc in_window {inst windows} {
   return 0
 }
 set windows [split [string trim [read [open $base/sum_windows.txt]]] "\n"]
+foreach bank {0 1 2 3} {
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[string match "u_bank$bank.*" [$inst getName]] && [[$inst getMaster] getType] eq "BLOCK"} {
+      lappend macros [$inst getBBox]
+    }
+  }
+  lappend windows [list [tcl::mathfunc::min {*}[lmap box $macros { $box xMin }]] \
+    [tcl::mathfunc::min {*}[lmap box $macros { $box yMax }]] \
+    [tcl::mathfunc::max {*}[lmap box $macros { $box xMax }]] \
+    [tcl::mathfunc::max {*}[lmap box $macros { $box yMin }]]]
+}
 set decap_removed 0
 set decap_kept 0
 foreach inst [$block getInsts] {
@@ -1024,18 +1038,22 @@ proc setup_missed {} {
   if {![regexp {worst slack max (-?[0-9.]+)} $text -> slack]} {
     error "saturate: no worst setup slack in '$text'"
   }
-  expr {$slack < 0}
+  expr {$slack < $::setup_aim}
 }
 
+# Setup is sized up to 0.4 ns of slack, release 1.1's sign-off figure of this revision, and slew
+# and load with the margin of the base's repairs after routing: 10% left the SRAM write data of
+# bank 1 at 0.511 ns against the 0.5 ns limit.
+set ::setup_aim 0.4
 for {set round 1} {$round <= 3 && ([violations] > $base_violations || [setup_missed])} {incr round} {
   set state [snapshot]
   set round_masters [masters]
   global_route -start_incremental
   free_test_pins
   set held [hold_untouched $before_route]
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin 20 -cap_margin 20
   hold_test_pins
-  repair_timing -setup -setup_margin 0.0 -sequence size -skip_last_gasp
+  repair_timing -setup -setup_margin $::setup_aim -sequence size -skip_last_gasp
   foreach net $held {
     $net setDoNotTouch 0
   }
@@ -1045,18 +1063,75 @@ for {set round 1} {$round <= 3 && ([violations] > $base_violations || [setup_mis
   step_done "repair round $round"
 }
 
-# ANTENNAS
-# Long new wires can break the antenna rules again; each round repairs them on the global routes
-# and routes the changed nets once more.
-set antenna_violations [check_antennas]
-for {set round 1} {$round <= 3 && $antenna_violations > 0} {incr round} {
+# SLEW AND LOAD OF THE WHOLE DESIGN
+# Rerouting beside the base's nets can push one of them just over a limit (a clock gate's enable
+# at 0.534 ns in a trial), so any pin still over its limit is repaired once more with every net
+# free and no margin; with the margin of 20% this round took 45 cells.
+if {[violations] > 0} {
   set state [snapshot]
   set round_masters [masters]
   global_route -start_incremental
-  repair_antennas -ratio_margin 30
+  free_test_pins
+  repair_design -slew_margin 0 -cap_margin 0
+  hold_test_pins
   legalize $round_masters
+  route_changes $state whole
+  read_extracted_parasitics 5_2_eco
+  step_done "whole-design repair"
+}
+
+# ANTENNAS
+# The router cures antenna faults with metal bridges alone. A net that still breaks the rule takes
+# the free spare diode nearest the pin that it endangers, which adds no cell, and is routed again.
+proc antenna_faults {report} {
+  set faults [dict create]
+  set net ""
+  set pin ""
+  set in [open $report]
+  while {[gets $in line] >= 0} {
+    if {[regexp {^Net: (\S+)} $line -> net]} continue
+    if {[regexp {^\s+Pin:\s+(\S+)/(\S+)} $line -> pin]} continue
+    if {[string match "*VIOLATED*" $line] && $net ne ""} {
+      dict set faults $net $pin
+    }
+  }
+  close $in
+  return $faults
+}
+proc nearest_free_diode {point} {
+  global block
+  set best ""
+  set best_distance 1e30
+  foreach inst [$block getInsts] {
+    if {![string match "spare_*_diode_2_*" [$inst getName]]} continue
+    if {[[$inst findITerm DIODE] getNet] ne "NULL"} continue
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+    if {$distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "saturate: no free spare diode left"
+  }
+  return $best
+}
+set antenna_violations [check_antennas -report_file $build/reports/5_2_eco.antenna.rpt]
+set spare_diodes 0
+for {set round 1} {$round <= 3 && $antenna_violations > 0} {incr round} {
+  set state [snapshot]
+  global_route -start_incremental
+  dict for {name pin_inst} [antenna_faults $build/reports/5_2_eco.antenna.rpt] {
+    set diode [nearest_free_diode [[$block findInst $pin_inst] getLocation]]
+    $diode setDoNotTouch 0
+    [$diode findITerm DIODE] connect [$block findNet $name]
+    $diode setDoNotTouch 1
+    incr spare_diodes
+    puts "saturate: spare diode [$diode getName] on $name"
+  }
   route_changes $state antenna$round
-  set antenna_violations [check_antennas]
+  set antenna_violations [check_antennas -report_file $build/reports/5_2_eco.antenna.rpt]
   step_done "antenna round $round"
 }
 
@@ -1113,7 +1188,7 @@ puts $channel "cells added [dict get $counts added], moved [dict get $counts mov
   removed [dict get $counts removed], resized [dict get $counts resized]"
 puts $channel "loads moved from the wrapped sums $moved_loads, read data join $joined cells\
   (whole cones $whole_cones)"
-puts $channel "antenna violations $antenna_violations, slew and load violations $violations_left"
+puts $channel "antenna violations $antenna_violations, spare diodes taken $spare_diodes, slew and load violations $violations_left"
 puts $channel "decap removed from the sum-register windows $decap_removed, kept $decap_kept"
 puts $channel "slack at ss before: loops $slack_before"
 puts $channel "slack at ss after: loops $slack_after"
