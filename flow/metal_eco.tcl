@@ -96,6 +96,17 @@ proc take_spare {kind groups point} {
   return $best
 }
 
+proc group_point {group} {
+  global block
+  [$block findInst "spare_${group}_tie"] getLocation
+}
+set groups_logic {}
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_(.+)_tie$} [$inst getName] -> group] && ![regexp {^(channel|bank)} $group]} {
+    lappend groups_logic $group
+  }
+}
+
 # Touched nets are routed again; every other net is held as it is.
 set touched [dict create]
 proc touch {net} {
@@ -129,15 +140,19 @@ proc gate {kind groups name args} {
 }
 
 # Of a net and the copies that repair buffers make of it, the one with a pin nearest the point.
+# A register's own output counts 300 um further, since its driver is weak and its load is often
+# near the limit already.
 proc nearest_copy {net point} {
   set best $net
   set best_distance 1e30
   set nets [list $net]
   while {[llength $nets] > 0} {
     set nets [lassign $nets candidate]
+    set driver [$candidate getFirstOutput]
+    set penalty [expr {$driver ne "NULL" && [[$driver getInst] findITerm CLK] ne "NULL" ? 300 : 0}]
     foreach iterm [$candidate getITerms] {
       set inst [$iterm getInst]
-      set distance [distance [$inst getLocation] $point]
+      set distance [expr {[distance [$inst getLocation] $point] + $penalty}]
       if {$distance < $best_distance} {
         set best $candidate
         set best_distance $distance
@@ -179,31 +194,70 @@ proc protect {net group} {
 global_route -start_incremental
 
 # STATUS WRITE STROBE
-# The access registers of the register file give the strobe that clears TEMPLATE_ERROR: pending
-# and write, and address 0x003 on all ten bits.
+# The strobe that clears TEMPLATE_ERROR is pending and write on address 0x003. The saturating
+# revision already decodes address 0x003 for the read of the flags, beside the read data
+# register: an AND4 takes the read term (pending and not write) with the zero tests of address
+# bits 9:6 and 5:2 and the AND of bits 1:0. The strobe takes the three address terms and the
+# pending and write registers' nets where they reach that AND4, and is made in the three groups
+# nearest it, so that no register output gains a long wire.
 proc access_bit {name} {
   output_of [register_named "^u_regfile\\.${name}(\\\$|$)"]
 }
-set address {}
-for {set bit 0} {$bit < 10} {incr bit} {
-  lappend address [access_bit "access_addr\\\\\\\[$bit\\\\\\\]"]
+proc driver_behind_buffers {net} {
+  while 1 {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "metal: [$net getName] has no driver"
+    }
+    set inst [$driver getInst]
+    if {![is_buffer [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
 }
-set pending [access_bit access_pending]
-set write [access_bit access_we]
-set regfile {regfile_0}
+set read_flag [register_named {^u_regfile\.rdata_hold\\\[4\\\]}]
+set join [driver_behind_buffers [[$read_flag findITerm D] getNet]]
+if {![string match "*__a21o_*" [[$join getMaster] getName]]} {
+  error "metal: the flag bit of the read data is driven by [$join getName], not an AND-OR"
+}
+set status_read [driver_behind_buffers [[$join findITerm A1] getNet]]
+if {![string match "*__and4_*" [[$status_read getMaster] getName]]} {
+  error "metal: the read of STATUS is decoded by [$status_read getName], not an AND4"
+}
 
-set zero_pairs {}
-foreach bit {2 4 6 8} {
-  lappend zero_pairs [gate nor2_1 $regfile "address_zero_$bit" \
-    A [lindex $address $bit] B [lindex $address [expr {$bit + 1}]]]
+# Repair may have swapped the AND4's pins, so the read term is told by its AND2B driver, whose
+# inputs are the write and pending registers.
+set address_terms {}
+set read_gate ""
+foreach pin {A B C D} {
+  set net [[$status_read findITerm $pin] getNet]
+  set driver [driver_behind_buffers $net]
+  if {[string match "*__and2b_*" [[$driver getMaster] getName]]} {
+    set read_gate $driver
+  } else {
+    lappend address_terms $net
+  }
 }
-set upper_low [gate nand2_1 $regfile address_upper_low_n A [lindex $zero_pairs 0] B [lindex $zero_pairs 1]]
-set upper_high [gate nand2_1 $regfile address_upper_high_n A [lindex $zero_pairs 2] B [lindex $zero_pairs 3]]
-set upper_zero [gate nor2_1 $regfile address_upper_zero A $upper_low B $upper_high]
-set lower_three [gate nand2_1 $regfile address_lower_n A [lindex $address 0] B [lindex $address 1]]
+if {$read_gate eq "" || [llength $address_terms] != 3} {
+  error "metal: no read term and three address terms at [$status_read getName]"
+}
+lassign $address_terms upper_low upper_high lower_three
+set write [[$read_gate findITerm A_N] getNet]
+set pending [[$read_gate findITerm B] getNet]
+puts "metal: STATUS address decode taken from [$status_read getName] and [$read_gate getName]"
+
+set decode_point [$status_read getLocation]
+set regfile [lrange [lmap pair [lsort -real -index 1 [lmap group $groups_logic {
+  list $group [distance [group_point $group] $decode_point]
+}]] { lindex $pair 0 }] 0 2]
+puts "metal: strobe and clears made in $regfile"
+
 set write_access [gate a21o_1 $regfile write_access A1 $pending A2 $write]
-set write_upper [gate nand2_1 $regfile write_upper_n A $upper_zero B $write_access]
-set write_status [gate nor2_1 $regfile write_status A $write_upper B $lower_three]
+set upper_n [gate nand2_1 $regfile address_upper_n A $upper_low B $upper_high]
+set lower_n [gate nand2_1 $regfile write_lower_n A $lower_three B $write_access]
+set write_status [gate nor2_1 $regfile write_status A $upper_n B $lower_n]
+set write_status [gate buf_8 $regfile write_status_buffered A $write_status]
 
 # FLAG HOLD
 # The flag's own output, where it enters the logic of its next state, is replaced by the flag
@@ -256,44 +310,62 @@ proc hold_loads_of {bank flag_net cone} {
 }
 
 # CLEAR ROUTES
-# A clear leaves the register file on a spare buffer and hops from station to station while its
-# goal is more than 1.1 mm away, taking each time the station within 1.2 mm that lies nearest the
-# goal. Each run ends on a buffer or gate input with a spare diode of that group beside it.
-proc group_point {group} {
-  global block
-  [$block findInst "spare_${group}_tie"] getLocation
-}
-set stations {}
+# A clear leaves the register file on a spare buffer and hops from group to group while its goal
+# is more than 700 um away, taking each time the group with a free buffer within 800 um that lies
+# nearest the goal, at most six times; runs of that length keep the slew of a buf_8 within the limit even where the
+# route has to go round an SRAM. Each run ends on a buffer or gate input with a spare diode of
+# that group beside it.
+set spare_names [dict create]
 foreach inst [$block getInsts] {
-  if {[regexp {^spare_(channel_\d+)_tie$} [$inst getName] -> station]} {
-    lappend stations $station
+  if {[regexp {^spare_([a-z0-9]+_\d+)_(.+)_\d+$} [$inst getName] -> group kind]} {
+    dict lappend spare_names $group,$kind [$inst getName]
   }
 }
-proc hops {from goal} {
-  global stations
-  set path {}
+proc free_spares {kind group} {
+  global spare_names used
+  set count 0
+  if {[dict exists $spare_names $group,$kind]} {
+    foreach name [dict get $spare_names $group,$kind] {
+      if {![dict exists $used $name]} {
+        incr count
+      }
+    }
+  }
+  return $count
+}
+set groups {}
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_(.+)_tie$} [$inst getName] -> group]} {
+    lappend groups $group
+  }
+}
+proc hops {from goal reserved} {
+  global groups
+  set path [list $reserved]
   set here $from
-  while {[distance $here $goal] > 1100} {
+  while {[distance $here $goal] > 700} {
     set best ""
-    set best_left [distance $here $goal]
-    foreach station $stations {
-      set point [group_point $station]
-      if {$station in $path || [distance $here $point] > 1200} continue
+    set best_left 1e30
+    foreach group $groups {
+      set point [group_point $group]
+      if {$group in $path || [distance $here $point] > 800} continue
+      if {[free_spares buf_8 $group] == 0 || [free_spares diode_2 $group] == 0} continue
       if {[distance $point $goal] < $best_left} {
-        set best $station
+        set best $group
         set best_left [distance $point $goal]
       }
     }
-    if {$best eq ""} {
-      error "metal: no station leads on from $here toward $goal"
+    if {$best eq "" || [llength $path] > 6} {
+      error "metal: no group leads on from $here toward $goal"
     }
     lappend path $best
     set here [group_point $best]
   }
-  return $path
+  return [lrange $path 1 end]
 }
 
-set bank_groups {bank0_0 bank1_0 bank2_0 bank3_0}
+# The flag gate comes from the group with a free AND-OR nearest the flag's hold load, and a spare
+# buffer of that group drives the hold load when it lies more than 100 um away.
 set route_report {}
 foreach bank {0 1 2 3} {
   set flag [register_named "^u_bank$bank\\.saturated"]
@@ -301,14 +373,20 @@ foreach bank {0 1 2 3} {
   set loads [hold_loads_of $bank $flag_net [d_cone $flag]]
   set goal [[[lindex $loads 0] getInst] getLocation]
 
+  set candidates {}
+  foreach group $groups {
+    if {[free_spares a21o_1 $group] > 0 && [free_spares buf_8 $group] > 0} {
+      lappend candidates [list $group [distance [group_point $group] $goal]]
+    }
+  }
+  lassign [lindex [lsort -real -index 1 $candidates] 0] kept_group kept_distance
+
   set data [access_bit "access_wdata\\\\\\\[[expr {4 + $bank}]\\\\\\\]"]
   set clear [gate nand2_1 $regfile "clear_${bank}_n" A $write_status B $data]
   set clear [gate buf_8 $regfile "clear_${bank}_n_0" A $clear]
+  set first $clear
   set hop 1
-  set kept_group [lindex [lsort -real -index 1 [lmap group $bank_groups {
-    list $group [distance [group_point $group] $goal]
-  }]] 0 0]
-  set path [hops [group_point [lindex $regfile 0]] [group_point $kept_group]]
+  set path [hops [[[$clear getFirstOutput] getInst] getLocation] [group_point $kept_group] $kept_group]
   foreach station $path {
     set far [gate buf_8 [list $station] "clear_${bank}_n_$hop" A $clear]
     protect $clear $station
@@ -326,13 +404,16 @@ foreach bank {0 1 2 3} {
   }
   set kept [gate_at a21o_1 [list $kept_group] "flag_${bank}_kept" $goal A1 $carrier A2 $clear]
   protect $clear $kept_group
+  if {$kept_distance > 100} {
+    set kept [gate_at buf_8 [list $kept_group] "flag_${bank}_kept_far" $goal A $kept]
+  }
   foreach iterm $loads {
     touch [$iterm getNet]
     $iterm disconnect
     $iterm connect $kept
     puts "metal: bank $bank flag hold [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
-  lappend route_report "bank $bank: register file, [join $path {, }], $kept_group"
+  lappend route_report "bank $bank: [[[$first getFirstOutput] getInst] getName], [join $path {, }], $kept_group ([format %.0f $kept_distance] um from the hold load)"
 }
 set out [open $build/reports/metal_eco.routes.txt w]
 puts $out [join $route_report "\n"]
@@ -460,8 +541,8 @@ for {set round 1} {$round <= 3} {incr round} {
     if {$net eq "NULL" || [$net isSpecial]} continue
     if {![dict exists $touched $name]} {
       lappend released $name
-      touch $net
     }
+    touch $net
     lappend nets $net
   }
   puts "metal: design rule round $round, [llength $nets] nets routed again"
