@@ -484,9 +484,10 @@ cycles) and one against a read and a write of the same word on one edge.
        set on its first edge, and a decode of fewer address bits than the RTL
        compares would alias.
      - serious
-     - The strobe is decoded from the pending, write and all ten address
-       bits as the RTL compares them, and pending is high for exactly one
-       core_clk cycle a write (Twine-LIS interface, Status).
+     - The strobe takes pending and write with the saturating revision's
+       decode of all ten address bits, as the RTL compares them, and pending
+       is high for exactly one core_clk cycle a write (Twine-LIS interface,
+       Status).
      - The equivalence job of metal revision 1 and the sat_clear run.
    * - R6-3
      - "Metal only" and the frozen layers were not defined, so a check on the
@@ -502,8 +503,13 @@ cycles) and one against a read and a write of the same word on one edge.
        is held.
      - serious
      - Accepted as a risk of the layout, tried on the routed saturating
-       revision of every trial base. No routing tracks are reserved.
-     - The metal stage's route, DRC and held-net comparison in run record r14.
+       revision of every trial base. No routing tracks are reserved. The
+       change routes with no design-rule fault and every held net unchanged,
+       but its taps on weak nets about 200 um from the nearest spare group
+       break the slew limit, so metal revision 1 is not signed off in release
+       1.2; a spare group beside the read data register is the fix.
+     - The metal stage's route, DRC and held-net comparison, and sign-off's
+       electrical check of metal revision 1, in run record r14.
    * - R6-5
      - New wires couple to held neighbours and can take hold margin where no
        hold cell can be added.
@@ -531,8 +537,8 @@ cycles) and one against a read and a write of the same word on one edge.
        change.
      - minor
      - Each vertical channel has a station at its south mouth and at the
-       crossing, and the group at the access registers holds a whole register
-       decode.
+       crossing, a decode group stands beside the access registers, and a
+       clear hops through any group with a free buffer, at most 800 um a run.
      - The metal stage's route report, which lists each hop.
    * - R6-9
      - The STATUS text and the outcome table disagreed on reads, a register

@@ -445,6 +445,95 @@ The saturating revision's worst setup path is bank 0's SRAM write data behind
 the clamp. Its four flag flops are on scan chain 5 (see
 Test).
 
+Spare cells and metal changes
+-----------------------------
+
+Every layout of release 1.2 carries 648 spare cells in 27 groups, named
+spare_<group>_<cell>_<n>, so that a later fix can be made in the metal masks
+alone (Twine-LIS specification, Metal-fix readiness). Inputs are tied low
+through the group's tie cell (spare_<group>_tie), except the flops' RESET_B and
+the OR-AND gates' B1, which are tied high, and outputs are open. The spare flops
+are scan flops on an ungated core_clk leaf (reg_clk in the register port) and
+are stitched into the chains, so a chip test program sees them as ordinary chain
+positions. The table gives each group's place in the base layout of release
+1.2 as built so far (the release attempt of run record r14, from its spare
+list, in um from the die origin). Release 1.2 is not signed off yet, and the
+views and figures elsewhere in these notes are those of release 1.1.
+
+.. list-table:: Spare groups
+   :header-rows: 1
+   :widths: 22 10 34 34
+
+   * - Group
+     - Cells
+     - x
+     - y
+   * - regfile_0, regfile_1, decode_0
+     - 28, 28, 40
+     - 1214, 1337, 1368
+     - 691, 264, 125
+   * - regport_0
+     - 28
+     - 1356
+     - 248
+   * - control_0, control_1
+     - 28, 28
+     - 1119, 1359
+     - 794, 783
+   * - extractor_0
+     - 28
+     - 1591
+     - 759
+   * - histogram_0
+     - 28
+     - 1435
+     - 737
+   * - correlator_0, correlator_1
+     - 28, 28
+     - 622, 991
+     - 539, 691
+   * - tiles_0
+     - 28
+     - 415
+     - 446
+   * - frontend_0, frontend_1
+     - 28, 28
+     - 240, 260
+     - 501, 473
+   * - photons_0, readout_0
+     - 28, 28
+     - 1612, 1784
+     - 1409, 1409
+   * - bank0_0 to bank3_0
+     - 28 each
+     - 595, 1341, 1954, 2712
+     - 1542, 1567, 1578, 1567
+   * - channel_0, channel_1 (central channel ends)
+     - 13, 13
+     - 162, 3253
+     - 1526, 1523
+   * - channel_2, 4, 6 (south mouths of the vertical channels)
+     - 13 each
+     - 947, 1708, 2473
+     - 966
+   * - channel_3, 5, 7 (vertical channels at the central channel)
+     - 13 each
+     - 945, 1708, 2473
+     - 1412
+
+Decap cells (400 pF in about 9,600 cells) fill part of the free sites outside a
+window of 40 um around each bank's sum registers, and filler cells the rest.
+
+Metal revision masks
+~~~~~~~~~~~~~~~~~~~~
+
+Metal revision 1 differs from the saturating revision in these GDS layers only,
+as the layer comparison of the two final GDS files lists them (make
+gds-compare, on the layouts of the release attempt in run record r14): mcon, met1, via, met2,
+via2, met3, via3 and met4. Every layer up to li1, and via4 and met5, is
+unchanged, so a mask shop makes the metal revision from eight new masks. Metal
+revision 1 is not signed off in release 1.2 (``signoff/pending``).
+
 Estimates
 ---------
 

@@ -1417,10 +1417,13 @@ few gates.
      - 28
      - 13
 
-The group at the register file's access registers is a decode group. It holds
-a whole register decode and the start of four nets across the field: 8 NAND2,
+A decode group stands beside the register file's access registers. It holds a
+whole register decode and the start of four nets across the field: 8 NAND2,
 8 NOR2, 4 inverters, 4 AND-OR gates and 4 buffers, with the rest as in a full
-group, 42 cells in all. A buf_8 drives about 2 mm of met3 at ss within the
+group but no flop, 40 cells in all. It is placed after detailed placement,
+because the first placement left the access registers about 250 um from the
+register port where they end up, and a decode that far away loaded their
+outputs past the slew limit in a trial of the metal change. A buf_8 drives about 2 mm of met3 at ss within the
 clock-path slew limit of 0.45 ns, so it can carry a net from one station to
 the next. The a21o and
 o21a are tied so that they serve as AND2 and OR2 without a change to their
@@ -1431,13 +1434,17 @@ third input.
    :widths: 40 15 15 30
 
    * - Region
-     - Full groups
+     - Groups
      - Stations
      - Clock of the spare flops
-   * - register file (one decode group)
+   * - register file
      - 2
      - 0
      - core_clk
+   * - register file access registers (decode group)
+     - 1
+     - 0
+     - none
    * - register port
      - 1
      - 0
@@ -1483,11 +1490,11 @@ third input.
      - 8
      - none
    * - total
-     - 18 (518 cells)
+     - 19 (544 cells)
      - 8 (104 cells)
      - 36 flops
 
-The 622 spare cells are 1.7% of the 37,199 placed cells of release 1.1, tap,
+The 648 spare cells are 1.7% of the 37,199 placed cells of release 1.1, tap,
 decap and fill cells left out. The pass-through gets no spare flop, since its two
 stages are fixed by the neighbouring blocks.
 
@@ -1551,10 +1558,11 @@ The saturating revision's flags become write-one-to-clear (Twine-LIS
 interface, Status). The change is an RTL patch on top of the saturating patch
 and a bench patch with its tests. In the netlist it is:
 
-* the write strobe of STATUS, decoded anew from the access registers of the
-  register file (the pending and write bits and all ten address bits, as the
-  RTL compares them). The pending bit is high for exactly one core_clk cycle
-  a write, so the strobe clears once,
+* the write strobe of STATUS, made from the pending and write registers and
+  the saturating revision's own decode of address 0x003 (all ten address
+  bits, as the RTL compares them), which it already has for the read of the
+  flags. The pending bit is high for exactly one core_clk cycle a write, so
+  the strobe clears once,
 * for each bank b, a NAND of that strobe and access data bit 4 + b, which is
   the clear of flag b, active low,
 * for each bank b, an AND of flag b and its active-low clear, which replaces
@@ -1581,6 +1589,11 @@ repair buffers) nearest to it, so that a register output gains no long wire.
 The stage adds, removes, moves and resizes no cell, fails on an antenna or
 design-rule violation, and the two DEFs are then compared to show that every
 net outside the change kept its wiring.
+
+In release 1.2 the change is built, proved and checked, but not signed off:
+the strobe taps weak nets about 200 um from the nearest spare group and breaks
+the slew limit (run record r14). A spare group beside the read data register
+is the fix for the next release.
 
 The saturating revision has 0.04 ns of hold margin at ff, and no hold buffer
 can be added. The new nets are long and start at registers of the register

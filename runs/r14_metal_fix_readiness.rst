@@ -1,0 +1,176 @@
+Metal-fix readiness and metal revision 1
+========================================
+
+Release 1.2 rebuilds the base and saturating revisions with spare cells, decap
+fill and a metal revision field in ID, and makes one functional change to the
+saturating revision in the metal layers alone (SAT_FLAGS become
+write-one-to-clear). This record covers the trials that set the spare plan and
+the flow, the metal change, the change to the flow's hold repair, and the
+release run. Figures through the SRAMs, power and IR drop rest on the macros'
+typical-only views and are estimates.
+
+Trials are named by their build folder. Each ran the whole flow from synthesis,
+or from the stage named, with the sign-off command's slack, electrical, frozen
+and goals checks on the result (``--only``), so their figures are sign-off's
+readings of those checks alone.
+
+Spare cells and decap
+---------------------
+
+The spare plan of the specification gives 648 cells: 18 full groups of 28, a
+decode group of 40 beside the register file's access registers, and 8 channel
+stations of 13. The first trials put the groups at the register centres of the
+first global placement. Three findings changed the plan:
+
+* Groups in the channel between the score and map SRAMs (register file,
+  selector and frame control) tripled global-route overflow there (t12, 672
+  gcell edges over their adjusted capacity; t12c, 2,018, against 178 in
+  release 1.1), and a template-store clock leaf took 2.1 mm of wire around the
+  map SRAM's corner (0.72 ns at a register clock pin). The groups now stand
+  outside that channel.
+* The first placement left the access registers about 250 um from the register
+  port, where they end up, so a decode group placed then was far from them.
+  The decode group is now placed after detailed placement, without flops.
+* Decap placed by the grid analysis lands mostly in the central channel, where
+  the saturating ECO needs sites. With decap kept out of the banks' columns in
+  the base (e6), the base's own slews and the saturating ECO's count both
+  suffered (408 cells). The base keeps decap out of a 40 um window around the
+  sum registers only, and the saturating ECO removes the decap in the banks'
+  columns by master name (8,115 of 9,475 cells), as the plan's review allows
+  (R5-1).
+
+================  =====  ==================================================
+Kind              Cells  Note
+================  =====  ==================================================
+diode_2           108    4 a group, for antenna faults of a metal change
+nand2_1, nor2_1   88, 88
+buf_8             72     2 a group, 4 a station and in the decode group
+inv_2             48
+a21o_1            40     B1 tied low: an AND2
+mux2_1            38
+o21a_1            38     B1 tied high: an OR2
+sdfrtp_1          36     on core_clk leaves (reg_clk in the register port)
+dlygate4sd3_1     27     one a group, for a later hold fix
+conb_1            27     one a group, with a free site each side
+xor2_1, xnor2_1   19, 19
+total             648
+================  =====  ==================================================
+
+The counts are those of the spare list of the release base layout. Decap: 9,475
+cells and 400 pF (gate area at 8.4 fF/um2) in the base, inserted before
+detailed routing where the static grid analysis finds the largest drop.
+
+Flow changes
+------------
+
+* Hold repair against sign-off. The SDC picks the register whose arrival the
+  port budgets count from when it is read, and the flow read it before any
+  wire existed. The flow's register lay 0.03 ns (ff) to 0.12 ns (ss) after the
+  mean arrival that sign-off finds, so the flow read input hold about 0.08 ns
+  more generously than sign-off on the scan_in[1] path. The flow now reads the
+  SDC again once wires are estimated or extracted. On the release 1.1 layout
+  (h_hold), scan_in[1] hold reads +0.221 ns in the flow and +0.222 ns at
+  sign-off, against +0.074 and +0.039 ns before.
+* The route stage's setup repair ran with the test pins free and went by paths
+  that no mode times (-14 ns into the pass-through's resets). It inserted 2,107
+  buffers and resized 5,722 cells (t12c); with the pins held it inserts 306
+  (z1).
+* Setup is repaired to 1.5 ns before routing and sized to 1.6 ns on the
+  extracted wires, which keeps release 1.1's slack for the metal change. After
+  each reroute, slew and load are repaired again while a pin is over its limit,
+  a clock net that routing made too long gets the next larger clock buffer, and
+  hold is repaired once more (e5).
+* The saturating ECO's setup sizing also ran with the test pins free and moved
+  74 base cells (full2). It now sizes with them held, takes spare diodes for
+  antenna faults, and repairs any pin left over its limit once more.
+
+=================================  =========  =========  =========
+Trial                              Setup      Hold       Note
+=================================  =========  =========  =========
+release 1.1 base (r13)             +1.504     +0.039
+t12c: spares, decap                +0.165     +0.070     clock slew 0.72 ns
+t12d: spares out of SRAM channel   +1.089     +0.050
+w1: sizing to 1.6 ns after route   +1.516     +0.082
+e5: repair loop after route        +1.605     +0.115     release base flow
+=================================  =========  =========  =========
+
+Saturating ECO counts on the trial bases (cells added and moved, as the ECO
+stage counts them; sign-off's eco_cells in brackets where it was run): 361
+(t12c), 395 (s2, 386), 410 (full5, 405), 408 (s8, 408), 400 (s5, 400), and
+393 (s12, 393) with the release flow.
+
+Metal revision 1
+----------------
+
+The stage (flow/metal_eco.tcl) runs on the saturating revision's final
+database. It takes the STATUS address terms and the pending and write nets
+from the saturating revision's read decode, makes the write strobe and the four
+clears from spare cells in the three groups nearest that decode, carries each
+clear through spare buffers of the groups and stations on its way, and gates
+each flag where it enters its own next state with a spare AND-OR of the group
+nearest that gate. ID bit 8 moves from its tie cell's LO output to HI. Every
+other net is held with a fixed wire type, and the two DEFs show every held net
+unchanged.
+
+On the saturating layout of the release attempt below, the change used 38
+spare cells and routed 49 nets again, 27 of them new, with 44,767 nets held,
+no antenna violation and no neighbouring net routed again. The clears' runs
+are 87 to 779 um. The same change on trial s7 (m7b, the same stage figures)
+met setup and hold at sign-off (+0.154 and +0.114 ns), but failed the
+electrical check: 45 pins are over the 0.5 ns slew limit at ss. The new gates tap weak nets (the saturating decode's AND2, a write data
+register's output) about 200 um from the nearest spare group, and the clear
+NANDs drive buffers in other groups. The worst is 1.49 ns at a clear NAND's
+input on access_wdata[7]. Decoding from the access registers in the decode
+group instead loaded their outputs past their capacitance limits (m5, m5b). A
+spare group beside the read data register, in the channel between the SRAMs,
+is what the change needs; it was not built for this release, because every new
+base had to pass the saturating ECO's 400-cell limit again.
+
+Metal revision 1 is therefore built and checked but not signed off. It stands
+in ``signoff/pending`` as metal_revision_1.
+
+Release attempt
+---------------
+
+One ``make signoff`` from a fresh clone of commit 22cbbba, with build/ linked
+to an empty cache folder, rebuilt all three layouts with the figures of the
+trials (base decap 9,475 cells and 400 pF; saturating ECO 371 added and 22
+moved; metal change as above) and then stopped at the base's release run of
+the sign-off command (SIGNOFF FAIL, 25 checks passed, exit 2 after 29
+minutes). Excerpt:
+
+::
+
+   FAIL  clocks  slew/func/tt_025C_1v80: 237.98 ps (at most 150),
+                 u_template_store.g_row[10].g_word[2].bits[12]$_DFF_P_/CLK; 31 of 7389 pins over
+   FAIL  lvs     opens: vccd1 is in 4 pieces, the smallest with spare_correlator_1_tie/VPB
+   FAIL  drc     rule/nwell.2a: 53 of 'min. nwell spacing (merged if less) : 1.27um'
+   FAIL  record  cell_area_um2: 4.814e+05, recorded as 4.3749e+05;
+                 wire_length_um: 3.183e+06, recorded as 2.891e+06
+
+Causes and fixes:
+
+* DRC and LVS. The placement blockage that keeps a free site beside each spare
+  tie cell (npc.2) also keeps the filler out, so the n-well has a one-site gap
+  on each side of every tie (53 spacing faults), and where the row that shares
+  the n-well had a gap too, the tie's n-well lost its tap. The finish stage now
+  removes those blockages and puts a fill cell in each site.
+* Clocks. Template-store leaves routed round the map SRAM's north-west corner
+  reach 238 ps at their register pins at tt; the trials had not run the clock
+  check. The repair after routing now gives such leaves a larger clock buffer,
+  or a second one for their far sinks.
+* Record. Cell area and wire length grew with the spares, decap and repairs
+  (cell area 481,400 um2 against 437,490); the record is rewritten once a
+  layout passes.
+
+The trials' slack and electrical checks passed on the same base (+1.605 ns
+setup, +0.115 ns hold). The saturating and metal revisions were not reached in
+this run; on its layouts we then ran:
+
+* the equivalence job on the saturating and metal revisions' final netlists
+  against their RTL (make sat-equiv-final, m1-equiv-final): both equivalent,
+  in about 6 s each;
+* the layer comparison of the saturating and metal revisions' GDS files (make
+  gds-compare): changed layers mcon, met1, via, met2, via2, met3, via3 and
+  met4, and no other (20 s);
+* the metal revision's bench on its final netlist, below.
