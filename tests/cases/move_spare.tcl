@@ -16,6 +16,8 @@ if {$spare eq ""} {
   error "case: no spare NAND2 found"
 }
 lassign [$spare getLocation] x y
+$spare setDoNotTouch 0
+$spare setPlacementStatus PLACED
 $spare setLocation [expr {$x + 5 * 460}] $y
 puts "moved [$spare getName] by five sites"
 if {![catch {check_spares $::env(SPARE_LIST)} message]} {
