@@ -85,18 +85,53 @@ proc limit_violations {} {
 
 # Clock nets are left to the tree builder's cells, so a clock net that routing made too long for
 # its driver gets the next larger clock buffer.
-proc upsize_clock_drivers {} {
+# A clkbuf_16 that is still too weak gets a second clkbuf_16 for the half of its sinks farthest
+# from it, at their centre.
+proc split_clock_net {net driver} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$driver getLocation] dx dy
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend sinks [list [expr {abs($x - $dx) + abs($y - $dy)}] $x $y \
+      "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+  set far [lrange [lsort -real -decreasing -index 0 $sinks] 0 [expr {[llength $sinks] / 2 - 1}]]
+  if {[llength $far] == 0} {
+    return 0
+  }
+  set x 0.0
+  set y 0.0
+  foreach sink $far {
+    set x [expr {$x + [lindex $sink 1] / double($units) / [llength $far]}]
+    set y [expr {$y + [lindex $sink 2] / double($units) / [llength $far]}]
+  }
+  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -location [list $x $y] \
+    -load_pins [get_pins [lmap sink $far { lindex $sink 3 }]] -buffer_name clock_split -net_name clock_split
+  puts "eco: [llength $far] sinks of [$net getName] on a new clkbuf_16"
+  return 1
+}
+
+proc upsize_clock_drivers {registers_only args} {
   set block [ord::get_db_block]
-  with_output_to_variable text {report_check_types -max_slew -violators}
+  with_output_to_variable text [concat report_check_types -max_slew -violators $args]
   set count 0
+  set done {}
   foreach line [split $text "\n"] {
     if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> inst_name pin]} continue
     set inst [$block findInst $inst_name]
     if {$inst eq "NULL"} continue
+    if {$registers_only && ($pin ne "CLK" || [$inst findITerm Q] eq "NULL")} continue
     set net [[$inst findITerm $pin] getNet]
-    if {$net eq "NULL" || ![string match "clknet*" [$net getName]]} continue
+    if {$net eq "NULL" || ![string match "clknet*" [$net getName]] || [$net getName] in $done} continue
+    lappend done [$net getName]
     set driver [[$net getFirstOutput] getInst]
-    if {![regexp {__clkbuf_(\d+)$} [[$driver getMaster] getName] -> size] || $size >= 16} continue
+    if {![regexp {__clkbuf_(\d+)$} [[$driver getMaster] getName] -> size]} continue
+    if {$size >= 16} {
+      incr count [split_clock_net $net $driver]
+      continue
+    }
     replace_cell [$driver getName] sky130_fd_sc_hd__clkbuf_[expr {$size * 2}]
     puts "eco: [$driver getName] to clkbuf_[expr {$size * 2}] for [$net getName]"
     incr count
@@ -117,7 +152,28 @@ for {set round 1} {$round <= 3} {incr round} {
   set masters [masters_now]
   global_route -start_incremental
   repair_design -slew_margin 20 -cap_margin 20
-  upsize_clock_drivers
+  upsize_clock_drivers 0
+  legalize_and_route $masters
+}
+
+# REGISTER CLOCK PINS
+# Sign-off holds register clock pins to 150 ps at tt, which the tree builder aims at before
+# routing; a leaf that routing took round an SRAM corner read 238 ps in a trial. Such leaves get a
+# larger clock buffer, or a second one for their far sinks; at most three rounds. The aim is 130
+# ps, since aimed at 150 ps sign-off still read 161 ps at eleven pins.
+for {set round 1} {$round <= 3} {incr round} {
+  read_extracted_parasitics 5_2_eco
+  set_mode func
+  set_max_transition 0.130 -clock_path [all_clocks]
+  set masters [masters_now]
+  global_route -start_incremental
+  set count [upsize_clock_drivers 1 -scenes func_tt_025C_1v80]
+  reread_constraints
+  puts "eco: $count register clock leaves over 130 ps at tt in round $round"
+  if {$count == 0} {
+    global_route -end_incremental
+    break
+  }
   legalize_and_route $masters
 }
 
