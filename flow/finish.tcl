@@ -25,10 +25,31 @@ foreach blockage [$block getBlockages] {
     odb::dbBlockage_destroy $blockage
   }
 }
+# A site that the filler has already taken, where the blockage had gone before (in an ECO's own
+# finish), is left as it is.
+set tie_rows [lsort -unique [lmap site $tie_sites { lindex $site 1 }]]
+set taken {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[$box yMin] in $tie_rows} {
+    lappend taken [list [$box xMin] [$box xMax] [$box yMin]]
+  }
+}
+proc site_taken {x y width} {
+  global taken
+  foreach span $taken {
+    lassign $span left right row
+    if {$row == $y && $left < $x + $width && $right > $x} {
+      return 1
+    }
+  }
+  return 0
+}
 foreach inst [$block getInsts] {
   if {![string match "spare_*_tie" [$inst getName]]} continue
   set box [$inst getBBox]
   foreach x [list [expr {[$box xMin] - [$fill_master getWidth]}] [$box xMax]] {
+    if {[site_taken $x [$box yMin] [$fill_master getWidth]]} continue
     set fill [odb::dbInst_create $block $fill_master "FILLER_tie_$tie_fills"]
     $fill setOrient [$inst getOrient]
     $fill setLocation $x [$box yMin]
