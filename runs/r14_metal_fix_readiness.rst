@@ -163,6 +163,37 @@ Causes and fixes:
   (cell area 481,400 um2 against 437,490); the record is rewritten once a
   layout passes.
 
+Both fixes were checked on the release attempt's base routed anew from its
+routed database (the same flow up to routing):
+
+==============================  ==========  ==========  ==========================
+Trial                           DRC, LVS    Clocks      Worst register pin at tt
+==============================  ==========  ==========  ==========================
+release attempt                 fail        fail        238 ps, 31 pins over
+e7: tie fill, leaves at 150 ps  pass        fail        161 ps, 11 pins over
+e8: tie fill, leaves at 130 ps  pass        pass        under 150 ps
+==============================  ==========  ==========  ==========================
+
+e7 and e8 passed slack (+1.604 and +1.603 ns setup, +0.115 ns hold) and
+electrical. The repair on e8 took 14, 4 and 1 leaves in its three rounds.
+
+A whole sign-off run on e8, with ``--record`` so that runs/signoff.csv holds
+its figures, ended SIGNOFF PASS with 29 checks passed (excerpt
+r14_signoff_base_e8.txt): setup +1.603 ns, hold +0.115 ns, workload power
+71.6 mW (estimate; 70.6 mW in release 1.1), cell area 481,756 um2, 24,600
+cells after synthesis. It is not a release run: that needs a clean checkout.
+
+The saturating ECO on e8 (s13) took 383 cells (360 added, 23 moved) with
++0.243 ns of setup at its own stage. Its whole sign-off run was stopped after
+the checks in excerpt r14_signoff_saturating_s13.txt, of which two fail:
+electrical (a template-store clock gate's enable at 0.536 ns against 0.5 ns)
+and clocks (three template-store register clock pins at up to 268 ps at tt).
+The ECO reroutes beside those leaves and does not repair them after; it needs
+the clock-leaf repair of the base's stage after its own reroute. That, a
+release run of all three layouts, the saturating revision's record and the
+hand-off views are what remains of release 1.2, with the spare group that
+metal revision 1 needs.
+
 The trials' slack and electrical checks passed on the same base (+1.605 ns
 setup, +0.115 ns hold). The saturating and metal revisions were not reached in
 this run; on its layouts we then ran:
