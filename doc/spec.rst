@@ -1429,6 +1429,19 @@ the next. The a21o and
 o21a are tied so that they serve as AND2 and OR2 without a change to their
 third input.
 
+A read-back group, with the same cells as the decode group, stands beside the
+read data register, at the centre of the bits that the saturating revision's
+ID and STATUS reads join (0, 1 and 4 to 7). That is where the saturating
+revision decodes the STATUS address, so a change to the STATUS register taps
+that decode within a few microns. It is placed with the decode group, after
+detailed placement, in sites that the logic left free.
+
+Change to the spare plan after the metal change was mapped: the read-back
+group was added in release 1.2, before any layout was released. Without it,
+metal revision 1 took its write strobe from groups 150 to 650 um from the
+decode and the write data registers, and the new wires on their weak outputs
+broke the 0.5 ns slew limit at 45 pins at sign-off (run record r14).
+
 .. list-table:: Spare groups by region
    :header-rows: 1
    :widths: 40 15 15 30
@@ -1442,6 +1455,10 @@ third input.
      - 0
      - core_clk
    * - register file access registers (decode group)
+     - 1
+     - 0
+     - none
+   * - read data register (read-back group)
      - 1
      - 0
      - none
@@ -1490,19 +1507,21 @@ third input.
      - 8
      - none
    * - total
-     - 19 (544 cells)
+     - 20 (584 cells)
      - 8 (104 cells)
      - 36 flops
 
-The 648 spare cells are 1.7% of the 37,199 placed cells of release 1.1, tap,
+The 688 spare cells are 1.8% of the 37,199 placed cells of release 1.1, tap,
 decap and fill cells left out. The pass-through gets no spare flop, since its two
 stages are fixed by the neighbouring blocks.
 
 Each full group stands at the centre of its region's registers, found by
 query from the register names after the first global placement, and moved to
-the nearest free rows. No group stands in the channel between the score and
-map SRAMs: the register file, selector and frame control crowd it, and groups
-placed there tripled its overflow at global route in a trial layout. A bank's group stands beside its sum registers, outside
+the nearest free rows. No group of the first placement stands in the channel
+between the score and map SRAMs: the register file, selector and frame control
+crowd it, and groups placed there tripled its overflow at global route in a
+trial layout. The decode and read-back groups come after detailed placement
+and take only sites that the logic left free, in the channel too. A bank's group stands beside its sum registers, outside
 the window that the saturating ECO needs. The stations stand at both ends of
 the central channel and at both ends of each vertical channel, so that no run
 between a group and the next is longer than about 1 mm. A vertical channel's

@@ -122,9 +122,11 @@ foreach window $sum_windows {
 close $out
 
 # The channel between the score and map SRAMs holds the register file, the selector and frame
-# control, and their wires to both SRAMs crowd it; spares placed there tripled its overflow at
-# global route, so they stand outside it.
+# control, and their wires to both SRAMs crowd it; spares placed there at the first global
+# placement tripled its overflow at global route, so they stand outside it. The groups of the
+# detailed placement take only sites that the logic left free, and may stand there.
 set logic_macros {}
+if {$spare_stage eq "first"} {
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "BLOCK" && ![string match "u_bank*" [$inst getName]]} {
     lappend logic_macros [$inst getBBox]
@@ -134,6 +136,7 @@ set logic_macros [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} 
 foreach west [lrange $logic_macros 0 end-1] east [lrange $logic_macros 1 end] {
   lappend keep_out [list [$west xMax] [expr {min([$west yMin], [$east yMin])}] \
     [$east xMin] [expr {max([$west yMax], [$east yMax])}]]
+}
 }
 
 # ROWS AND OBSTACLES
@@ -303,6 +306,24 @@ foreach {region patterns count clock contents} $regions {
     lappend spares {*}[make_group ${region}_$part [set $contents] $target $clock_net]
     dict set parts $region [expr {$part + 1}]
   }
+}
+
+# READ-BACK GROUP
+# A second decode group stands beside the read data register, at the centre of the bits that the
+# saturating revision's ID and STATUS reads join (0, 1 and 4 to 7), where that revision decodes the
+# STATUS address. A change to the STATUS register can tap that decode there: from any other group,
+# the taps were 150 um and more of new wire on weak decode outputs, and broke the slew limit.
+if {$spare_stage eq "decode"} {
+  set holds {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^u_regfile\.rdata_hold\\\[([014567])\\\]} [$inst getName]] && [is_register $inst]} {
+      lappend holds $inst
+    }
+  }
+  if {[llength $holds] != 6} {
+    error "spares: [llength $holds] of the six read data bits found for the read-back group"
+  }
+  lappend spares {*}[make_group readback_0 $decode_group [centre_of $holds] $core_clock]
 }
 
 # The bank groups stand above the sum-register windows in the central channel.
