@@ -16,6 +16,7 @@ set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+keep_metal_fix_corridor
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 
@@ -85,8 +86,10 @@ proc limit_violations {} {
 
 # Clock nets are left to the tree builder's cells, so a clock net that routing made too long for
 # its driver gets the next larger clock buffer.
-# A clkbuf_16 that is still too weak gets a second clkbuf_16 for the half of its sinks farthest
-# from it, at their centre.
+# A clkbuf_16 that is still too weak gets a second clkbuf_16 for the cluster of its sinks farthest
+# from it, at their centre. A net made so is split again in a later round if need be: in trial e9
+# a gated template-store leaf kept a sink 350 um round the map SRAM's corner (243 ps at tt) on
+# such a net.
 proc split_clock_net {net driver} {
   set units [[ord::get_db_block] getDbUnitsPerMicron]
   lassign [$driver getLocation] dx dy
@@ -97,9 +100,40 @@ proc split_clock_net {net driver} {
     lappend sinks [list [expr {abs($x - $dx) + abs($y - $dy)}] $x $y \
       "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   }
-  set far [lrange [lsort -real -decreasing -index 0 $sinks] 0 [expr {[llength $sinks] / 2 - 1}]]
-  if {[llength $far] == 0} {
+  # Two clusters by place, seeded with the farthest and the nearest sink; the far cluster moves.
+  # Halves by distance alone can take sinks on both sides of a macro corner to one buffer.
+  set sorted [lsort -real -decreasing -index 0 $sinks]
+  if {[llength $sorted] < 2} {
     return 0
+  }
+  set far_centre [lrange [lindex $sorted 0] 1 2]
+  set near_centre [lrange [lindex $sorted end] 1 2]
+  for {set pass 0} {$pass < 8} {incr pass} {
+    set far {}
+    set near {}
+    foreach sink $sorted {
+      lassign $sink d x y
+      set to_far [expr {abs($x - [lindex $far_centre 0]) + abs($y - [lindex $far_centre 1])}]
+      set to_near [expr {abs($x - [lindex $near_centre 0]) + abs($y - [lindex $near_centre 1])}]
+      if {$to_far < $to_near} {
+        lappend far $sink
+      } else {
+        lappend near $sink
+      }
+    }
+    if {[llength $far] == 0 || [llength $near] == 0} break
+    foreach name {far near} {
+      set sx 0.0
+      set sy 0.0
+      foreach sink [set $name] {
+        set sx [expr {$sx + [lindex $sink 1] / double([llength [set $name]])}]
+        set sy [expr {$sy + [lindex $sink 2] / double([llength [set $name]])}]
+      }
+      set ${name}_centre [list $sx $sy]
+    }
+  }
+  if {[llength $far] == 0 || [llength $near] == 0} {
+    set far [lrange $sorted 0 [expr {[llength $sorted] / 2 - 1}]]
   }
   set x 0.0
   set y 0.0
@@ -124,7 +158,8 @@ proc upsize_clock_drivers {registers_only args} {
     if {$inst eq "NULL"} continue
     if {$registers_only && ($pin ne "CLK" || [$inst findITerm Q] eq "NULL")} continue
     set net [[$inst findITerm $pin] getNet]
-    if {$net eq "NULL" || ![string match "clknet*" [$net getName]] || [$net getName] in $done} continue
+    if {$net eq "NULL" || [$net getName] in $done} continue
+    if {![string match "clknet*" [$net getName]] && ![string match "clock_split*" [$net getName]]} continue
     lappend done [$net getName]
     set driver [[$net getFirstOutput] getInst]
     if {![regexp {__clkbuf_(\d+)$} [[$driver getMaster] getName] -> size]} continue
@@ -186,6 +221,23 @@ set masters [masters_now]
 global_route -start_incremental
 repair_timing -hold -hold_margin 0.12
 legalize_and_route $masters
+
+# LAST SLEW AND LOAD
+# The clock-leaf and hold rounds route nets again too, and a trial base (e9) ended with two pins
+# at 0.545 ns at sign-off after them; slew and load are repaired as above once more, at most three
+# rounds.
+for {set round 1} {$round <= 3} {incr round} {
+  read_extracted_parasitics 5_2_eco
+  free_test_pins
+  set count [limit_violations]
+  puts "eco: $count slew and load violations before last round $round"
+  if {$count == 0} break
+  set masters [masters_now]
+  global_route -start_incremental
+  repair_design -slew_margin 20 -cap_margin 20
+  upsize_clock_drivers 0
+  legalize_and_route $masters
+}
 check_antennas
 
 # REPORTS
