@@ -139,13 +139,75 @@ proc legalize {state} {
   }
 }
 
+# The clock tree is frozen, and the base's repair after routing sized its leaves for the wires
+# that they have. So a clock net whose pins are unchanged keeps its wires: it is held with a fixed
+# wire type while the router works, since a trial's router took three template-store leaves round
+# an SRAM corner to 268 ps at tt while clearing rules beside its reroutes (s13). A clock net whose
+# pins span a new, moved or resized cell, with 10 um round it, is left free: held, such wires shut
+# in the pins of new cells (no access point, trial s14).
+proc changed_boxes {} {
+  global block start_cells
+  set boxes {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] getType] ne "CORE"} continue
+    if {[dict exists $start_cells $name]
+        && [dict get $start_cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $boxes
+}
+
+proc pin_span {net margin} {
+  set left 1e12
+  set bottom 1e12
+  set right -1e12
+  set top -1e12
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    set left [expr {min($left, [$box xMin])}]
+    set bottom [expr {min($bottom, [$box yMin])}]
+    set right [expr {max($right, [$box xMax])}]
+    set top [expr {max($top, [$box yMax])}]
+  }
+  list [expr {$left - $margin}] [expr {$bottom - $margin}] [expr {$right + $margin}] [expr {$top + $margin}]
+}
+
 proc route_changes {state name} {
-  global build
+  global build block units
   set count [destroy_changed_wires $state]
-  puts "saturate: $count nets routed again"
+  set changed [changed_boxes]
+  set held {}
+  set free 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+    if {[$net isDoNotTouch]} continue
+    lassign [pin_span $net [expr {10 * $units}]] x0 y0 x1 y1
+    set near 0
+    foreach box $changed {
+      lassign $box bx0 by0 bx1 by1
+      if {$bx0 < $x1 && $bx1 > $x0 && $by0 < $y1 && $by1 > $y0} {
+        set near 1
+        break
+      }
+    }
+    if {$near} {
+      incr free
+      continue
+    }
+    $net setDoNotTouch 1
+    $net setWireType FIXED
+    lappend held $net
+  }
+  puts "saturate: $count nets routed again, [llength $held] clock nets held, $free beside changed cells left free"
   global_route -end_incremental
   detailed_route -output_drc $build/reports/5_2_eco.$name.drc.rpt -droute_end_iter 64 \
     -bottom_routing_layer met1 -top_routing_layer met4 -bridge_antennas
+  foreach net $held {
+    $net setWireType ROUTED
+    $net setDoNotTouch 0
+  }
 }
 
 # START STATE
@@ -201,6 +263,7 @@ foreach inst [$block getInsts] {
 }
 puts "saturate: $decap_removed decap cells removed from the sum-register windows, $decap_kept kept"
 set before_route [snapshot]
+keep_metal_fix_corridor
 global_route -start_incremental
 
 # PATCHED NETLIST
@@ -1066,18 +1129,21 @@ for {set round 1} {$round <= 3 && ([violations] > $base_violations || [setup_mis
 # SLEW AND LOAD OF THE WHOLE DESIGN
 # Rerouting beside the base's nets can push one of them just over a limit (a clock gate's enable
 # at 0.534 ns in a trial), so any pin still over its limit is repaired once more with every net
-# free and no margin; with the margin of 20% this round took 45 cells.
-if {[violations] > 0} {
+# free; with the margin of 20% the first such round took 45 cells, so it starts with none. The
+# router can take the repaired net round a crowded corner again (the same enable, 0.536 ns after
+# one round on trial s13), so up to three rounds run, with margins of 0, 10 and 20%.
+foreach margin {0 10 20} {
+  if {[violations] == 0} break
   set state [snapshot]
   set round_masters [masters]
   global_route -start_incremental
   free_test_pins
-  repair_design -slew_margin 0 -cap_margin 0
+  repair_design -slew_margin $margin -cap_margin $margin
   hold_test_pins
   legalize $round_masters
-  route_changes $state whole
+  route_changes $state whole$margin
   read_extracted_parasitics 5_2_eco
-  step_done "whole-design repair"
+  step_done "whole-design repair at a margin of $margin%"
 }
 
 # ANTENNAS
