@@ -16,7 +16,6 @@ set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-keep_metal_fix_corridor
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 
@@ -194,9 +193,10 @@ for {set round 1} {$round <= 3} {incr round} {
 # REGISTER CLOCK PINS
 # Sign-off holds register clock pins to 150 ps at tt, which the tree builder aims at before
 # routing; a leaf that routing took round an SRAM corner read 238 ps in a trial. Such leaves get a
-# larger clock buffer, or a second one for their far sinks; at most three rounds. The aim is 130
-# ps, since aimed at 150 ps sign-off still read 161 ps at eleven pins.
-for {set round 1} {$round <= 3} {incr round} {
+# larger clock buffer, or a second one for their far sinks; at most six rounds, since a split can
+# leave a far sink for the next round (trial e13 ended three rounds with one pin at 234 ps). The
+# aim is 130 ps, since aimed at 150 ps sign-off still read 161 ps at eleven pins.
+for {set round 1} {$round <= 6} {incr round} {
   read_extracted_parasitics 5_2_eco
   set_mode func
   set_max_transition 0.130 -clock_path [all_clocks]
