@@ -1,6 +1,9 @@
 source flow/setup.tcl
 open_stage 5_2_eco 1
 
+# The obstruction that kept the metal-fix tracks free goes (see setup.tcl).
+free_metal_fix_tracks
+
 # FILL
 filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 

@@ -41,6 +41,7 @@ set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
+keep_metal_fix_tracks
 global_route -guide_file $build/5_1_route.guide -congestion_iterations 50 \
   -congestion_report_file $build/reports/5_1_route.congestion.rpt
 

@@ -158,6 +158,57 @@ proc open_stage {name {tree_built 0}} {
 
 source flow/check_spares.tcl
 
+# METAL-FIX TRACKS
+# A metal-only change routes its new nets with every other net held, and the channel between the
+# score and map SRAMs is full: in trials of metal revision 1 (m9, m10), the nets from the decode
+# group to the groups north of the channel went round an SRAM, 2.2 to 2.7 mm for 0.5 to 0.7 mm, and
+# broke the slew limit at buf_8 outputs; a global-route capacity cut there left the detailed
+# routes as they were. So the base's routing stage puts a met4 obstruction 8 um wide (eight
+# tracks) from the decode group north through the channel, which the base and the saturating ECO
+# route round. The finish stage takes it away, so that the final database and GDS do not carry it;
+# the saturating ECO puts it back while it routes, and a metal change routes its nets there.
+proc keep_metal_fix_tracks {} {
+  set block [ord::get_db_block]
+  if {[llength [metal_fix_tracks]] > 0} {
+    error "tracks: the metal-fix obstruction is there already"
+  }
+  set units [$block getDbUnitsPerMicron]
+  set tie [$block findInst spare_decode_0_tie]
+  if {$tie eq "NULL"} {
+    error "tracks: no decode group"
+  }
+  lassign [$tie getLocation] x y
+  set top 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK" && ![string match "u_bank*" [$inst getName]]} {
+      set top [expr {max($top, [[$inst getBBox] yMax])}]
+    }
+  }
+  set layer [[ord::get_db_tech] findLayer met4]
+  set box [list $x $y [expr {$x + 8 * $units}] [expr {$top + 100 * $units}]]
+  odb::dbObstruction_create $block $layer {*}$box
+  puts "tracks: met4 kept free in [lmap value $box { expr {$value / double($units)} }]"
+}
+
+proc metal_fix_tracks {} {
+  set found {}
+  foreach obstruction [[ord::get_db_block] getObstructions] {
+    if {[[[$obstruction getBBox] getTechLayer] getName] eq "met4"} {
+      lappend found $obstruction
+    }
+  }
+  return $found
+}
+
+proc free_metal_fix_tracks {} {
+  set found [metal_fix_tracks]
+  if {[llength $found] != 1} {
+    error "tracks: [llength $found] met4 obstructions, not the one that keeps the metal-fix tracks"
+  }
+  odb::dbObstruction_destroy [lindex $found 0]
+  puts "tracks: met4 obstruction taken away"
+}
+
 proc save_stage {name} {
   global build
   if {[file exists $build/spares.txt]} {
