@@ -263,7 +263,7 @@ foreach inst [$block getInsts] {
 }
 puts "saturate: $decap_removed decap cells removed from the sum-register windows, $decap_kept kept"
 set before_route [snapshot]
-keep_metal_fix_corridor
+keep_metal_fix_tracks
 global_route -start_incremental
 
 # PATCHED NETLIST
@@ -561,23 +561,12 @@ proc anchor {net point} {
 # Each flag flop is made as the scan twin of its synthesized cell, with the scan enable of its own
 # bank's sum registers, and clocked from the leaf net of the sum register that the clock reaches
 # last: the flag is set from the widest sum, and the tree's leaves of one bank lie up to 0.6 ns
-# apart at ss.
+# apart at ss. It stands beside that sum register.
 set changed [dict create]
 foreach name [concat $sum_registers $new_registers] {
   dict set changed $name 1
 }
 set added {}
-set bank_centre [dict create]
-for {set bank 0} {$bank < 4} {incr bank} {
-  set members {}
-  foreach name $sum_registers {
-    if {[string match "u_bank$bank.*" $name]} {
-      lappend members [base_instance $name]
-    }
-  }
-  dict set bank_centre u_bank$bank [centre_of $members]
-}
-
 foreach name $new_registers {
   if {![regexp {^(u_bank\d)\.} $name -> bank]} {
     error "saturate: new register $name lies outside the banks"
@@ -598,7 +587,9 @@ foreach name $new_registers {
   [$inst findITerm SCE] connect [[$sample findITerm SCE] getNet]
   set output [db_name [dict get $instance_pins $name Q]]
   [$inst findITerm Q] connect [odb::dbNet_create $block $output]
-  lassign [dict get $bank_centre $bank] x y
+  # Beside that register, so that the leaf gains a short stub: placed at the bank's centre, the
+  # flag took a leaf of bank 1 from 0.12 to 0.28 ns of slew at ss (trial s16).
+  lassign [centre_of [list $sample]] x y
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   lappend added $inst
