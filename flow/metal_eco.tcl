@@ -96,6 +96,24 @@ proc take_spare {kind groups point} {
   return $best
 }
 
+proc spare_group {inst} {
+  if {![regexp {^spare_([a-z0-9]+_\d+)_} [$inst getName] -> group]} {
+    error "metal: [$inst getName] is not a spare"
+  }
+  return $group
+}
+
+proc centre_of_insts {insts} {
+  set x 0.0
+  set y 0.0
+  foreach inst $insts {
+    lassign [$inst getLocation] px py
+    set x [expr {$x + $px / [llength $insts]}]
+    set y [expr {$y + $py / [llength $insts]}]
+  }
+  list $x $y
+}
+
 proc group_point {group} {
   global block
   [$block findInst "spare_${group}_tie"] getLocation
@@ -114,12 +132,23 @@ proc touch {net} {
   dict set touched [$net getName] $net
 }
 
+# A net that loses a pin is routed again from scratch, since its old wire ends on that pin. A net
+# that only gains pins keeps its wire and gets a branch to each new pin: routed anew with every
+# other net held, a tapped net took worse layers, and its slew rose from 0.35 to 0.54 ns at ss
+# for 10 um more wire (trial m11).
+set cut [dict create]
+proc cut_net {net} {
+  global cut
+  touch $net
+  dict set cut [$net getName] 1
+}
+
 # A spare input leaves its tie net for the given net.
 proc wire_input {inst pin net} {
   set iterm [$inst findITerm $pin]
   set old [$iterm getNet]
   if {$old ne "NULL"} {
-    touch $old
+    cut_net $old
     $iterm disconnect
   }
   $iterm connect $net
@@ -139,8 +168,10 @@ proc gate {kind groups name args} {
   gate_at $kind $groups $name [list $x $y] {*}$args
 }
 
-# Of a net and the copies that repair buffers make of it, the one with a pin nearest the point.
-# A register's own output counts 300 um further, since its driver is weak and its load is often
+# Of a net and the copies that repair buffers make of it, the one with a pin nearest the point; on
+# a tie, the copy further down, behind the buffer (a weak net of bank 3's flag took a tap at the
+# input of a buffer whose output was as near, in trial m11). A register's own output counts 300 um
+# further, since its driver is weak and its load is often
 # near the limit already.
 proc nearest_copy {net point} {
   set best $net
@@ -153,7 +184,7 @@ proc nearest_copy {net point} {
     foreach iterm [$candidate getITerms] {
       set inst [$iterm getInst]
       set distance [expr {[distance [$inst getLocation] $point] + $penalty}]
-      if {$distance < $best_distance} {
+      if {$distance <= $best_distance} {
         set best $candidate
         set best_distance $distance
       }
@@ -191,6 +222,13 @@ proc protect {net group} {
   puts "metal: diode [$diode getName] on [$net getName]"
 }
 
+# METAL-FIX TRACKS
+# The base and the saturating ECO kept eight met4 tracks free through the channel between the
+# score and map SRAMs (see setup.tcl), so the new nets can cross the channel there.
+if {[llength [metal_fix_tracks]] > 0} {
+  error "metal: the saturating revision's database still has the metal-fix obstruction"
+}
+
 global_route -start_incremental
 
 # STATUS WRITE STROBE
@@ -200,9 +238,6 @@ global_route -start_incremental
 # bits 9:6 and 5:2 and the AND of bits 1:0. The strobe takes the three address terms and the
 # pending and write registers' nets where they reach that AND4, and is made in the three groups
 # nearest it, so that no register output gains a long wire.
-proc access_bit {name} {
-  output_of [register_named "^u_regfile\\.${name}(\\\$|$)"]
-}
 proc driver_behind_buffers {net} {
   while 1 {
     set driver [$net getFirstOutput]
@@ -247,17 +282,32 @@ set write [[$read_gate findITerm A_N] getNet]
 set pending [[$read_gate findITerm B] getNet]
 puts "metal: STATUS address decode taken from [$status_read getName] and [$read_gate getName]"
 
+proc nearest_groups {point count} {
+  global groups_logic
+  lrange [lmap pair [lsort -real -index 1 [lmap group $groups_logic {
+    list $group [distance [group_point $group] $point]
+  }]] { lindex $pair 0 }] 0 [expr {$count - 1}]
+}
 set decode_point [$status_read getLocation]
-set regfile [lrange [lmap pair [lsort -real -index 1 [lmap group $groups_logic {
-  list $group [distance [group_point $group] $decode_point]
-}]] { lindex $pair 0 }] 0 2]
-puts "metal: strobe and clears made in $regfile"
+set regfile [nearest_groups $decode_point 3]
+puts "metal: strobe made in $regfile"
 
-set write_access [gate a21o_1 $regfile write_access A1 $pending A2 $write]
-set upper_n [gate nand2_1 $regfile address_upper_n A $upper_low B $upper_high]
-set lower_n [gate nand2_1 $regfile write_lower_n A $lower_three B $write_access]
-set write_status [gate nor2_1 $regfile write_status A $upper_n B $lower_n]
-set write_status [gate buf_8 $regfile write_status_buffered A $write_status]
+# Every gate of the strobe is taken nearest the decode, so that its taps are short.
+set write_access [gate_at a21o_1 $regfile write_access $decode_point A1 $pending A2 $write]
+set upper_n [gate_at nand2_1 $regfile address_upper_n $decode_point A $upper_low B $upper_high]
+set lower_n [gate_at nand2_1 $regfile write_lower_n $decode_point A $lower_three B $write_access]
+set write_status [gate_at nor2_1 $regfile write_status $decode_point A $upper_n B $lower_n]
+set write_status [gate_at buf_8 $regfile write_status_buffered $decode_point A $write_status]
+
+# The clears are made beside the write data registers, in the groups nearest them, so that no
+# register output gains a long wire: the buffered strobe carries the decode there. A clear NAND
+# drives a spare buffer of its own group.
+set write_data {}
+foreach bank {0 1 2 3} {
+  lappend write_data [register_named "^u_regfile\\.access_wdata\\\\\\\[[expr {4 + $bank}]\\\\\\\]"]
+}
+set writers [nearest_groups [centre_of_insts $write_data] 2]
+puts "metal: clears made in $writers"
 
 # FLAG HOLD
 # The flag's own output, where it enters the logic of its next state, is replaced by the flag
@@ -381,9 +431,11 @@ foreach bank {0 1 2 3} {
   }
   lassign [lindex [lsort -real -index 1 $candidates] 0] kept_group kept_distance
 
-  set data [access_bit "access_wdata\\\\\\\[[expr {4 + $bank}]\\\\\\\]"]
-  set clear [gate nand2_1 $regfile "clear_${bank}_n" A $write_status B $data]
-  set clear [gate buf_8 $regfile "clear_${bank}_n_0" A $clear]
+  set register [lindex $write_data $bank]
+  set clear [gate_at nand2_1 $writers "clear_${bank}_n" [$register getLocation] \
+    A $write_status B [output_of $register]]
+  set nand [[$clear getFirstOutput] getInst]
+  set clear [gate_at buf_8 [list [spare_group $nand]] "clear_${bank}_n_0" [$nand getLocation] A $clear]
   set first $clear
   set hop 1
   set path [hops [[[$clear getFirstOutput] getInst] getLocation] [group_point $kept_group] $kept_group]
@@ -408,7 +460,7 @@ foreach bank {0 1 2 3} {
     set kept [gate_at buf_8 [list $kept_group] "flag_${bank}_kept_far" $goal A $kept]
   }
   foreach iterm $loads {
-    touch [$iterm getNet]
+    cut_net [$iterm getNet]
     $iterm disconnect
     $iterm connect $kept
     puts "metal: bank $bank flag hold [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -445,7 +497,7 @@ if {$high ne "NULL"} {
 [$tie findITerm LO] disconnect
 [$tie findITerm HI] connect $low
 $tie setDoNotTouch 1
-touch $low
+cut_net $low
 
 # The spares that were used are kept as they now stand.
 dict for {name inst} $used {
@@ -468,9 +520,10 @@ proc route_nets {nets {started 1}} {
     $net setWireType FIXED
     incr held
   }
+  global cut
   foreach net $nets {
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
+    if {$wire ne "NULL" && [dict exists $cut [$net getName]]} {
       odb::dbWire_destroy $wire
     }
   }
@@ -486,7 +539,69 @@ proc route_nets {nets {started 1}} {
   return $held
 }
 
-set held [route_nets [dict values $touched]]
+# PIN ACCESS
+# A held wire can lie over the only access point of a pin that the change connects (the HI pin of
+# ID bit 8's tie cell in trial m10). The router then stops; the nets of every cell within 1 um of
+# that pin's cell (3 and 6 um in later rounds) are routed again with the change, at most three
+# rounds. They count as touched, and the run record lists them.
+proc release_nets_near {inst reach} {
+  global block
+  set names {}
+  set box [$inst getBBox]
+  foreach other [$block getInsts] {
+    set near [$other getBBox]
+    if {[$near xMin] < [$box xMax] + $reach && [$near xMax] > [$box xMin] - $reach
+        && [$near yMin] < [$box yMax] + $reach && [$near yMax] > [$box yMin] - $reach} {
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          lappend names [$net getName]
+        }
+      }
+    }
+  }
+  lsort -unique $names
+}
+set access_released {}
+set started 1
+for {set round 1} {1} {incr round} {
+  if {![catch {route_nets [dict values $touched] $started} result]} break
+  # The router's error names only its code; the pin is in its message in this stage's log.
+  set inst_name ""
+  if {[file exists $build/logs/6_final.log]} {
+    set in [open $build/logs/6_final.log]
+    foreach line [split [read $in] "\n"] {
+      regexp {No access point for (\S+)/(\S+) } $line -> inst_name pin
+    }
+    close $in
+  }
+  if {$round > 3 || ![string match "*DRT-0073*" $result] || $inst_name eq ""} {
+    error $result
+  }
+  foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      $net setWireType ROUTED
+    }
+  }
+  set inst [$block findInst [string map {\\ {}} $inst_name]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst $inst_name]
+  }
+  if {$inst eq "NULL"} {
+    error $result
+  }
+  foreach name [release_nets_near $inst [expr {[lindex {1 3 6} [expr {$round - 1}]] * $units}]] {
+    if {![dict exists $touched $name]} {
+      lappend access_released $name
+      cut_net [$block findNet $name]
+    }
+  }
+  puts "metal: no access point for $inst_name/$pin, round $round; [llength $access_released] neighbouring nets released"
+  set started 0
+}
+set held $result
+puts "metal: [llength $access_released] neighbouring nets routed again for pin access: $access_released"
 puts "metal: [dict size $touched] nets routed again, $held held, $new_nets new"
 
 # DESIGN RULES
@@ -542,7 +657,7 @@ for {set round 1} {$round <= 3} {incr round} {
     if {![dict exists $touched $name]} {
       lappend released $name
     }
-    touch $net
+    cut_net $net
     lappend nets $net
   }
   puts "metal: design rule round $round, [llength $nets] nets routed again"
