@@ -133,9 +133,9 @@ proc touch {net} {
 }
 
 # A net that loses a pin is routed again from scratch, since its old wire ends on that pin. A net
-# that only gains pins keeps its wire and gets a branch to each new pin: routed anew with every
-# other net held, a tapped net took worse layers, and its slew rose from 0.35 to 0.54 ns at ss
-# for 10 um more wire (trial m11).
+# that only gains pins keeps its wire for the router, which may reuse it; in trial m12 the router
+# still routed the tapped write data net anew (its far load at 0.505 ns at ss in this stage's own
+# timing, against 0.341 ns before, but under the limit at sign-off).
 set cut [dict create]
 proc cut_net {net} {
   global cut
