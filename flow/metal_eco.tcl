@@ -765,6 +765,33 @@ foreach {delay scene} {max func_ss_100C_1v60 min func_ff_n40C_1v95 max shift_ss_
 }
 report_checks -path_delay max -scenes func_ss_100C_1v60 -group_path_count 3 -endpoint_path_count 1 \
   -fields {capacitance fanout} -digits 3 >> $report
+# NEW NETS
+# Each new net with the spare that drives it, its routed length, its loads (spare diodes count),
+# and the worst setup slack at ss and hold slack at ff of the paths through its driver; then the
+# spares used by region.
+set out [open $build/reports/metal_eco.nets.txt w]
+puts $out [format "%-28s %-34s %8s %5s %8s %8s" net driver length_um loads setup_ss hold_ff]
+foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getNets]] {
+  if {![string match "metal_*" [$net getName]]} continue
+  set wire [$net getWire]
+  set length [expr {$wire eq "NULL" ? 0 : [$wire getLength] / double($units)}]
+  set driver [$net getFirstOutput]
+  set pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+  set setup [get_property [lindex [find_timing_paths -through $pin -path_delay max \
+    -scenes func_ss_100C_1v60] 0] slack]
+  set hold [get_property [lindex [find_timing_paths -through $pin -path_delay min \
+    -scenes func_ff_n40C_1v95] 0] slack]
+  puts $out [format "%-28s %-34s %8.0f %5d %8.3f %8.3f" [$net getName] [[$driver getInst] getName] \
+    $length [expr {[llength [$net getITerms]] - 1}] $setup $hold]
+}
+set by_region [dict create]
+dict for {name inst} $used {
+  regexp {^spare_([a-z]+)_} $name -> region
+  dict incr by_region $region
+}
+puts $out "spares used by region: $by_region"
+close $out
+
 puts "METAL CHANGE PASS: [dict size $used] spares used, no cell added, removed, moved or resized,\
   no antenna violation"
 
