@@ -786,7 +786,9 @@ foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getNa
 }
 set by_region [dict create]
 dict for {name inst} $used {
-  regexp {^spare_([a-z]+)_} $name -> region
+  if {![regexp {^spare_([a-z0-9]+)_\d+_} $name -> region]} {
+    error "metal: $name is not a spare"
+  }
   dict incr by_region $region
 }
 puts $out "spares used by region: $by_region"
