@@ -1078,6 +1078,13 @@ gate at the centre of its registers. The tree builder makes the rest. Left to
 placement, the map SRAM's gates went into the front end's region, 1.2 mm from
 their pins.
 
+Routing can take a leaf round an SRAM corner, and a gated template-store word
+spreads its flops on both sides of the map SRAM's south-west corner. After
+routing, a register clock leaf over 130 ps at tt gets the next larger clock
+buffer, and a clkbuf_16 that is still too weak gives the farther of two
+clusters of its sinks (by place) a clkbuf_16 of its own; up to six rounds, so
+that a split net can be split again (release 1.2).
+
 core_clk's insertion is set by its farthest sinks. The read clock pins of the
 north-row accumulator SRAMs lie on the far edge of the field, about 3.8 mm of
 routed wire from the clock pin on the south edge. A clkbuf_16 stage takes about
@@ -1328,6 +1335,20 @@ the ECO stage changed for the release 1.1 base:
 
 These are the ECO stage's own figures. The sign-off figures of both revisions
 are in run record r13.
+
+For release 1.2 the ECO stage changed again, on a base with spares and decap:
+
+* It removes the decap in the banks' central-channel columns by master name
+  before it places its cells (Decoupling capacitance).
+* Each flag flop stands beside the sum register whose clock leaf it joins, so
+  that the leaf gains a short stub; placed at the bank's centre, a flag took a
+  leaf from 0.12 to 0.28 ns of slew at ss.
+* While it routes, every clock net whose pins are unchanged keeps its wires,
+  held with a fixed wire type, except where its pins span a new, moved or
+  resized cell; the frozen tree cannot be repaired after a reroute.
+* Any pin left over its slew or load limit is repaired in up to three
+  rounds over the whole design, at margins of 0, 10 and 20%.
+* It keeps the metal-fix tracks (Metal revision 1) free while it routes.
 
 
 Metal-fix readiness
@@ -1590,8 +1611,21 @@ and a bench patch with its tests. In the netlist it is:
 
 The clear so acts on the hold path of the flag. The set term, the saturating
 revision's worst path, keeps its gates, and a set on the edge of the clear
-wins. The four clear nets run from the register file to the banks through the
-stations of the vertical and central channels.
+wins. The strobe is made in the read-back group, beside the saturating
+revision's decode, and a spare buffer carries it to the decode group, where
+the four clear NANDs take the write data bits beside their registers. Each
+clear leaves on a spare buffer of the decode group, crosses the channel
+between the score and map SRAMs in the metal-fix tracks, and runs to its bank
+through the groups and stations of the vertical and central channels.
+
+The channel between the score and map SRAMs is full once every other net is
+held: in trials, new nets from the decode group north went round an SRAM, 2.2
+to 2.7 mm for 0.5 to 0.7 mm, and broke the slew limit at the outputs of spare
+buffers. So the base's routing stage keeps eight met4 tracks free under an
+obstruction 8 um wide, from the decode group north through the channel; the
+base and the saturating ECO route round it, the finish stage takes it away
+before the final database and GDS are written, and a metal change routes its
+nets there.
 
 The change is made by a stage script on the saturating revision's final routed
 database. It builds the logic from spare cells only, reconnects their tied
@@ -1609,10 +1643,9 @@ The stage adds, removes, moves and resizes no cell, fails on an antenna or
 design-rule violation, and the two DEFs are then compared to show that every
 net outside the change kept its wiring.
 
-In release 1.2 the change is built, proved and checked, but not signed off:
-the strobe taps weak nets about 200 um from the nearest spare group and breaks
-the slew limit (run record r14). A spare group beside the read data register
-is the fix for the next release.
+In the first trials of release 1.2 the strobe tapped weak nets 150 to 650 um
+from the nearest spare group and broke the slew limit at 45 pins (run record
+r14). The read-back group and the metal-fix tracks are the fix.
 
 The saturating revision has 0.04 ns of hold margin at ff, and no hold buffer
 can be added. The new nets are long and start at registers of the register
