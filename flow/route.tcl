@@ -32,6 +32,19 @@ foreach inst [$block getInsts] {
   }
 }
 puts "route: $data_buffers buffers at accumulator data pins"
+# The repairs must not take them out again: in trials e12 to e14 the setup repair below removed
+# about 120 of them, and a buffer left driving the data pins of both macros of a bank broke the
+# met4 antenna rule at sign-off (ratio 4,036 at most 400), where the flow's own check saw none.
+set kept_data_buffers 0
+foreach inst [$block getInsts] {
+  if {[string match "sram_data*" [$inst getName]] && [$inst findITerm X] ne "NULL"} {
+    $inst setDoNotTouch 1
+    incr kept_data_buffers
+  }
+}
+if {$kept_data_buffers != $data_buffers} {
+  error "route: $kept_data_buffers of $data_buffers accumulator data buffers found by name"
+}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 
