@@ -212,6 +212,17 @@ for {set round 1} {$round <= 6} {incr round} {
   legalize_and_route $masters
 }
 
+# SETUP AGAIN
+# A split leaf puts a clock buffer more ahead of its far sinks, so registers launch later: in
+# trial e16 the template store's read data reached the correlator lanes at +0.999 ns at sign-off
+# after the sizing above had left +1.601 ns. Setup is sized once more to the same aim.
+read_extracted_parasitics 5_2_eco
+reread_constraints
+set masters [masters_now]
+global_route -start_incremental
+repair_timing -setup -setup_margin 1.6 -sequence size
+legalize_and_route $masters
+
 # HOLD
 # A larger clock buffer takes its sinks' clock earlier, so hold is repaired once more at the
 # margin of the route stage, on the final extraction, and the hold cells are placed and routed.
