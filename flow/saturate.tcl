@@ -28,6 +28,18 @@ set units [$block getDbUnitsPerMicron]
 file mkdir $build/reports
 step_done "reading the base"
 
+# The base keeps its SRAM data buffers dont_touch against the buffer removal of its route-stage
+# repair. This stage removes no buffer and repairs setup by sizing alone, and the clamp lies on
+# the path into those buffers, so they may be sized here (held, trial s20 left the write data at
+# +0.068 ns against +0.421 ns); they are kept again at the end.
+set data_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match "sram_data*" [$inst getName]] && [$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend data_buffers $inst
+  }
+}
+
 # Worst setup slack at the slow corner of the paths into the given pins.
 proc worst_slack {name from to} {
   global build
@@ -366,6 +378,17 @@ proc base_instance {name} {
   return $inst
 }
 
+# A pin moves to another net. The base keeps its SRAM data buffers dont_touch against its
+# repairs, which the database enforces on a reconnection too, so that is lifted for the move only.
+proc reconnect {iterm net} {
+  set inst [$iterm getInst]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $net
+  $inst setDoNotTouch $kept
+}
+
 # CHANGED REGISTERS
 # The sum registers of every bank take the clamped sum, the flag registers are new, and the read
 # data register changes in the ID's revision bits and the four flag bits of STATUS.
@@ -699,8 +722,7 @@ foreach name [concat $new_registers $sum_registers] {
     set copy [copy_net $net $point]
     set iterm [$inst findITerm $pin]
     if {[$iterm getNet] ne $copy} {
-      $iterm disconnect
-      $iterm connect $copy
+      reconnect $iterm $copy
     }
   }
   if {![dict exists $families $name]} continue
@@ -716,8 +738,7 @@ foreach name [concat $new_registers $sum_registers] {
       if {![dict exists $clamped $inverted]} {
         dict set clamped 1 [add_gate inv_1 $point A [dict get $clamped 0]]
       }
-      $iterm disconnect
-      $iterm connect [dict get $clamped $inverted]
+      reconnect $iterm [dict get $clamped $inverted]
       incr moved_loads
     }
   }
@@ -755,8 +776,7 @@ foreach name $sum_registers {
     }
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} continue
-      $iterm disconnect
-      $iterm connect $copy
+      reconnect $iterm $copy
     }
     lappend remade $net
   }
@@ -1119,17 +1139,51 @@ for {set round 1} {$round <= 3 && ([violations] > $base_violations || [setup_mis
 
 # SLEW AND LOAD OF THE WHOLE DESIGN
 # Rerouting beside the base's nets can push one of them just over a limit (a clock gate's enable
-# at 0.534 ns in a trial), so any pin still over its limit is repaired once more with every net
-# free; with the margin of 20% the first such round took 45 cells, so it starts with none. The
-# router can take the repaired net round a crowded corner again (the same enable, 0.536 ns after
-# one round on trial s13), so up to three rounds run, with margins of 0, 10 and 20%.
+# at 0.534 ns in a trial), so any net still over its limit is repaired once more, wherever it is.
+# The router can take the repaired net round a crowded corner again (the same enable, 0.536 ns
+# after one round on trial s13), so up to three rounds run, with margins of 0, 10 and 20%. Only
+# the nets over a limit are free in these rounds: with every net free, the round at 20% took
+# 75 nets and the ECO past its 400 cells (s21).
+proc hold_all_but_violators {} {
+  global block
+  with_output_to_variable limits [list report_check_types -max_slew -max_capacitance -violators]
+  set free {}
+  foreach line [split $limits "\n"] {
+    if {![regexp {^(\S+)/(\S+)\s.*\(VIOLATED\)} $line -> inst_name pin]} continue
+    # The report prints bit names bare; the database escapes their brackets.
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\[ \\\[ \] \\\]} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "saturate: no instance $inst_name for a pin over its limit"
+    }
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      dict set free [[$iterm getNet] getName] 1
+    }
+  }
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $free [$net getName]]} continue
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+  puts "saturate: [dict size $free] nets over a limit left free"
+  return $held
+}
+
 foreach margin {0 10 20} {
   if {[violations] == 0} break
   set state [snapshot]
   set round_masters [masters]
   global_route -start_incremental
   free_test_pins
+  set held [hold_all_but_violators]
   repair_design -slew_margin $margin -cap_margin $margin
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
   hold_test_pins
   legalize $round_masters
   route_changes $state whole$margin
@@ -1254,5 +1308,8 @@ close $channel
 puts "saturate: cells added [dict get $counts added], moved [dict get $counts moved],\
   removed [dict get $counts removed], resized [dict get $counts resized]"
 
+foreach inst $data_buffers {
+  $inst setDoNotTouch 1
+}
 save_stage 5_2_eco
 puts [format "saturate: %d s in all" [expr {[clock seconds] - $started}]]
