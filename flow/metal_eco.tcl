@@ -197,10 +197,10 @@ proc nearest_copy {net point} {
 }
 
 proc gate_at {kind groups name point args} {
-  global block new_nets
+  global block new_nets exact_inputs
   set inst [take_spare $kind $groups $point]
   foreach {pin net} $args {
-    wire_input $inst $pin [nearest_copy $net [$inst getLocation]]
+    wire_input $inst $pin [expr {$exact_inputs ? $net : [nearest_copy $net [$inst getLocation]]}]
   }
   set output [odb::dbNet_create $block "metal_$name"]
   foreach iterm [$inst getITerms] {
@@ -213,6 +213,8 @@ proc gate_at {kind groups name point args} {
   puts "metal: $name on [$inst getName]"
   return $output
 }
+
+set exact_inputs 0
 
 # A spare diode of the group joins a net that ends a long run there.
 proc protect {net group} {
@@ -361,10 +363,11 @@ proc hold_loads_of {bank flag_net cone} {
 
 # CLEAR ROUTES
 # A clear leaves the register file on a spare buffer and hops from group to group while its goal
-# is more than 700 um away, taking each time the group with a free buffer within 800 um that lies
-# nearest the goal, at most six times; runs of that length keep the slew of a buf_8 within the limit even where the
-# route has to go round an SRAM. Each run ends on a buffer or gate input with a spare diode of
-# that group beside it.
+# is more than 550 um away, taking each time the group with a free buffer within 600 um that lies
+# nearest the goal (within 800 um where none is nearer), at most eight times. Routed with every
+# other net held, runs of 650 to 720 um reached 0.52 to 0.53 ns at the buf_8 inputs at their ends
+# (trials m15, m20). Each run ends on a buffer or gate input with a spare diode of that group
+# beside it.
 set spare_names [dict create]
 foreach inst [$block getInsts] {
   if {[regexp {^spare_([a-z0-9]+_\d+)_(.+)_\d+$} [$inst getName] -> group kind]} {
@@ -393,19 +396,22 @@ proc hops {from goal reserved} {
   global groups
   set path [list $reserved]
   set here $from
-  while {[distance $here $goal] > 700} {
+  while {[distance $here $goal] > 550} {
     set best ""
-    set best_left 1e30
-    foreach group $groups {
-      set point [group_point $group]
-      if {$group in $path || [distance $here $point] > 800} continue
-      if {[free_spares buf_8 $group] == 0 || [free_spares diode_2 $group] == 0} continue
-      if {[distance $point $goal] < $best_left} {
-        set best $group
-        set best_left [distance $point $goal]
+    foreach reach {600 800} {
+      set best_left 1e30
+      foreach group $groups {
+        set point [group_point $group]
+        if {$group in $path || [distance $here $point] > $reach} continue
+        if {[free_spares buf_8 $group] == 0 || [free_spares diode_2 $group] == 0} continue
+        if {[distance $point $goal] < $best_left} {
+          set best $group
+          set best_left [distance $point $goal]
+        }
       }
+      if {$best ne ""} break
     }
-    if {$best eq "" || [llength $path] > 6} {
+    if {$best eq "" || [llength $path] > 8} {
       error "metal: no group leads on from $here toward $goal"
     }
     lappend path $best
@@ -414,23 +420,110 @@ proc hops {from goal reserved} {
   return [lrange $path 1 end]
 }
 
-# The flag gate comes from the group with a free AND-OR nearest the flag's hold load, and a spare
-# buffer of that group drives the hold load when it lies more than 100 um away.
-set route_report {}
+# The flag gate comes from the group with a free AND-OR nearest the pins of the flag's copy that
+# reaches the hold load, so that its tap on that copy is short, and a spare buffer of that group
+# drives the hold load when it lies more than 100 um away. Chosen by the hold load alone, the
+# gate tapped weakly driven flag copies 200 to 280 um away (0.67 ns at ss, trial m15).
+proc box_of_pins {net} {
+  set left 1e12
+  set bottom 1e12
+  set right -1e12
+  set top -1e12
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    set left [expr {min($left, $x)}]
+    set bottom [expr {min($bottom, $y)}]
+    set right [expr {max($right, $x)}]
+    set top [expr {max($top, $y)}]
+  }
+  list $left $bottom $right $top
+}
+proc nearest_in_box {point box} {
+  lassign $point x y
+  lassign $box left bottom right top
+  list [expr {min(max($x, $left), $right)}] [expr {min(max($y, $bottom), $top)}]
+}
+# The four flag gates are taken first, so that the clears' hops do not use up the buffers of the
+# groups beside the flag copies; a group needs a free buffer only where the hold load lies more
+# than 100 um away.
+set flag_gates [dict create]
 foreach bank {0 1 2 3} {
   set flag [register_named "^u_bank$bank\\.saturated"]
   set flag_net [output_of $flag]
   set loads [hold_loads_of $bank $flag_net [d_cone $flag]]
   set goal [[[lindex $loads 0] getInst] getLocation]
+  set carrier [[lindex $loads 0] getNet]
+  foreach iterm $loads {
+    if {[$iterm getNet] ne $carrier} {
+      error "metal: the flag of bank $bank enters its next state on two copies"
+    }
+  }
+  # Every copy of the flag through buffers, but the one that the hold loads leave; the flop's own
+  # output counts 300 um further, as in nearest_copy.
+  # A tap costs its length, weighted by the weakness of the copy's driver (a drive of 2 or less
+  # counts whole, 4 half, more a quarter), and a hold load more than 400 um from the gate costs
+  # the excess, which its buffer drives: in trials the gate tapped buf_2 copies 100 to 180 um
+  # away (0.67 ns, m15, m16), or stood beside a copy 1 mm from its hold load (0.73 ns, m19).
+  set copies {}
+  set nets [list $flag_net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets candidate]
+    set penalty [expr {$candidate eq $flag_net ? 300 : 0}]
+    set drive 1
+    regexp {_(\d+)$} [[[[$candidate getFirstOutput] getInst] getMaster] getName] -> drive
+    set weight [expr {$drive <= 2 ? 1.0 : ($drive <= 4 ? 0.5 : 0.25)}]
+    lappend copies [list $candidate [box_of_pins $candidate] $penalty $weight]
+    foreach iterm [$candidate getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] && [is_buffer [[$inst getMaster] getName]]} {
+        lappend nets [output_of $inst]
+      }
+    }
+  }
 
   set candidates {}
   foreach group $groups {
-    if {[free_spares a21o_1 $group] > 0 && [free_spares buf_8 $group] > 0} {
-      lappend candidates [list $group [distance [group_point $group] $goal]]
+    set point [group_point $group]
+    if {[free_spares a21o_1 $group] == 0} continue
+    if {[distance $point $goal] > 100 && [free_spares buf_8 $group] == 0} continue
+    set far [expr {max(0.0, [distance $point $goal] - 400)}]
+    foreach copy $copies {
+      lassign $copy net box penalty weight
+      set tap [distance $point [nearest_in_box $point $box]]
+      lappend candidates [list $group [expr {$tap * $weight + $penalty + $far}] $net \
+        [nearest_in_box $point $box] $tap]
     }
   }
-  lassign [lindex [lsort -real -index 1 $candidates] 0] kept_group kept_distance
+  if {[llength $candidates] == 0} {
+    error "metal: no group has a free AND-OR for the flag of bank $bank"
+  }
+  set candidates [lsort -real -index 1 $candidates]
+  lassign [lindex $candidates 0] kept_group cost tap_net tap_point tap_distance
+  set kept_distance [distance [group_point $kept_group] $goal]
+  puts "metal: flag $bank gate in $kept_group, [format %.0f $tap_distance] um from its copy\
+    [$tap_net getName] and [format %.0f $kept_distance] um from its hold load"
 
+  # The gate takes the flag from that copy as it is; the hold loads then leave their own copy for
+  # the gate's output. Its clear comes below.
+  set exact_inputs 1
+  set gate [gate_at a21o_1 [list $kept_group] "flag_${bank}_kept" $tap_point A1 $tap_net]
+  set exact_inputs 0
+  set kept $gate
+  if {$kept_distance > 100} {
+    set kept [gate_at buf_8 [list $kept_group] "flag_${bank}_kept_far" $goal A $kept]
+  }
+  foreach iterm $loads {
+    cut_net [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $kept
+    puts "metal: bank $bank flag hold [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  dict set flag_gates $bank [list $kept_group $kept_distance [[$gate getFirstOutput] getInst]]
+}
+
+set route_report {}
+foreach bank {0 1 2 3} {
+  lassign [dict get $flag_gates $bank] kept_group kept_distance gate_inst
   set register [lindex $write_data $bank]
   set clear [gate_at nand2_1 $writers "clear_${bank}_n" [$register getLocation] \
     A $write_status B [output_of $register]]
@@ -445,26 +538,8 @@ foreach bank {0 1 2 3} {
     set clear $far
     incr hop
   }
-
-  # The gate takes the flag from the copy that reaches the hold load, so that the flop's own
-  # output gains no long wire.
-  set carrier [[lindex $loads 0] getNet]
-  foreach iterm $loads {
-    if {[$iterm getNet] ne $carrier} {
-      error "metal: the flag of bank $bank enters its next state on two copies"
-    }
-  }
-  set kept [gate_at a21o_1 [list $kept_group] "flag_${bank}_kept" $goal A1 $carrier A2 $clear]
+  wire_input $gate_inst A2 $clear
   protect $clear $kept_group
-  if {$kept_distance > 100} {
-    set kept [gate_at buf_8 [list $kept_group] "flag_${bank}_kept_far" $goal A $kept]
-  }
-  foreach iterm $loads {
-    cut_net [$iterm getNet]
-    $iterm disconnect
-    $iterm connect $kept
-    puts "metal: bank $bank flag hold [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
   lappend route_report "bank $bank: [[[$first getFirstOutput] getInst] getName], [join $path {, }], $kept_group ([format %.0f $kept_distance] um from the hold load)"
 }
 set out [open $build/reports/metal_eco.routes.txt w]
@@ -606,9 +681,10 @@ puts "metal: [dict size $touched] nets routed again, $held held, $new_nets new"
 
 # DESIGN RULES
 # Where the router cannot close the rules around a rewired spare with every neighbour fixed, the
-# nets named in the violations and the nets of every cell within 10 um of them (20 and 30 um in
-# later rounds) are routed again with the change; at most three rounds. They count as touched,
-# and the run record lists them.
+# nets named in the violations and the nets of every cell that the violations touch (within 5 and
+# 10 um in later rounds) are routed again with the change; at most three rounds. With 10 um from
+# the first round, 66 to 83 nets went again (trials m20 to m23), and one near its limit came back
+# at 0.527 ns (m23). They count as touched, and the run record lists them.
 proc drc_faults {report} {
   global units
   set nets {}
@@ -633,7 +709,7 @@ set released {}
 for {set round 1} {$round <= 3} {incr round} {
   lassign [drc_faults $build/reports/metal_eco.drc.rpt] names boxes
   if {[llength $names] == 0} break
-  set reach [expr {10 * $round * $units}]
+  set reach [expr {5 * ($round - 1) * $units}]
   foreach inst [$block getInsts] {
     set box [$inst getBBox]
     foreach fault $boxes {
