@@ -14,7 +14,8 @@ goal of the specification. Release 1.2 adds spare cells, decap and a metal
 revision, and makes one change in metal only. R5-1 to R5-8 are the findings of
 the review of its plan, and R6-1 to R6-10 those of a reviewer who had no part
 in the specification's sections for it and was given only the requirements
-and those sections.
+and those sections. R7-1 to R7-8 record the faults found while closing
+release 1.2 (run record r14).
 
 The runs named below are runs of the top-level testbench: the workload run,
 the hazard run, the resets run, and edge-case runs. The accumulator pipeline
@@ -555,3 +556,69 @@ cycles) and one against a read and a write of the same word on one edge.
      - The spare check compares the list both ways, and the saturating ECO
        fails if decap outside the windows changed.
      - make spare-check-case and the saturating ECO log.
+   * - R7-1
+     - Metal revision 1's strobe and clears tapped weak nets 150 to 650 um from
+       the nearest spare group (the saturating decode's outputs, a write data
+       register), and broke the 0.5 ns slew limit at 45 pins, up to 1.49 ns.
+     - serious
+     - A read-back group stands beside the read data register, where the
+       saturating revision decodes STATUS; the strobe is made there, and the
+       clears beside the write data registers in the decode group.
+     - Electrical check of metal revision 1's sign-off.
+   * - R7-2
+     - With every other net held, the channel between the score and map SRAMs
+       had no free track: the new nets from the decode group north went round
+       an SRAM, 2.2 to 2.7 mm for 0.5 to 0.7 mm, up to 1.2 ns of slew.
+     - serious
+     - The base keeps eight met4 tracks free through the channel under an
+       obstruction, which its finish stage takes away; the saturating ECO
+       keeps them too.
+     - The routed lengths in the metal change's net report, and the
+       electrical check of metal revision 1.
+   * - R7-3
+     - The route stage's setup repair took out about 120 of the SRAM data
+       buffers, and a buffer left driving both macros' data pins broke the
+       met4 antenna rule at sign-off (ratio 4,036, at most 400), where the
+       flow's own check saw none.
+     - serious
+     - The data buffers are dont_touch in the base; the saturating ECO sizes
+       them, and removes none.
+     - Antenna check of the base's sign-off.
+   * - R7-4
+     - The saturating ECO's router took three template-store clock leaves of
+       the frozen tree round an SRAM corner (268 ps at tt), and a flag flop
+       placed at its bank's centre took a leaf from 0.12 to 0.28 ns at ss;
+       the frozen tree cannot be repaired in that revision.
+     - serious
+     - Clock nets with unchanged pins keep their wires while the ECO routes,
+       except beside changed cells, and each flag flop stands beside the sum
+       register whose leaf it joins.
+     - Clocks check of the saturating revision's sign-off.
+   * - R7-5
+     - A gated template-store word spreads its flops round the map SRAM's
+       south-west corner, and a split by distance alone took sinks on both
+       sides to one buffer (243 ps at tt at a register clock pin).
+     - minor
+     - The split takes the farther of two clusters by place, up to six rounds.
+     - Clocks check of the base's sign-off.
+   * - R7-6
+     - The clock-leaf splits came after the setup sizing and launched the
+       template store's registers later: +1.601 ns in the flow, +0.999 ns at
+       sign-off.
+     - minor
+     - Setup is sized again after the clock-leaf rounds.
+     - Slack check of the base's sign-off.
+   * - R7-7
+     - The flag gates of metal revision 1 tapped flag copies driven by buf_2
+       cells 100 to 180 um away (0.67 ns), or stood 1 mm from the hold load
+       (0.73 ns).
+     - minor
+     - Each flag gate takes the copy and group of least cost: tap length
+       weighted by the driver's weakness, plus any hold load beyond 400 um.
+     - Electrical check of metal revision 1's sign-off.
+   * - R7-8
+     - The saturating ECO's last slew round at a 20% margin, with every net
+       free, took 75 nets and the ECO to 404 cells, past its limit of 400.
+     - serious
+     - Only the nets over a limit are free in those rounds (380 cells).
+     - The eco_cells goal of the saturating revision's sign-off.
