@@ -123,11 +123,9 @@ NANDs drive buffers in other groups. The worst is 1.49 ns at a clear NAND's
 input on access_wdata[7]. Decoding from the access registers in the decode
 group instead loaded their outputs past their capacitance limits (m5, m5b). A
 spare group beside the read data register, in the channel between the SRAMs,
-is what the change needs; it was not built for this release, because every new
-base had to pass the saturating ECO's 400-cell limit again.
-
-Metal revision 1 is therefore built and checked but not signed off. It stands
-in ``signoff/pending`` as metal_revision_1.
+is what the change needs. At this point of the release it was not built, and
+metal revision 1 stood in ``signoff/pending`` as metal_revision_1; the closing
+trials below added the group.
 
 Release attempt
 ---------------
@@ -204,4 +202,79 @@ this run; on its layouts we then ran:
 * the layer comparison of the saturating and metal revisions' GDS files (make
   gds-compare): changed layers mcon, met1, via, met2, via2, met3, via3 and
   met4, and no other (20 s);
-* the metal revision's bench on its final netlist, below.
+* the metal revision's bench on its final netlist (make m1-netlist-bench):
+  the saturate and sat_clear runs passed.
+
+Closing trials
+--------------
+
+The closing trials started from the stages of e8 before detailed placement,
+and each changed one thing, or the few things that one finding needed. Base
+trials ran the sign-off command's slack, electrical and clocks checks; e14,
+e16 and e17 ran a whole sign-off. Saturating trials (s) ran slack,
+electrical, clocks and frozen (and antenna from s20), and metal trials (m)
+slack, electrical, frozen and antenna (and clocks where marked). Slacks are
+setup at ss and hold at ff, in ns, at sign-off.
+
+========  ===========================================  =====================================
+Trial     Change                                       Result
+========  ===========================================  =====================================
+e9        read-back group beside the read data         electrical fails (2 pins, 0.545 ns),
+          register, placed with the decode group       clocks fail (243 ps at tt, 3 pins)
+e10       slew rounds after the clock-leaf and hold    pass; +1.642, +0.114
+          rounds; split nets split again
+e11       the farther of two clusters by place moves   pass; +1.655, +0.116
+e12       global-route capacity cut to half on met4    pass; +1.630, +0.114; met4 wires across
+          in a strip through the channel               the strip 79 against 80 in e8: no effect
+e13       eight met4 tracks kept under an obstruction  clocks fail (234 ps, 1 pin)
+e14       six clock-leaf rounds                        whole run: antenna fails (2 SRAM data
+                                                       nets, ratio 4,036); 28 checks pass
+e15       leaf sinks gathered in places 40 um across   leaf rounds did not converge (12, 11,
+                                                       10, 11 leaves); dropped
+e16       SRAM data buffers dont_touch                 whole run SIGNOFF PASS, but +0.999
+e17       setup sized again after the leaf rounds      whole run SIGNOFF PASS; +1.659, +0.110
+s15       on e9: clock nets held while routing         clocks fail (the base's leaf)
+s16       on e12                                       clocks fail (155 ps at a flag flop)
+s17       on e12: flag flop beside its sum register    pass; 373 cells; +0.401, +0.116
+s19       on e14                                       pass; 375 cells; +0.513, +0.114
+s20       on e16: the data buffers sized               pass; 376 cells; +0.208, +0.111
+s21       on e17                                       404 cells, over the limit of 400
+s22       on e17: last slew rounds free only the       pass; 380 cells; +0.233, +0.110
+          nets over a limit
+m9        on s15: strobe in the read-back group,       electrical fails (17 pins, 1.23 ns):
+          clears in the decode group                   runs of 2.2 to 2.7 mm round an SRAM
+m10       on e12's saturating layout                   the same detours
+m11       on e13's (s18): metal-fix tracks             runs of 560 to 745 um; electrical
+                                                       fails (5 pins, 0.561 ns)
+m12       a flag copy behind a buffer on a tie         pass; +0.500, +0.109
+m13       on s19                                       pass with clocks; +0.513, +0.114
+m15       on s20                                       electrical fails (13 pins, 0.671 ns at
+                                                       flag gate taps)
+m19       flag gate beside the nearest flag copy       electrical fails (0.730 ns, a hold
+                                                       load 1 mm from its gate)
+m20       flag gate by weighted cost                   electrical fails (3 pins, 0.530 ns at
+                                                       the end of a 670 um run)
+m23       on s22; hops of at most 600 um               electrical fails (0.527 ns on a net
+                                                       released for the design rules)
+m24       design-rule release from touching cells      pass with clocks; +0.235, +0.110
+========  ===========================================  =====================================
+
+The findings, each a row of the review table (R7-1 to R7-8):
+
+* Metal revision 1 needs a spare group where the saturating revision decodes
+  STATUS (the read-back group, 40 cells, placed with the decode group after
+  detailed placement, in the channel between the score and map SRAMs), and a
+  way across that channel: with every other net held it had no free track,
+  and a global-route capacity cut left the detailed routes where they were.
+  The base now keeps eight met4 tracks under an obstruction from the decode
+  group north, and takes the obstruction away in its finish stage.
+* The route stage's setup repair took out about 120 of the 256 SRAM data
+  buffers once the routes changed (e12 to e14); a buffer left driving both
+  macros' data pins broke the met4 antenna rule at sign-off, while the flow's
+  own check saw none. The buffers are now dont_touch in the base.
+* The saturating ECO cannot repair the frozen tree, so it keeps the wires of
+  every clock net whose pins it does not change, except beside its own cells,
+  and puts each flag flop beside the sum register whose leaf it joins.
+* The clock-leaf repair after routing splits a leaf by clusters of its sinks,
+  up to six rounds, and setup is sized again after it.
+* The saturating ECO's last slew rounds free only the nets over a limit.
