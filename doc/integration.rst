@@ -448,17 +448,16 @@ Test).
 Spare cells and metal changes
 -----------------------------
 
-Every layout of release 1.2 carries 648 spare cells in 27 groups, named
+Every layout of release 1.2 carries 688 spare cells in 28 groups, named
 spare_<group>_<cell>_<n>, so that a later fix can be made in the metal masks
 alone (Twine-LIS specification, Metal-fix readiness). Inputs are tied low
 through the group's tie cell (spare_<group>_tie), except the flops' RESET_B and
 the OR-AND gates' B1, which are tied high, and outputs are open. The spare flops
 are scan flops on an ungated core_clk leaf (reg_clk in the register port) and
 are stitched into the chains, so a chip test program sees them as ordinary chain
-positions. The table gives each group's place in the base layout of release
-1.2 as built so far (the release attempt of run record r14, from its spare
-list, in um from the die origin). Release 1.2 is not signed off yet, and the
-views and figures elsewhere in these notes are those of release 1.1.
+positions. The table gives each group's lower-left corner in the base layout
+of release 1.2 (trial e17 of run record r14, from its spare list, in um from
+the die origin); the three layouts share it.
 
 .. list-table:: Spare groups
    :header-rows: 1
@@ -470,8 +469,12 @@ views and figures elsewhere in these notes are those of release 1.1.
      - y
    * - regfile_0, regfile_1, decode_0
      - 28, 28, 40
-     - 1214, 1337, 1368
+     - 1213, 1337, 1368
      - 691, 264, 125
+   * - readback_0 (beside the read data register)
+     - 40
+     - 1448
+     - 574
    * - regport_0
      - 28
      - 1356
@@ -499,7 +502,7 @@ views and figures elsewhere in these notes are those of release 1.1.
    * - frontend_0, frontend_1
      - 28, 28
      - 240, 260
-     - 501, 473
+     - 500, 473
    * - photons_0, readout_0
      - 28, 28
      - 1612, 1784
@@ -510,7 +513,7 @@ views and figures elsewhere in these notes are those of release 1.1.
      - 1542, 1567, 1578, 1567
    * - channel_0, channel_1 (central channel ends)
      - 13, 13
-     - 162, 3253
+     - 161, 3253
      - 1526, 1523
    * - channel_2, 4, 6 (south mouths of the vertical channels)
      - 13 each
@@ -521,7 +524,7 @@ views and figures elsewhere in these notes are those of release 1.1.
      - 945, 1708, 2473
      - 1412
 
-Decap cells (400 pF in about 9,600 cells) fill part of the free sites outside a
+Decap cells (400 pF in 9,475 cells in the base) fill part of the free sites outside a
 window of 40 um around each bank's sum registers, and filler cells the rest.
 
 Metal revision masks

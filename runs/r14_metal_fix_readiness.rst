@@ -17,9 +17,10 @@ readings of those checks alone.
 Spare cells and decap
 ---------------------
 
-The spare plan of the specification gives 648 cells: 18 full groups of 28, a
-decode group of 40 beside the register file's access registers, and 8 channel
-stations of 13. The first trials put the groups at the register centres of the
+The spare plan of the specification gave 648 cells at first: 18 full groups of
+28, a decode group of 40 beside the register file's access registers, and 8
+channel stations of 13. The closing trials added a read-back group of 40 (688
+cells). The first trials put the groups at the register centres of the
 first global placement. Three findings changed the plan:
 
 * Groups in the channel between the score and map SRAMs (register file,
@@ -42,21 +43,22 @@ first global placement. Three findings changed the plan:
 ================  =====  ==================================================
 Kind              Cells  Note
 ================  =====  ==================================================
-diode_2           108    4 a group, for antenna faults of a metal change
-nand2_1, nor2_1   88, 88
-buf_8             72     2 a group, 4 a station and in the decode group
-inv_2             48
-a21o_1            40     B1 tied low: an AND2
-mux2_1            38
-o21a_1            38     B1 tied high: an OR2
+diode_2           112    4 a group, for antenna faults of a metal change
+nand2_1, nor2_1   96, 96
+buf_8             76     2 a group, 4 a station and in the decode and read-back groups
+inv_2             52
+a21o_1            44     B1 tied low: an AND2
+mux2_1            40
+o21a_1            40     B1 tied high: an OR2
 sdfrtp_1          36     on core_clk leaves (reg_clk in the register port)
-dlygate4sd3_1     27     one a group, for a later hold fix
-conb_1            27     one a group, with a free site each side
-xor2_1, xnor2_1   19, 19
-total             648
+dlygate4sd3_1     28     one a group, for a later hold fix
+conb_1            28     one a group, with a free site each side
+xor2_1, xnor2_1   20, 20
+total             688
 ================  =====  ==================================================
 
-The counts are those of the spare list of the release base layout. Decap: 9,475
+The counts are those of the spare list of the base layout of trial e17, with
+the read-back group of the closing trials (40 cells). Decap: 9,475
 cells and 400 pF (gate area at 8.4 fF/um2) in the base, inserted before
 detailed routing where the static grid analysis finds the largest drop.
 
