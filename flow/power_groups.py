@@ -25,7 +25,11 @@ def group_of(instance, cell):
     if cell.startswith("sky130_sram_"):
         return "macros"
     name = cell.replace("sky130_fd_sc_hd__", "")
-    if re.match(r"(clkbuf|clkinv|clkinvlp|clkdlybuf4s\d+|dlclkp|sdlclkp)_", name):
+    if re.match(r"s?dlclkp_", name):
+        return "clock network"
+    # The clock trees' buffers by the names that the tree builder and the clock-leaf repair give
+    # them; repairs of data nets also use clock-buffer cells, under names of their own.
+    if re.match(r"(clkbuf_|clkload|clock_split|delaybuf)", instance):
         return "clock network"
     if re.match(r"(s?df\w*|s?edf\w*|dlxtn|dlxtp|dlxbn)_", name):
         return "registers"
