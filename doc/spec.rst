@@ -1668,31 +1668,46 @@ In release 1.0 the macros took 90.3 of the 113.9 mW. Of that, 50 mW is the
 on every clock edge of both ports, which the macros draw whether a port is
 selected or not. Release 1.1 clocks each SRAM port only in the cycles that need
 it and gates the rarely loaded registers (Clocking and constraints). The base
-revision then draws 70.6 mW, and the goal is met.
+revision then draws 70.6 mW, and the goal is met. Release 1.2 adds spare
+cells, decap and more repair buffers, and draws 71.5 mW. Its groups come from
+the sign-off command's power of each instance by flow/power_groups.py, which
+takes the clock network by the trees' instance names; the repair buffers that
+use clock-buffer cells count as logic there.
 
 .. list-table:: Workload power of the base revision (mW, tt)
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - Group
      - Release 1.0 (run record r12)
      - Release 1.1 (run record r13)
+     - Release 1.2 (run record r14)
    * - macros
      - 90.3
+     - 53.7
      - 53.7
    * - clock network
      - 8.7
      - 6.7
+     - 6.9
    * - registers
      - 9.0
+     - 4.5
      - 4.5
    * - logic
      - 5.9
      - 5.7
+     - 6.3
+   * - spare cells
+     -
+     -
+     - 0.1
    * - total
      - 113.9
      - 70.6
+     - 71.5
    * - leakage, within the groups
+     - 0.17
      - 0.17
      - 0.17
 

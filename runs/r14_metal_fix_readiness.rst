@@ -40,22 +40,22 @@ first global placement. Three findings changed the plan:
   columns by master name (8,115 of 9,475 cells), as the plan's review allows
   (R5-1).
 
-================  =====  ==================================================
-Kind              Cells  Note
-================  =====  ==================================================
-diode_2           112    4 a group, for antenna faults of a metal change
+================  ======  ==================================================
+Kind              Cells   Note
+================  ======  ==================================================
+diode_2           112     4 a group, for antenna faults of a metal change
 nand2_1, nor2_1   96, 96
-buf_8             76     2 a group, 4 a station and in the decode and read-back groups
+buf_8             76      2 a group, 4 a station and in the decode and read-back groups
 inv_2             52
-a21o_1            44     B1 tied low: an AND2
+a21o_1            44      B1 tied low: an AND2
 mux2_1            40
-o21a_1            40     B1 tied high: an OR2
-sdfrtp_1          36     on core_clk leaves (reg_clk in the register port)
-dlygate4sd3_1     28     one a group, for a later hold fix
-conb_1            28     one a group, with a free site each side
+o21a_1            40      B1 tied high: an OR2
+sdfrtp_1          36      on core_clk leaves (reg_clk in the register port)
+dlygate4sd3_1     28      one a group, for a later hold fix
+conb_1            28      one a group, with a free site each side
 xor2_1, xnor2_1   20, 20
 total             688
-================  =====  ==================================================
+================  ======  ==================================================
 
 The counts are those of the spare list of the base layout of trial e17, with
 the read-back group of the closing trials (40 cells). Decap: 9,475
