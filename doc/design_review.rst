@@ -14,7 +14,7 @@ goal of the specification. Release 1.2 adds spare cells, decap and a metal
 revision, and makes one change in metal only. R5-1 to R5-8 are the findings of
 the review of its plan, and R6-1 to R6-10 those of a reviewer who had no part
 in the specification's sections for it and was given only the requirements
-and those sections. R7-1 to R7-8 record the faults found while closing
+and those sections. R7-1 to R7-9 record the faults found while closing
 release 1.2 (run record r14).
 
 The runs named below are runs of the top-level testbench: the workload run,
@@ -622,3 +622,12 @@ cycles) and one against a read and a write of the same word on one edge.
      - serious
      - Only the nets over a limit are free in those rounds (380 cells).
      - The eco_cells goal of the saturating revision's sign-off.
+   * - R7-9
+     - The saturating ECO lifts the SRAM data buffers' dont_touch for its setup
+       sizing, and its repairs turned two of them from buf_2 into clkbuf_1,
+       one on its worst path (bank 3's write data, +0.233 ns against release
+       1.1's +0.403 ns). Found after the release run.
+     - minor
+     - Open: keep the buffers out of the slew repair and size them only for
+       setup, in a later release.
+     - None yet; the path meets timing at sign-off.

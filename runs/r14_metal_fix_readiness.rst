@@ -280,3 +280,67 @@ The findings, each a row of the review table (R7-1 to R7-8):
 * The clock-leaf repair after routing splits a leaf by clusters of its sinks,
   up to six rounds, and setup is sized again after it.
 * The saturating ECO's last slew rounds free only the nets over a limit.
+
+Before and after
+----------------
+
+Release 1.1 (run record r13) against release 1.2. Cells by kind come from the
+final DEFs by flow/cell_kinds.py (repair buffers by their instance names, the
+clock network by the trees' names and the clock gates); power by group from
+the sign-off command's power of each instance by flow/power_groups.py, on the
+whole sign-off runs of e17, s22 and m24, whose layouts the release run
+rebuilt identically (same DEF). Release 1.1's power groups are those of run
+record r13, which took the clock network by cell type.
+
+=======================  ===========  ===========  ===========  ===========  ===========
+Cells by kind            1.1 base     1.1 sat      1.2 base     1.2 sat      1.2 metal 1
+=======================  ===========  ===========  ===========  ===========  ===========
+registers                7,353        7,357        7,353        7,357        7,357
+logic                    17,443       17,653       17,978       18,186       18,186
+repair buffers           11,081       11,185       15,974       16,105       16,105
+of them hold buffers     380          -            3,534        -            -
+clock network            1,312        1,312        1,519        1,519        1,519
+spare cells              -            -            688          688          688
+decap                    -            -            9,475        1,403        1,403
+SRAM macros              10           10           10           10           10
+=======================  ===========  ===========  ===========  ===========  ===========
+
+The repair buffers grew mostly by hold buffers (380 to 3,534), since the flow
+now repairs hold to the port budgets that sign-off reads, with a margin of
+0.12 ns; the slew buffers (load_slew) grew from 2,637 to 3,901 with the
+spares, decap and the repairs after routing. The clock network grew by the
+clock-leaf repair after routing (clkbuf_16 splits of template-store leaves).
+
+=======================  ===========  ===========  ===========  ===========
+Power, workload, tt      1.1 base     1.2 base     1.2 sat      1.2 metal 1
+=======================  ===========  ===========  ===========  ===========
+macros                   53.7 mW      53.68 mW     53.68 mW     53.68 mW
+clock network            6.7 mW       6.89 mW      6.93 mW      6.93 mW
+registers                4.5 mW       4.52 mW      4.54 mW      4.54 mW
+logic                    5.7 mW       6.28 mW      6.35 mW      6.36 mW
+spare cells              -            0.12 mW      0.12 mW      0.12 mW
+total                    70.6 mW      71.51 mW     71.63 mW     71.63 mW
+=======================  ===========  ===========  ===========  ===========
+
+=========================  ===========  ===========  ===========  ===========  ===========
+Sign-off figure            1.1 base     1.1 sat      1.2 base     1.2 sat      1.2 metal 1
+=========================  ===========  ===========  ===========  ===========  ===========
+setup, func, ss            +1.504 ns    +0.403 ns    +1.659 ns    +0.233 ns    +0.235 ns
+hold, ff                   +0.039 ns    +0.040 ns    +0.110 ns    +0.110 ns    +0.110 ns
+setup, shift, ss           +17.962 ns   +17.950 ns   +17.846 ns   +17.820 ns   +17.800 ns
+register clock pin, tt     125.6 ps     128.6 ps     133.7 ps     134.8 ps     135.9 ps
+port skew, core_clk, ss    0.231 ns     0.227 ns     0.168 ns     0.176 ns     0.167 ns
+cell area                  437,493 um2  439,894 um2  485,783 um2  488,721 um2  488,721 um2
+ECO cells (limit 400)      -            357          -            380          0
+=========================  ===========  ===========  ===========  ===========  ===========
+
+The saturating revision's setup fell from +0.403 to +0.233 ns, below release
+1.1's. Cause, found after the release run: its worst path is bank 3's SRAM
+write data behind the clamp (u_bank3.data_forward to din0[28] of the south
+macro), and the ECO's repairs turned the data buffer at that pin,
+sram_data15270, from the base's buf_2 into a clkbuf_1 (two such buffers in
+all), once the stage had lifted the buffers' dont_touch for its setup sizing.
+Release 1.1's saturating layout kept all 256 data buffers at buf_2. Keeping the
+buffers out of the slew repair, and sizing them only for setup, is the fix
+for a later release; the path meets timing as it stands. Hold rose on every
+layout.

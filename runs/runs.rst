@@ -28,10 +28,13 @@ r13   gated SRAM ports      placement     -           -       -           0     
 r13   trunk, hand leaves    route         -           -       -           0         0    -            r13_power_and_clock_trees
 r13   register gates, base  GDS           +1.504      0       +0.039      0         0    437,493      r13_power_and_clock_trees
 r13   saturating ECO        ECO, GDS      +0.403      0       +0.040      0         0    439,894      r13_power_and_clock_trees
-r14   spares, decap, ID      GDS           +1.605      0       +0.115      0         0    -            r14_metal_fix_readiness
-r14   saturating ECO, 393    ECO, GDS      +0.160      0       +0.114      -         0    -            r14_metal_fix_readiness
-r14   metal revision 1       metal ECO     +0.154      0       +0.114      -         0    -            r14_metal_fix_readiness
-r14   release attempt        GDS           -           -       -           -         -    481,400      r14_metal_fix_readiness
+r14   spares, decap, ID     GDS           +1.605      0       +0.115      0         0    -            r14_metal_fix_readiness
+r14   saturating ECO, 393   ECO, GDS      +0.160      0       +0.114      -         0    -            r14_metal_fix_readiness
+r14   metal revision 1      metal ECO     +0.154      0       +0.114      -         0    -            r14_metal_fix_readiness
+r14   release attempt       GDS           -           -       -           -         -    481,400      r14_metal_fix_readiness
+r14   read-back group       GDS           +1.659      0       +0.110      0         0    485,783      r14_metal_fix_readiness
+r14   saturating ECO, 380   ECO, GDS      +0.233      0       +0.110      -         0    488,721      r14_metal_fix_readiness
+r14   metal revision 1      metal ECO     +0.235      0       +0.110      -         0    488,721      r14_metal_fix_readiness
 ====  ====================  ============  ==========  ======  ==========  ========  ===  ===========  ================
 
 runs/signoff.csv is written by the sign-off command's ``--record`` option in the
