@@ -344,3 +344,26 @@ Release 1.1's saturating layout kept all 256 data buffers at buf_2. Keeping the
 buffers out of the slew repair, and sizing them only for setup, is the fix
 for a later release; the path meets timing as it stands. Hold rose on every
 layout.
+
+Hand-off views
+--------------
+
+``make handoff THREADS=4`` in the release clone wrote the views of all three
+layouts (GDS, LEF, Liberty at each corner, netlists with and without supplies,
+SPEF, SDC of both modes) and read each back with another tool, in 9.5
+minutes: VIEWS CHECK PASS on the base, the saturating revision and metal
+revision 1. The readings of the abstract with each timing model, and of the
+netlists with the parasitics and the standalone SDCs, in ns:
+
+==============================  ===========  ===========  ===========
+Reading                         Base         Saturating   Metal 1
+==============================  ===========  ===========  ===========
+model, setup at ss              +7.740       +7.727       +7.727
+model, hold at ff               +0.190       +0.190       +0.190
+flat func, setup at ss          +1.608       +0.135       +0.134
+flat func, hold at ff           +0.121       +0.120       +0.120
+flat shift, setup at ss         +17.905      +17.880      +17.861
+==============================  ===========  ===========  ===========
+
+The flat readings use the flow's own extraction and lie below sign-off's
+(+1.659, +0.233 and +0.235 ns setup) on the core clock, as in release 1.1.
