@@ -138,21 +138,25 @@ below in their clock-to-output and setup figures.
 =========  ===============  ===============  ===============
 Clock      ss_100C_1v60     tt_025C_1v80     ff_n40C_1v95
 =========  ===============  ===============  ===============
-core_clk   4.593 to 5.578   2.501 to 3.065   1.653 to 2.033
-fs_clk     2.141 to 2.398   1.188 to 1.345   0.785 to 0.898
-reg_clk    0.549 to 0.704   0.306 to 0.395   0.207 to 0.268
+core_clk   4.753 to 6.626   2.597 to 3.644   1.715 to 2.401
+fs_clk     2.134 to 2.392   1.193 to 1.335   0.794 to 0.888
+reg_clk    0.584 to 0.742   0.327 to 0.421   0.221 to 0.286
 =========  ===============  ===============  ===============
 
 Insertion delays in ns, from the clock pin to the clock sinks, on the base
-revision's final layout of release 1.1 with the 5% derates (run record r13).
-Note that core_clk's insertion is about 5.6 ns at ss, well above the 3.5 ns
-that release 1.1 aimed at (Twine-LIS specification, Clocking and constraints),
-so the chip must balance its neighbours against the figures above. The
-saturating revision keeps the same tree and adds four sinks to core_clk leaves.
-Its core_clk insertion at ss is 4.598 to 5.593 ns.
+revision's final layout of release 1.2 with the 5% derates (make clocks in the
+release run, run record r14). Note that core_clk's insertion is about 6.6 ns at
+ss, well above the 3.5 ns that the specification aims at (Twine-LIS
+specification, Clocking and constraints), and about 1 ns above release 1.1's,
+since release 1.2 splits far template-store leaves after routing; the chip must
+balance its neighbours against the figures above. The port budgets count from
+the tree's mean arrival, so the port registers' skew (0.168 ns at ss) is what
+the port paths see. The saturating revision keeps the same tree and adds four
+sinks to core_clk leaves; its core_clk insertion at ss is 4.762 to 6.646 ns,
+and metal revision 1's up to 6.691 ns.
 
-The core_clk tree contains the block's 205 clock gates at LANES = 12 (run
-record r13). Of these, 135 were in release 1.0 (stores, lanes and histogram),
+The core_clk tree of release 1.2 has 1,491 cells in 19 levels, and contains
+the block's 205 clock gates at LANES = 12 (run record r13). Of these, 135 were in release 1.0 (stores, lanes and histogram),
 20 are on the SRAM ports and 50 on rarely loaded registers.
 
 Each clock domain has its own active-low reset, asserted asynchronously and
@@ -194,16 +198,19 @@ core, and straps that run out to the die edge. The chip connects on met5 (and
 may on met4) over the whole area or at the ring. The met5 straps cross every
 SRAM and join its own met4 ring.
 
-On the sustained workload the base revision of release 1.1 draws 70.6 mW at
-tt, of which the ten SRAMs take 53.7 mW by their typical views (estimates, run
-record r13). Release 1.0 drew 113.9 mW in the base revision and 114.0 mW in the
-saturating one (run record r12). The specification's limit is 75 mW.
+On the sustained workload the base revision of release 1.2 draws 71.5 mW at
+tt, and the saturating revision and metal revision 1 71.6 mW, of which the ten
+SRAMs take 53.7 mW by their typical views (estimates, run record r14). Release
+1.1 drew 70.6 mW (run record r13) and release 1.0 113.9 mW (run record r12).
+The specification's limit is 75 mW.
 
-In release 1.1 the static drop inside the block, fed at its edge, is 4.8 mV
-(0.27%) on each rail, with 5 mW counted for each SRAM (run record r13; 7.8 mV,
-0.44%, in release 1.0). The 3% limit of the specification covers the chip's grid
-and the block's together, since the drops add, so with that drop the chip's
-grid may drop at most 2.73% up to the block's edge.
+In release 1.2 the static drop inside the block, fed at its edge, is 4.84 mV
+(0.27%) on vccd1 and 4.71 mV (0.26%) on vssd1, with 5 mW counted for each SRAM
+(run record r14; 4.8 mV in release 1.1, 7.8 mV in release 1.0). The 3% limit of
+the specification covers the chip's grid and the block's together, since the
+drops add, so with that drop the chip's grid may drop at most 2.73% up to the
+block's edge. The decap in the fill (400 pF) is not counted in the static
+drop.
 
 Keep-outs
 ---------
@@ -371,19 +378,22 @@ flops that take data from the other clock:
   u_regfile.access_addr[9:0] and u_regfile.access_wdata[31:0],
 * on reg_clk, u_regport.u_ack_sync.first_stage and u_regport.reg_rdata[31:0].
 
-.. list-table:: Shift mode slack of release 1.1 (sign-off runs of run record r13)
+.. list-table:: Shift mode slack of release 1.2 (sign-off runs of run record r14)
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - Figure
      - Base
      - Saturating
+     - Metal revision 1
    * - setup, ss_100C_1v60
-     - +17.962 ns
-     - +17.950 ns
+     - +17.846 ns
+     - +17.820 ns
+     - +17.800 ns
    * - hold, ff_n40C_1v95
-     - +0.039 ns
-     - +0.040 ns
+     - +0.110 ns
+     - +0.110 ns
+     - +0.110 ns
 
 Revisions
 ---------
@@ -415,35 +425,42 @@ Identification). All three have the same outline, pins, timing budgets and
 views, so the chip may take any one. Metal revision 1 differs from the
 saturating revision in its metal masks alone (Metal revision masks below).
 
-.. list-table:: Sign-off figures of release 1.1 (run record r13; release 1.0's, r12, in brackets)
+.. list-table:: Sign-off figures of release 1.2 (run record r14; release 1.1's, r13, in brackets)
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 31 23 23 23
 
    * - Figure
      - Base
      - Saturating
+     - Metal revision 1
    * - setup slack, func at ss_100C_1v60
-     - +1.504 ns (+1.397)
-     - +0.403 ns (+0.317)
-   * - hold slack, func at ff_n40C_1v95
-     - +0.039 ns (+0.081)
-     - +0.040 ns (+0.047)
+     - +1.659 ns (+1.504)
+     - +0.233 ns (+0.403)
+     - +0.235 ns
+   * - hold slack at ff_n40C_1v95
+     - +0.110 ns (+0.039)
+     - +0.110 ns (+0.040)
+     - +0.110 ns
    * - register clock-pin slew at tt
-     - 125.6 ps (134.2)
-     - 128.6 ps (140.4)
-   * - port register skew
-     - 0.231 ns (0.229)
-     - 0.227 ns (0.255)
+     - 133.7 ps (125.6)
+     - 134.8 ps (128.6)
+     - 135.9 ps
+   * - port register skew, core_clk at ss
+     - 0.168 ns (0.231)
+     - 0.176 ns (0.227)
+     - 0.167 ns
    * - workload power (estimate)
-     - 70.6 mW (113.9)
-     - 70.7 mW (114.0)
+     - 71.5 mW (70.6)
+     - 71.6 mW (70.7)
+     - 71.6 mW
    * - cells added and moved by the ECO
      -
-     - 335 and 22 (334 and 8; limit 400)
+     - 360 and 20 (335 and 22; limit 400)
+     - none; 52 spare cells used
 
-The saturating revision's worst setup path is bank 0's SRAM write data behind
-the clamp. Its four flag flops are on scan chain 5 (see
-Test).
+The saturating revision's worst setup path is bank 3's SRAM write data behind
+the clamp and the SRAM data buffer at the macro pin, which that revision's ECO
+made a clkbuf_1. Its four flag flops are on scan chain 5 (see Test).
 
 Spare cells and metal changes
 -----------------------------
@@ -532,10 +549,9 @@ Metal revision masks
 
 Metal revision 1 differs from the saturating revision in these GDS layers only,
 as the layer comparison of the two final GDS files lists them (make
-gds-compare, on the layouts of the release attempt in run record r14): mcon, met1, via, met2,
+gds-compare, in the release run of run record r14): mcon, met1, via, met2,
 via2, met3, via3 and met4. Every layer up to li1, and via4 and met5, is
-unchanged, so a mask shop makes the metal revision from eight new masks. Metal
-revision 1 is not signed off in release 1.2 (``signoff/pending``).
+unchanged, so a mask shop makes the metal revision from eight new masks.
 
 Estimates
 ---------

@@ -1092,8 +1092,9 @@ routed wire from the clock pin on the south edge. A clkbuf_16 stage takes about
 their clock gate. The balanced tree pads every branch to the slowest, and the
 5% derates alone spread a 5 ns tree by 0.5 ns.
 
-The trees of the release 1.1 base layout follow (make clocks on the final
-layout, run record r13). Insertion includes the 5% derates, skew runs from the
+The trees of the release 1.2 base layout follow (make clocks on the final
+layout in the release run, run record r14), with release 1.1's core_clk
+figures (run record r13) in brackets. Insertion includes the 5% derates, skew runs from the
 earliest early-derated arrival to the latest late-derated one, and cells count
 buffers and clock gates.
 
@@ -1111,32 +1112,38 @@ buffers and clock gates.
      - Skew at ss (ns)
    * - core_clk
      - (1567, 35)
-     - 17
-     - 1,283
-     - 4.593 to 5.578
-     - 2.501 to 3.065
-     - 1.653 to 2.033
-     - 0.985
+     - 19 (17)
+     - 1,491 (1,283)
+     - 4.753 to 6.626 (4.593 to 5.578)
+     - 2.597 to 3.644 (2.501 to 3.065)
+     - 1.715 to 2.401 (1.653 to 2.033)
+     - 1.873 (0.985)
    * - fs_clk
      - (49, 1469)
      - 6
-     - 23
-     - 2.141 to 2.398
-     - 1.188 to 1.345
-     - 0.785 to 0.898
-     - 0.257
+     - 26
+     - 2.134 to 2.392
+     - 1.193 to 1.335
+     - 0.794 to 0.888
+     - 0.258
    * - reg_clk
      - (1452, 52)
      - 2
-     - 9
-     - 0.549 to 0.704
-     - 0.306 to 0.395
-     - 0.207 to 0.268
-     - 0.155
+     - 7
+     - 0.584 to 0.742
+     - 0.327 to 0.421
+     - 0.221 to 0.286
+     - 0.158
 
-core_clk's skew is 0.565 ns at tt and 0.380 ns at ff. Its register clock pins
-read 125 ps at tt. The saturating layout keeps the tree (1,283 cells), and its
-core_clk insertion at ss is 4.598 to 5.593 ns with a skew of 0.995 ns. The
+core_clk's skew is 1.047 ns at tt and 0.685 ns at ff. Its register clock pins
+read 132 ps at tt. Release 1.2 splits register clock leaves after routing
+(Clock trees), in series where a split leaf is split again: 54 clkbuf_16
+cells, which add levels to the far template-store sinks and raise insertion
+and skew. The tree builder itself made 1,287 buffers on the release 1.2
+placement, against 1,107 in release 1.1, with the 36 spare flops among its
+sinks. The tree-cell target of release 1.1 is missed and stands open. The
+saturating layout keeps the tree (1,491 cells), and its core_clk insertion at
+ss is 4.762 to 6.646 ns with a skew of 1.883 ns. The
 core_clk pin has not moved since release 1.0 and the root stands at (1567, 35),
 against (1571, 57) then.
 
