@@ -410,9 +410,14 @@ steps of the command ran in the same clone on the same layouts:
   traces against the saturating revision's RTL (workload 69,615 and hazard
   60,132 cycles, equal but for the ID read), its routing targets, and its
   bench's saturate and sat_clear runs on the final netlist;
-* the release run of metal revision 1: RELEASE_M1 (excerpt
+* the release run of metal revision 1: SIGNOFF PASS, 30 checks, with no
+  cell added, moved or resized and 75 nets routed again (excerpt
   r14_release_metal1.txt).
 
-A single uninterrupted ``make signoff`` of the final commit was not run in
-this release for lack of time; it is the first item of the next session.
+The remaining steps took 25.7 minutes for metal revision 1's checks and
+release run, after 56.7 minutes for the first part. With the tree-cell row
+pending, ``make clocks sat-clocks m1-clocks`` in the same clone printed the
+three core_clk targets as open and passed. A single uninterrupted ``make
+signoff`` of the final commit was not run in this release for lack of time; it
+is the first item of the next session.
 The lines of the project's checks are in excerpts/r14_release_checks.txt.
