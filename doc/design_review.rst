@@ -503,12 +503,11 @@ cycles) and one against a read and a write of the same word on one edge.
      - The new nets cross channels that are already busy, and every other net
        is held.
      - serious
-     - Accepted as a risk of the layout, tried on the routed saturating
-       revision of every trial base. No routing tracks are reserved. The
-       change routes with no design-rule fault and every held net unchanged,
-       but its taps on weak nets about 200 um from the nearest spare group
-       break the slew limit, so metal revision 1 is not signed off in release
-       1.2; a spare group beside the read data register is the fix.
+     - Tried on the routed saturating revision of every trial base. Its first
+       form tapped weak nets 150 to 650 um from the nearest spare group and
+       broke the slew limit; the read-back group and eight met4 tracks kept
+       free through the channel between the score and map SRAMs (R7-1, R7-2)
+       closed it, and metal revision 1 is signed off in release 1.2.
      - The metal stage's route, DRC and held-net comparison, and sign-off's
        electrical check of metal revision 1, in run record r14.
    * - R6-5

@@ -230,10 +230,12 @@ block is a scan flop on one of six chains, and chain n runs from scan_in[n] to
 scan_out[n]. The chains are stitched by placement, so their order belongs to
 one layout, and the layout flow writes it to ``scan_chains.txt`` beside the
 final netlist. A test program must be built from the chain list of the release
-that it tests. The figures below are those of release 1.0, read from the chain
-lists and final netlists of both revisions in the build of run record r12.
+that it tests. The figures below are those of release 1.2, read from the chain
+lists of the three layouts in the release run of run record r14; metal
+revision 1 keeps the saturating revision's chains. The 36 spare flops of
+release 1.2 are chain positions like any other.
 
-.. list-table:: Scan chains of release 1.0
+.. list-table:: Scan chains of release 1.2
    :header-rows: 1
    :widths: 7 15 15 10 12 16 25
 
@@ -241,50 +243,50 @@ lists and final netlists of both revisions in the build of run record r12.
      - Scan in (x um)
      - Scan out (x um)
      - Flops, base
-     - Flops, saturating
+     - Flops, saturating and metal revision 1
      - Clocks
      - Lockup latches
    * - 0
      - scan_in[0] (40.25)
      - scan_out[0] (1656.69)
-     - 1,225
-     - 1,225
-     - core_clk, reg_clk (83 flops)
+     - 1,231
+     - 1,231
+     - core_clk, reg_clk (85 flops)
      - scan_lockup_0_0 (core_clk to reg_clk), scan_lockup_0_1 (reg_clk to
        core_clk)
    * - 1
      - scan_in[1] (41.17)
      - scan_out[1] (1643.81)
-     - 1,225
-     - 1,225
+     - 1,231
+     - 1,231
      - core_clk
      - none
    * - 2
      - scan_in[2] (42.09)
      - scan_out[2] (1652.09)
-     - 1,225
-     - 1,225
+     - 1,231
+     - 1,231
      - core_clk
      - none
    * - 3
      - scan_in[3] (43.01)
      - scan_out[3] (1651.17)
-     - 1,225
-     - 1,225
+     - 1,231
+     - 1,231
      - core_clk
      - none
    * - 4
      - scan_in[4] (43.93)
      - scan_out[4] (1649.33)
-     - 1,225
-     - 1,225
+     - 1,231
+     - 1,231
      - core_clk
      - none
    * - 5
      - scan_in[5] (44.85)
      - scan_out[5] (1641.05)
-     - 1,224
-     - 1,228
+     - 1,230
+     - 1,234
      - core_clk, fs_clk (138 flops)
      - scan_lockup_5_2 (core_clk to fs_clk), scan_lockup_5_3 (fs_clk to
        core_clk)
@@ -294,7 +296,7 @@ timed on core_clk, and no chain ends on the first stage of a synchronizer.
 Chain 0 takes the reg_clk flops of the register port and its reset synchronizer
 as one run, and chain 5 takes the fs_clk flops of the pass-through stages and
 their reset synchronizer. The saturating revision's ECO adds its four bank
-flags to chain 5, which is then 1,228 flops long, three more than the other
+flags to chain 5, which is then 1,234 flops long, three more than the other
 chains.
 
 A lockup latch (sky130_fd_sc_hd__dlxtn) stands wherever a chain changes clock.
@@ -348,8 +350,8 @@ Shift runs at 20 MHz (50 ns) with the one tester clock on all three clock
 pins, as the shift constraints (``twine_lis.shift.sdc``) define it, and the
 three clocks are timed together in that mode only. scan_in and scan_out are
 timed with 40% of the period (20 ns) outside the block. The longest chain takes
-1,225 tester clocks (61.25 us) in the base revision and 1,228 (61.4 us) in the
-saturating one.
+1,231 tester clocks (61.55 us) in the base revision and 1,234 (61.7 us) in the
+saturating revision and metal revision 1.
 
 These capture paths are timed:
 
