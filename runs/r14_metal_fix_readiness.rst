@@ -421,3 +421,31 @@ three core_clk targets as open and passed. A single uninterrupted ``make
 signoff`` of the final commit was not run in this release for lack of time; it
 is the first item of the next session.
 The lines of the project's checks are in excerpts/r14_release_checks.txt.
+
+Metal revision 1 as released
+----------------------------
+
+The change in the release layout takes 52 spare cells and routes 56 nets again
+in its stage, 32 of them new, with 45,032 nets held; two design-rule rounds
+then routed 20 neighbouring nets again (one of them a clock leaf), which the
+stage lists and counts as touched. Sign-off counts 75 nets rerouted against the
+saturating revision. No cell is added, removed, moved or resized. The
+stage's report of each new net (driver spare, routed length, loads, worst
+setup slack at ss and hold slack at ff through it) and of each clear's route
+is in excerpts/r14_metal_revision_1_nets.txt. In short:
+
+* Strobe, in the read-back group beside the saturating revision's STATUS
+  decode: write_access (a21o_1 as AND2), address_upper_n and write_lower_n
+  (nand2_1), write_status (nor2_1), and a buf_8 that carries it 576 um to the
+  decode group. Taps of 3 to 30 um.
+* Clears, in the decode group beside the write data registers: one nand2_1
+  each (11 to 22 um taps), then a buf_8 of the decode group and buf_8 hops of
+  160 to 576 um through readback_0 or regport_0, extractor_0 or histogram_0,
+  and channel_4, each run ending on a spare diode.
+* Flag gates: bank 0 and 1 in photons_0, bank 2 and 3 in readout_0 (a21o_1 on
+  a flag copy 0 to 46 um away), with a buf_8 to the hold load where it lies
+  more than 100 um away (157 to 389 um).
+* Slacks through the new nets: setup +2.07 to +4.03 ns at ss, hold +0.80 to
+  +1.78 ns at ff.
+* Spares used by region: readback 11, decode 9, photons 7, readout 7,
+  channel stations 8, extractor 4, histogram 4, register port 2.
