@@ -89,6 +89,14 @@ proc limit_violations {} {
 # from it, at their centre. A net made so is split again in a later round if need be: in trial e9
 # a gated template-store leaf kept a sink 350 um round the map SRAM's corner (243 ps at tt) on
 # such a net.
+# Where a clock buffer drives the first one, the second is a clone: it takes its input from the
+# net that feeds the first, so that it stands beside it in the tree and adds no level. Put after
+# the first, as in release 1.2's first layouts, the splits stood up to four deep ahead of far
+# template-store sinks and took core_clk's latest arrival from 5.67 to 6.63 ns at ss. Behind a
+# clock gate the second buffer still follows the first: three clones on a gate's output read
+# 1.35 ns of slew in trial e18. A net made in a round is split again only in a later round, once
+# it has been routed and extracted; in e18 one round split a leaf and then its new net three
+# times on timing from before the first split.
 proc split_clock_net {net driver} {
   set units [[ord::get_db_block] getDbUnitsPerMicron]
   lassign [$driver getLocation] dx dy
@@ -140,14 +148,32 @@ proc split_clock_net {net driver} {
     set x [expr {$x + [lindex $sink 1] / double($units) / [llength $far]}]
     set y [expr {$y + [lindex $sink 2] / double($units) / [llength $far]}]
   }
+  set feed [[$driver findITerm A] getNet]
+  if {$feed eq "NULL" || [$feed getFirstOutput] eq "NULL"} {
+    error "eco: clock buffer [$driver getName] has no driven input net"
+  }
+  set feed_master [[[[$feed getFirstOutput] getInst] getMaster] getName]
+  set load_pins [get_pins [lmap sink $far { lindex $sink 3 }]]
   insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -location [list $x $y] \
-    -load_pins [get_pins [lmap sink $far { lindex $sink 3 }]] -buffer_name clock_split -net_name clock_split
-  puts "eco: [llength $far] sinks of [$net getName] on a new clkbuf_16"
+    -load_pins $load_pins -buffer_name clock_split -net_name clock_split
+  regexp {^(.*)/([^/]+)$} [lindex $far 0 3] -> sink_name sink_pin
+  set new_net [[[[ord::get_db_block] findInst $sink_name] findITerm $sink_pin] getNet]
+  lappend ::clock_nets_made [$new_net getName]
+  set split [[$new_net getFirstOutput] getInst]
+  if {[string match "sky130_fd_sc_hd__clkbuf_*" $feed_master]} {
+    set input [$split findITerm A]
+    $input disconnect
+    $input connect $feed
+    puts "eco: [llength $far] sinks of [$net getName] on a clkbuf_16 [$split getName] beside its driver, fed by [$feed getName]"
+  } else {
+    puts "eco: [llength $far] sinks of [$net getName] on a clkbuf_16 [$split getName] after its driver"
+  }
   return 1
 }
 
 proc upsize_clock_drivers {registers_only args} {
   set block [ord::get_db_block]
+  set ::clock_nets_made {}
   with_output_to_variable text [concat report_check_types -max_slew -violators $args]
   set count 0
   set done {}
@@ -157,7 +183,7 @@ proc upsize_clock_drivers {registers_only args} {
     if {$inst eq "NULL"} continue
     if {$registers_only && ($pin ne "CLK" || [$inst findITerm Q] eq "NULL")} continue
     set net [[$inst findITerm $pin] getNet]
-    if {$net eq "NULL" || [$net getName] in $done} continue
+    if {$net eq "NULL" || [$net getName] in $done || [$net getName] in $::clock_nets_made} continue
     if {![string match "clknet*" [$net getName]] && ![string match "clock_split*" [$net getName]]} continue
     lappend done [$net getName]
     set driver [[$net getFirstOutput] getInst]

@@ -364,10 +364,12 @@ proc hold_loads_of {bank flag_net cone} {
 # CLEAR ROUTES
 # A clear leaves the register file on a spare buffer and hops from group to group while its goal
 # is more than 550 um away, taking each time the group with a free buffer within 600 um that lies
-# nearest the goal (within 800 um where none is nearer), at most eight times. Routed with every
-# other net held, runs of 650 to 720 um reached 0.52 to 0.53 ns at the buf_8 inputs at their ends
-# (trials m15, m20). Each run ends on a buffer or gate input with a spare diode of that group
-# beside it.
+# nearest the goal (within 800 um where none within 600 um is nearer the goal than the present
+# group), at most eight times. Routed with every other net held, runs of 650 to 720 um reached
+# 0.52 to 0.53 ns at the buf_8 inputs at their ends (trials m15, m20). Each run ends on a buffer or
+# gate input with a spare diode of that group beside it. A hop must bring the clear nearer its
+# goal: in trial m25 the group nearest the goal within 600 um of bank 2's group lay behind it, and
+# the clear of bank 3 turned back there and ran out of hops.
 set spare_names [dict create]
 foreach inst [$block getInsts] {
   if {[regexp {^spare_([a-z0-9]+_\d+)_(.+)_\d+$} [$inst getName] -> group kind]} {
@@ -403,6 +405,7 @@ proc hops {from goal reserved} {
       foreach group $groups {
         set point [group_point $group]
         if {$group in $path || [distance $here $point] > $reach} continue
+        if {[distance $point $goal] >= [distance $here $goal]} continue
         if {[free_spares buf_8 $group] == 0 || [free_spares diode_2 $group] == 0} continue
         if {[distance $point $goal] < $best_left} {
           set best $group

@@ -1043,10 +1043,55 @@ step_done "sweep and scan"
 # Each copied gate moves a few times to the centre of the pins that it is wired to, nets of more
 # than 16 pins aside, so that the new wires stay short. The flag flops stay beside their sum
 # registers, and the read data join beside the read data register, whose base logic arrives late.
+# An input that arrives over 2 ns before the gate's latest input does not pull it: in trial s23
+# the write-data mask of bank 3's bit 28 arrived at 7.9 ns and the clamped sum at 15.7 ns, and the
+# mask gate, placed halfway to the mask's driver 640 um away, took the sum out and back with two
+# slew buffers, the revision's worst path (+0.053 ns in the stage).
 proc pin_centre {iterm} {
   set box [$iterm getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
 }
+
+proc latest_arrival {iterm} {
+  set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  if {$pin eq ""} {
+    error "saturate: the timer has no pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  set times {}
+  foreach property {arrival_max_rise arrival_max_fall} {
+    set time [get_property $pin $property]
+    if {[string is double -strict $time]} {
+      lappend times $time
+    }
+  }
+  if {![llength $times]} {
+    return ""
+  }
+  tcl::mathfunc::max {*}$times
+}
+
+set early_inputs [dict create]
+set early_count 0
+foreach inst $copied {
+  set arrivals {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND CLOCK}} continue
+    set time [latest_arrival $iterm]
+    if {$time ne ""} {
+      lappend arrivals [list $iterm $time]
+    }
+  }
+  if {[llength $arrivals] < 2} continue
+  set latest [tcl::mathfunc::max {*}[lmap pair $arrivals { lindex $pair 1 }]]
+  foreach pair $arrivals {
+    lassign $pair iterm time
+    if {$time < $latest - 2.0} {
+      dict set early_inputs $iterm 1
+      incr early_count
+    }
+  }
+}
+puts "saturate: $early_count early inputs of copied gates left out of their places"
 
 for {set round 0} {$round < 8} {incr round} {
   foreach inst $copied {
@@ -1056,6 +1101,7 @@ for {set round 0} {$round < 8} {incr round} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      if {[dict exists $early_inputs $iterm]} continue
       set pins [$net getITerms]
       if {[llength $pins] > 16} continue
       foreach other $pins {
@@ -1119,6 +1165,7 @@ proc setup_missed {} {
 # and load with the margin of the base's repairs after routing: 10% left the SRAM write data of
 # bank 1 at 0.511 ns against the 0.5 ns limit.
 set ::setup_aim 0.4
+
 for {set round 1} {$round <= 3 && ([violations] > $base_violations || [setup_missed])} {incr round} {
   set state [snapshot]
   set round_masters [masters]
@@ -1189,6 +1236,71 @@ foreach margin {0 10 20} {
   route_changes $state whole$margin
   read_extracted_parasitics 5_2_eco
   step_done "whole-design repair at a margin of $margin%"
+}
+
+# MARGIN ON THE CHANGE'S NETS
+# The change's own nets end with the margin of the repair, 20% under the SDC's 0.5 ns: metal
+# revision 1 routes some of them again for its design rules, and one left at 0.469 ns in the
+# stage (a nor4_1 of the STATUS decode, trial s24) came back at 0.5003 ns at sign-off (m25). Nets
+# driven by cells of the change over 0.4 ns are repaired with every other net held; at most two
+# rounds. A net still over 0.4 ns after them is listed in the log and left, since it meets the
+# limit: in trial s26 the rounds took that nor4_1's net to 0.407 ns, and metal revision 1 on it
+# (m26) passed.
+proc change_nets_near_limit {} {
+  global block start_cells
+  set names {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set worst 0.0
+      foreach pin_term [[$iterm getNet] getITerms] {
+        set pin_name "[[$pin_term getInst] getName]/[[$pin_term getMTerm] getName]"
+        set pin [get_pins -quiet $pin_name]
+        if {$pin eq ""} {
+          error "saturate: the timer has no pin $pin_name"
+        }
+        foreach property {slew_max_rise slew_max_fall} {
+          set slew [get_property $pin $property]
+          if {[string is double -strict $slew] && $slew > $worst} {
+            set worst $slew
+          }
+        }
+      }
+      if {$worst > 0.4} {
+        lappend names [[$iterm getNet] getName]
+      }
+    }
+  }
+  puts "saturate: [llength $names] nets of the change over 0.4 ns of slew: $names"
+  return $names
+}
+
+for {set round 1} {$round <= 2} {incr round} {
+  set near [change_nets_near_limit]
+  if {[llength $near] == 0} break
+  set state [snapshot]
+  set round_masters [masters]
+  global_route -start_incremental
+  free_test_pins
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch] || [$net getName] in $near} continue
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+  repair_design -slew_margin 20 -cap_margin 20
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+  hold_test_pins
+  legalize $round_masters
+  route_changes $state margin$round
+  read_extracted_parasitics 5_2_eco
+  step_done "margin round $round on the change's nets"
+}
+if {[violations] > 0} {
+  error "saturate: the margin rounds left nets over a limit"
 }
 
 # ANTENNAS
