@@ -14,7 +14,7 @@ goal of the specification. Release 1.2 adds spare cells, decap and a metal
 revision, and makes one change in metal only. R5-1 to R5-8 are the findings of
 the review of its plan, and R6-1 to R6-10 those of a reviewer who had no part
 in the specification's sections for it and was given only the requirements
-and those sections. R7-1 to R7-9 record the faults found while closing
+and those sections. R7-1 to R7-11 record the faults found while closing
 release 1.2 (run record r14).
 
 The runs named below are runs of the top-level testbench: the workload run,
@@ -622,11 +622,45 @@ cycles) and one against a read and a write of the same word on one edge.
      - Only the nets over a limit are free in those rounds (380 cells).
      - The eco_cells goal of the saturating revision's sign-off.
    * - R7-9
-     - The saturating ECO lifts the SRAM data buffers' dont_touch for its setup
-       sizing, and its repairs turned two of them from buf_2 into clkbuf_1,
-       one on its worst path (bank 3's write data, +0.233 ns against release
-       1.1's +0.403 ns). Found after the release run.
+     - The saturating revision's worst path, bank 3's write data of bit 28
+       (+0.233 ns at sign-off against release 1.1's +0.403 ns), took the
+       clamped sum 385 um west and back: the mask gate behind the clamp was
+       placed at the centre of its pins, halfway to the driver of the write
+       mask 640 um away, which arrives 7.8 ns earlier than the sum, and two
+       buf_12 slew buffers followed. A first reading blamed the SRAM data
+       buffer on that path, which the ECO had turned from buf_2 into
+       clkbuf_1; its delay was unchanged (0.255 against 0.271 ns). Found after
+       the first release run.
      - minor
-     - Open: keep the buffers out of the slew repair and size them only for
-       setup, in a later release.
-     - None yet; the path meets timing at sign-off.
+     - An input of a copied gate that arrives over 2 ns before the gate's
+       latest input no longer pulls the gate's place (79 inputs). In trial s24
+       the stage's write-data slack rose from +0.053 to +0.485 ns, and the ECO
+       took 349 cells in place of 387; on the release layout (s26) sign-off
+       reads +0.622 ns.
+     - Slack check and eco_cells goal of the saturating revision's sign-off.
+   * - R7-10
+     - A clock-leaf split after routing put the new clkbuf_16 behind the one
+       it relieved, and a split net was split again in the same round on
+       timing from before the split: far template-store sinks stood behind up
+       to four splits in series, and core_clk's latest arrival at ss rose from
+       5.67 to 6.63 ns, its skew to 1.87 ns (27 splits; the run record
+       first counted 54, the splits with their nets).
+     - minor
+     - Where a clock buffer drives the split leaf, the new buffer takes its
+       input from that driver's net, beside the leaf, and adds no level; a net
+       made in a round is split again only in a later round. Behind a clock
+       gate, whose output cannot take more clkbuf_16 loads (1.35 ns of slew
+       in trial e18), the split still follows the leaf. Trial e19: 11 splits,
+       17 levels, insertion 6.24 ns and skew 1.49 ns at ss; the three clock
+       targets stay open.
+     - make clocks (insertion, skew, tree cells) and the clocks check of the
+       base's sign-off.
+   * - R7-11
+     - On the saturating layout of trial s24, bank 3's flag gate stands in
+       the bank's own group, and the clear's hops, taking the group nearest
+       the goal within 600 um, turned back west at bank 2's group and ran out
+       of hops: the metal stage stopped.
+     - minor
+     - A hop must bring the clear nearer its goal; where no group within
+       600 um does, one within 800 um is taken.
+     - The metal stage's route report and metal revision 1's sign-off.

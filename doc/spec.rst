@@ -1083,7 +1083,11 @@ spreads its flops on both sides of the map SRAM's south-west corner. After
 routing, a register clock leaf over 130 ps at tt gets the next larger clock
 buffer, and a clkbuf_16 that is still too weak gives the farther of two
 clusters of its sinks (by place) a clkbuf_16 of its own; up to six rounds, so
-that a split net can be split again (release 1.2).
+that a split net can be split again in a later round (release 1.2). Where a
+clock buffer drives the leaf, the new buffer takes its input from that
+buffer's net and stands beside the leaf in the tree, so that it adds no level;
+behind a clock gate, whose output is too weak for more clkbuf_16 loads, it
+follows the leaf.
 
 core_clk's insertion is set by its farthest sinks. The read clock pins of the
 north-row accumulator SRAMs lie on the far edge of the field, about 3.8 mm of

@@ -259,9 +259,30 @@ m20       flag gate by weighted cost                   electrical fails (3 pins,
 m23       on s22; hops of at most 600 um               electrical fails (0.527 ns on a net
                                                        released for the design rules)
 m24       design-rule release from touching cells      pass with clocks; +0.235, +0.110
+e18       on e17's routed database: a clock-leaf split  clock-path slew 1.35 ns: three clones
+          takes its input beside the leaf it relieves  on a clock gate's output; dropped
+e19       clones only where a clock buffer drives the  whole run SIGNOFF PASS; +1.645,
+          leaf, behind a gate after it; a net made in  +0.111; 11 splits, core_clk 17
+          a round is split only in a later round       levels, insertion 6.244, skew 1.493
+s23       on e19: setup sizing makes no cell smaller   387 cells; write data +0.053 in the
+                                                       stage; dropped
+s24       on e19: early inputs of copied gates do not  349 cells; write data +0.485 in the
+          pull their places                            stage
+m25       on s24                                       stage stopped: bank 3's clear turned
+                                                       back at bank 2's group
+m25b      m25 with hops that must near the goal        electrical fails (0.5003 ns at a
+                                                       nor4_1 of s24 routed again)
+s26       on s24's flow: margin rounds on the          353 cells; the nor4_1's net from
+          change's nets over 0.4 ns                    0.469 to 0.407 ns in the stage
+m26       on s26                                       no neighbouring net routed again
 ========  ===========================================  =====================================
 
-The findings, each a row of the review table (R7-1 to R7-8):
+Trial s25 put the margin check of s26 into the condition of the repair
+rounds, which end on the count of violations first, so it was never reached:
+its layout equalled s24's. The trials e18 to m26 followed the first release
+run below, on the layouts of e17, s22 and m24.
+
+The findings, each a row of the review table (R7-1 to R7-11):
 
 * Metal revision 1 needs a spare group where the saturating revision decodes
   STATUS (the read-back group, 40 cells, placed with the decode group after
@@ -280,6 +301,15 @@ The findings, each a row of the review table (R7-1 to R7-8):
 * The clock-leaf repair after routing splits a leaf by clusters of its sinks,
   up to six rounds, and setup is sized again after it.
 * The saturating ECO's last slew rounds free only the nets over a limit.
+* The saturating revision's worst path took the clamped sum out to a mask gate
+  that the early write mask had pulled 385 um away, and back through two slew
+  buffers. Early inputs no longer pull a copied gate's place (R7-9).
+* The clock-leaf splits stood in series, up to four deep, and a net made in a
+  round was split again on stale timing. A split now stands beside the leaf it
+  relieves, where a clock buffer drives that leaf (R7-10).
+* A metal change's clear may hop only toward its goal (R7-11), and the
+  saturating ECO leaves its own nets under 0.4 ns of slew where two rounds
+  reach it, since metal revision 1 may route them again.
 
 Before and after
 ----------------
@@ -288,63 +318,70 @@ Release 1.1 (run record r13) against release 1.2. Cells by kind come from the
 final DEFs by flow/cell_kinds.py (repair buffers by their instance names, the
 clock network by the trees' names and the clock gates); power by group from
 the sign-off command's power of each instance by flow/power_groups.py, on the
-whole sign-off runs of e17, s22 and m24, whose layouts the release run
-rebuilt identically (same DEF). Release 1.1's power groups are those of run
-record r13, which took the clock network by cell type.
+whole sign-off runs of e19, s26 and m26, the release layouts. Release 1.1's
+power groups are those of run record r13, which took the clock network by cell
+type.
 
 =======================  ===========  ===========  ===========  ===========  ===========
 Cells by kind            1.1 base     1.1 sat      1.2 base     1.2 sat      1.2 metal 1
 =======================  ===========  ===========  ===========  ===========  ===========
 registers                7,353        7,357        7,353        7,357        7,357
-logic                    17,443       17,653       17,978       18,186       18,186
-repair buffers           11,081       11,185       15,974       16,105       16,105
-of them hold buffers     380          -            3,534        -            -
-clock network            1,312        1,312        1,519        1,519        1,519
+logic                    17,443       17,653       17,980       18,188       18,188
+repair buffers           11,081       11,185       16,040       16,157       16,157
+of them hold buffers     380          -            3,601        -            -
+clock network            1,312        1,312        1,503        1,503        1,503
 spare cells              -            -            688          688          688
 decap                    -            -            9,475        1,403        1,403
 SRAM macros              10           10           10           10           10
 =======================  ===========  ===========  ===========  ===========  ===========
 
-The repair buffers grew mostly by hold buffers (380 to 3,534), since the flow
+The repair buffers grew mostly by hold buffers (380 to 3,601), since the flow
 now repairs hold to the port budgets that sign-off reads, with a margin of
-0.12 ns; the slew buffers (load_slew) grew from 2,637 to 3,901 with the
+0.12 ns; the slew buffers (load_slew) grew from 2,637 to 3,900 with the
 spares, decap and the repairs after routing. The clock network grew by 180
 buffers of the tree builder on the new placement (the 36 spare flops are sinks
-too) and by 54 clkbuf_16 splits of template-store leaves after routing.
+too) and by 11 clkbuf_16 splits of template-store leaves after routing (27 on
+the first layouts, e17, which an earlier version of this record counted as 54
+by counting their nets too).
 
 =======================  ===========  ===========  ===========  ===========
 Power, workload, tt      1.1 base     1.2 base     1.2 sat      1.2 metal 1
 =======================  ===========  ===========  ===========  ===========
 macros                   53.7 mW      53.68 mW     53.68 mW     53.68 mW
-clock network            6.7 mW       6.89 mW      6.93 mW      6.93 mW
-registers                4.5 mW       4.52 mW      4.54 mW      4.54 mW
-logic                    5.7 mW       6.28 mW      6.35 mW      6.36 mW
+clock network            6.7 mW       6.89 mW      6.92 mW      6.92 mW
+registers                4.5 mW       4.53 mW      4.54 mW      4.54 mW
+logic                    5.7 mW       6.28 mW      6.34 mW      6.34 mW
 spare cells              -            0.12 mW      0.12 mW      0.12 mW
-total                    70.6 mW      71.51 mW     71.63 mW     71.63 mW
+total                    70.6 mW      71.51 mW     71.60 mW     71.61 mW
 =======================  ===========  ===========  ===========  ===========
 
 =========================  ===========  ===========  ===========  ===========  ===========
 Sign-off figure            1.1 base     1.1 sat      1.2 base     1.2 sat      1.2 metal 1
 =========================  ===========  ===========  ===========  ===========  ===========
-setup, func, ss            +1.504 ns    +0.403 ns    +1.659 ns    +0.233 ns    +0.235 ns
-hold, ff                   +0.039 ns    +0.040 ns    +0.110 ns    +0.110 ns    +0.110 ns
-setup, shift, ss           +17.962 ns   +17.950 ns   +17.846 ns   +17.820 ns   +17.800 ns
-register clock pin, tt     125.6 ps     128.6 ps     133.7 ps     134.8 ps     135.9 ps
-port skew, core_clk, ss    0.231 ns     0.227 ns     0.168 ns     0.176 ns     0.167 ns
-cell area                  437,493 um2  439,894 um2  485,783 um2  488,721 um2  488,721 um2
-ECO cells (limit 400)      -            357          -            380          0
+setup, func, ss            +1.504 ns    +0.403 ns    +1.645 ns    +0.622 ns    +0.640 ns
+hold, ff                   +0.039 ns    +0.040 ns    +0.111 ns    +0.109 ns    +0.109 ns
+setup, shift, ss           +17.962 ns   +17.950 ns   +17.846 ns   +17.833 ns   +17.812 ns
+register clock pin, tt     125.6 ps     128.6 ps     134.3 ps     136.6 ps     136.7 ps
+port skew, core_clk, ss    0.231 ns     0.227 ns     0.273 ns     0.269 ns     0.277 ns
+cell area                  437,493 um2  439,894 um2  485,467 um2  488,009 um2  488,009 um2
+ECO cells (limit 400)      -            357          -            353          0
 =========================  ===========  ===========  ===========  ===========  ===========
 
-The saturating revision's setup fell from +0.403 to +0.233 ns, below release
-1.1's. Cause, found after the release run: its worst path is bank 3's SRAM
-write data behind the clamp (u_bank3.data_forward to din0[28] of the south
-macro), and the ECO's repairs turned the data buffer at that pin,
-sram_data15270, from the base's buf_2 into a clkbuf_1 (two such buffers in
-all), once the stage had lifted the buffers' dont_touch for its setup sizing.
-Release 1.1's saturating layout kept all 256 data buffers at buf_2. Keeping the
-buffers out of the slew repair, and sizing them only for setup, is the fix
-for a later release; the path meets timing as it stands. Hold rose on every
-layout.
+The saturating revision's setup rose from +0.403 to +0.622 ns. On the first
+layouts of release 1.2 (s22) it was +0.233 ns, below release 1.1's: its worst
+path, bank 3's SRAM write data of bit 28 behind the clamp, took the clamped sum
+385 um west to a mask gate and back through two buf_12 slew buffers, since the
+stage placed that gate at the centre of its pins and the write mask, 7.8 ns
+earlier than the sum, pulled it halfway to its driver 640 um away. A first
+reading after the release run blamed the SRAM data buffer on that path, which
+the ECO had turned from buf_2 into clkbuf_1; its delay was about the same
+(0.255 against 0.271 ns), and trial s23, which kept every cell from getting
+smaller, left the path at +0.053 ns in the stage. With early inputs left out
+of the places (s24, s26), the stage read +0.485 ns on it and sign-off +0.622
+ns on the revision. Hold rose on every layout. Port skew on core_clk rose from
+0.168 ns on the first base layout (e17) to 0.273 ns; the leaf splits of e19
+all drive template-store registers, none a port register, and the cause was
+not traced further. Sign-off's port check passes on all three layouts.
 
 Hand-off views
 --------------
