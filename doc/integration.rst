@@ -138,24 +138,24 @@ below in their clock-to-output and setup figures.
 =========  ===============  ===============  ===============
 Clock      ss_100C_1v60     tt_025C_1v80     ff_n40C_1v95
 =========  ===============  ===============  ===============
-core_clk   4.753 to 6.626   2.597 to 3.644   1.715 to 2.401
-fs_clk     2.134 to 2.392   1.193 to 1.335   0.794 to 0.888
+core_clk   4.751 to 6.244   2.596 to 3.444   1.715 to 2.267
+fs_clk     2.136 to 2.394   1.194 to 1.336   0.794 to 0.889
 reg_clk    0.584 to 0.742   0.327 to 0.421   0.221 to 0.286
 =========  ===============  ===============  ===============
 
 Insertion delays in ns, from the clock pin to the clock sinks, on the base
 revision's final layout of release 1.2 with the 5% derates (make clocks in the
-release run, run record r14). Note that core_clk's insertion is about 6.6 ns at
+release run, run record r14). Note that core_clk's insertion is about 6.2 ns at
 ss, well above the 3.5 ns that the specification aims at (Twine-LIS
-specification, Clocking and constraints), and about 1 ns above release 1.1's,
-since release 1.2 splits far template-store leaves after routing; the chip must
-balance its neighbours against the figures above. The port budgets count from
-the tree's mean arrival, so the port registers' skew (0.168 ns at ss) is what
-the port paths see. The saturating revision keeps the same tree and adds four
-sinks to core_clk leaves; its core_clk insertion at ss is 4.762 to 6.646 ns,
-and metal revision 1's up to 6.691 ns.
+specification, Clocking and constraints), and about 0.7 ns above release
+1.1's (run record r14); the chip must balance its neighbours against the
+figures above. The port budgets count from the tree's mean arrival, so the
+port registers' skew (0.273 ns at ss) is what the port paths see. The
+saturating revision keeps the same tree and adds four sinks to core_clk
+leaves; its core_clk insertion at ss is 4.756 to 6.276 ns, and metal revision
+1's 4.772 to 6.297 ns.
 
-The core_clk tree of release 1.2 has 1,491 cells in 19 levels, and contains
+The core_clk tree of release 1.2 has 1,475 cells in 17 levels, and contains
 the block's 205 clock gates at LANES = 12 (run record r13). Of these, 135 were in release 1.0 (stores, lanes and histogram),
 20 are on the SRAM ports and 50 on rarely loaded registers.
 
@@ -390,12 +390,12 @@ flops that take data from the other clock:
      - Metal revision 1
    * - setup, ss_100C_1v60
      - +17.846 ns
-     - +17.820 ns
-     - +17.800 ns
+     - +17.833 ns
+     - +17.812 ns
    * - hold, ff_n40C_1v95
-     - +0.110 ns
-     - +0.110 ns
-     - +0.110 ns
+     - +0.111 ns
+     - +0.109 ns
+     - +0.109 ns
 
 Revisions
 ---------
@@ -436,33 +436,32 @@ saturating revision in its metal masks alone (Metal revision masks below).
      - Saturating
      - Metal revision 1
    * - setup slack, func at ss_100C_1v60
-     - +1.659 ns (+1.504)
-     - +0.233 ns (+0.403)
-     - +0.235 ns
+     - +1.645 ns (+1.504)
+     - +0.622 ns (+0.403)
+     - +0.640 ns
    * - hold slack at ff_n40C_1v95
-     - +0.110 ns (+0.039)
-     - +0.110 ns (+0.040)
-     - +0.110 ns
+     - +0.111 ns (+0.039)
+     - +0.109 ns (+0.040)
+     - +0.109 ns
    * - register clock-pin slew at tt
-     - 133.7 ps (125.6)
-     - 134.8 ps (128.6)
-     - 135.9 ps
+     - 134.3 ps (125.6)
+     - 136.6 ps (128.6)
+     - 136.7 ps
    * - port register skew, core_clk at ss
-     - 0.168 ns (0.231)
-     - 0.176 ns (0.227)
-     - 0.167 ns
+     - 0.273 ns (0.231)
+     - 0.269 ns (0.227)
+     - 0.277 ns
    * - workload power (estimate)
      - 71.5 mW (70.6)
      - 71.6 mW (70.7)
      - 71.6 mW
    * - cells added and moved by the ECO
      -
-     - 360 and 20 (335 and 22; limit 400)
-     - none; 52 spare cells used
+     - 346 and 7 (335 and 22; limit 400)
+     - none; 57 spare cells used
 
-The saturating revision's worst setup path is bank 3's SRAM write data behind
-the clamp and the SRAM data buffer at the macro pin, which that revision's ECO
-made a clkbuf_1. Its four flag flops are on scan chain 5 (see Test).
+The saturating revision's worst setup path is bank 0's SRAM write data behind
+the clamp. Its four flag flops are on scan chain 5 (see Test).
 
 Spare cells and metal changes
 -----------------------------
@@ -475,7 +474,7 @@ the OR-AND gates' B1, which are tied high, and outputs are open. The spare flops
 are scan flops on an ungated core_clk leaf (reg_clk in the register port) and
 are stitched into the chains, so a chip test program sees them as ordinary chain
 positions. The table gives each group's lower-left corner in the base layout
-of release 1.2 (trial e17 of run record r14, from its spare list, in um from
+of release 1.2 (the base layout of run record r14, from its spare list, in um from
 the die origin); the three layouts share it.
 
 .. list-table:: Spare groups

@@ -1116,19 +1116,19 @@ buffers and clock gates.
      - Skew at ss (ns)
    * - core_clk
      - (1567, 35)
-     - 19 (17)
-     - 1,491 (1,283)
-     - 4.753 to 6.626 (4.593 to 5.578)
-     - 2.597 to 3.644 (2.501 to 3.065)
-     - 1.715 to 2.401 (1.653 to 2.033)
-     - 1.873 (0.985)
+     - 17 (17)
+     - 1,475 (1,283)
+     - 4.751 to 6.244 (4.593 to 5.578)
+     - 2.596 to 3.444 (2.501 to 3.065)
+     - 1.715 to 2.267 (1.653 to 2.033)
+     - 1.493 (0.985)
    * - fs_clk
      - (49, 1469)
      - 6
      - 26
-     - 2.134 to 2.392
-     - 1.193 to 1.335
-     - 0.794 to 0.888
+     - 2.136 to 2.394
+     - 1.194 to 1.336
+     - 0.794 to 0.889
      - 0.258
    * - reg_clk
      - (1452, 52)
@@ -1137,17 +1137,20 @@ buffers and clock gates.
      - 0.584 to 0.742
      - 0.327 to 0.421
      - 0.221 to 0.286
-     - 0.158
+     - 0.159
 
-core_clk's skew is 1.047 ns at tt and 0.685 ns at ff. Its register clock pins
-read 132 ps at tt. Release 1.2 splits register clock leaves after routing
-(Clock trees), in series where a split leaf is split again: 54 clkbuf_16
-cells, which add levels to the far template-store sinks and raise insertion
-and skew. The tree builder itself made 1,287 buffers on the release 1.2
-placement, against 1,107 in release 1.1, with the 36 spare flops among its
-sinks. The tree-cell target of release 1.1 is missed and stands open. The
-saturating layout keeps the tree (1,491 cells), and its core_clk insertion at
-ss is 4.762 to 6.646 ns with a skew of 1.883 ns. The
+core_clk's skew is 0.847 ns at tt and 0.552 ns at ff. Its register clock pins
+read 131 ps at tt. Release 1.2 splits register clock leaves after routing
+(Clock trees): 11 clkbuf_16 cells, ten beside the leaves that they relieve
+and one after a leaf behind a clock gate. The tree builder itself made 1,287
+buffers on the release 1.2 placement, against 1,107 in release 1.1, with the
+36 spare flops among its sinks; its path to the latest sink was not compared
+with release 1.1's. The tree-cell target of release 1.1 is missed and stands
+open. The
+first layouts of release 1.2 split leaves in series (27 cells, up to four
+deep: 19 levels, insertion 4.753 to 6.626 ns, skew 1.873 ns; run record r14).
+The saturating layout keeps the tree (1,475 cells), and its core_clk insertion
+at ss is 4.756 to 6.276 ns with a skew of 1.520 ns. The
 core_clk pin has not moved since release 1.0 and the root stands at (1567, 35),
 against (1571, 57) then.
 
@@ -1627,7 +1630,8 @@ revision's decode, and a spare buffer carries it to the decode group, where
 the four clear NANDs take the write data bits beside their registers. Each
 clear leaves on a spare buffer of the decode group, crosses the channel
 between the score and map SRAMs in the metal-fix tracks, and runs to its bank
-through the groups and stations of the vertical and central channels.
+through the groups and stations of the vertical and central channels, each hop
+bringing it nearer the flag gate.
 
 The channel between the score and map SRAMs is full once every other net is
 held: in trials, new nets from the decode group north went round an SRAM, 2.2

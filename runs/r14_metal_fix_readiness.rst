@@ -378,7 +378,7 @@ the ECO had turned from buf_2 into clkbuf_1; its delay was about the same
 (0.255 against 0.271 ns), and trial s23, which kept every cell from getting
 smaller, left the path at +0.053 ns in the stage. With early inputs left out
 of the places (s24, s26), the stage read +0.485 ns on it and sign-off +0.622
-ns on the revision. Hold rose on every layout. Port skew on core_clk rose from
+ns on the revision, whose worst path is now bank 0's write data of bit 4. Hold rose on every layout. Port skew on core_clk rose from
 0.168 ns on the first base layout (e17) to 0.273 ns; the leaf splits of e19
 all drive template-store registers, none a port register, and the cause was
 not traced further. Sign-off's port check passes on all three layouts.
@@ -462,27 +462,34 @@ The lines of the project's checks are in excerpts/r14_release_checks.txt.
 Metal revision 1 as released
 ----------------------------
 
-The change in the release layout takes 52 spare cells and routes 56 nets again
-in its stage, 32 of them new, with 45,032 nets held; two design-rule rounds
-then routed 20 neighbouring nets again (one of them a clock leaf), which the
-stage lists and counts as touched. Sign-off counts 75 nets rerouted against the
-saturating revision. No cell is added, removed, moved or resized. The
-stage's report of each new net (driver spare, routed length, loads, worst
-setup slack at ss and hold slack at ff through it) and of each clear's route
-is in excerpts/r14_metal_revision_1_nets.txt. In short:
+The change in the release layout (trial m26) takes 57 spare cells and routes
+70 nets again in its stage, 37 of them new, with 45,059 nets held; no
+neighbouring net had to be routed again for pin access or the design rules.
+Sign-off counts 70 nets rerouted against the saturating revision. No cell is
+added, removed, moved or resized. The stage's report of each new net (driver
+spare, routed length, loads, worst setup slack at ss and hold slack at ff
+through it) and of each clear's route is in
+excerpts/r14_metal_revision_1_nets.txt. In short:
 
 * Strobe, in the read-back group beside the saturating revision's STATUS
   decode: write_access (a21o_1 as AND2), address_upper_n and write_lower_n
-  (nand2_1), write_status (nor2_1), and a buf_8 that carries it 576 um to the
-  decode group. Taps of 3 to 30 um.
+  (nand2_1), write_status (nor2_1), and a buf_8 that carries it 570 um to the
+  decode group. Taps of 4 to 25 um.
 * Clears, in the decode group beside the write data registers: one nand2_1
-  each (11 to 22 um taps), then a buf_8 of the decode group and buf_8 hops of
-  160 to 576 um through readback_0 or regport_0, extractor_0 or histogram_0,
-  and channel_4, each run ending on a spare diode.
-* Flag gates: bank 0 and 1 in photons_0, bank 2 and 3 in readout_0 (a21o_1 on
-  a flag copy 0 to 46 um away), with a buf_8 to the hold load where it lies
-  more than 100 um away (157 to 389 um).
-* Slacks through the new nets: setup +2.07 to +4.03 ns at ss, hold +0.80 to
-  +1.78 ns at ff.
-* Spares used by region: readback 11, decode 9, photons 7, readout 7,
-  channel stations 8, extractor 4, histogram 4, register port 2.
+  each (11 to 24 um taps), then a buf_8 of the decode group and buf_8 hops of
+  135 to 684 um, each run ending on a spare diode: bank 0 through readback_0,
+  correlator_1, channel_2 and channel_3 to bank0_0; banks 1 and 2 through
+  readback_0, extractor_0 and channel_4 to photons_0 and readout_0; bank 3
+  through regport_0, histogram_0, channel_4, readout_0, bank2_0 and channel_7
+  to bank3_0.
+* Flag gates: bank 0 in bank0_0, bank 1 in photons_0, bank 2 in readout_0 and
+  bank 3 in bank3_0 (a21o_1 on a flag copy 0 to 106 um away), each with a
+  buf_8 to the hold load, 102 to 395 um away.
+* Slacks through the new nets: setup +2.11 to +4.86 ns at ss, hold +0.60 to
+  +1.62 ns at ff.
+* Spares used by region: channel stations 12, readback 11, decode 8, readout
+  5, extractor 4, bank0 3, photons 3, bank3 3, correlator 2, register port 2,
+  histogram 2, bank2 2.
+
+The first release layout of metal revision 1 (m24, on s22) took 52 spares and
+75 nets rerouted, with 20 neighbouring nets routed again for the design rules.

@@ -35,6 +35,9 @@ r14   release attempt       GDS           -           -       -           -     
 r14   read-back group       GDS           +1.659      0       +0.110      0         0    485,783      r14_metal_fix_readiness
 r14   saturating ECO, 380   ECO, GDS      +0.233      0       +0.110      -         0    488,721      r14_metal_fix_readiness
 r14   metal revision 1      metal ECO     +0.235      0       +0.110      -         0    488,721      r14_metal_fix_readiness
+r14   splits beside leaves  GDS           +1.645      0       +0.111      0         0    485,467      r14_metal_fix_readiness
+r14   saturating ECO, 353   ECO, GDS      +0.622      0       +0.109      -         0    488,009      r14_metal_fix_readiness
+r14   metal revision 1      metal ECO     +0.640      0       +0.109      -         0    488,009      r14_metal_fix_readiness
 ====  ====================  ============  ==========  ======  ==========  ========  ===  ===========  ================
 
 runs/signoff.csv is written by the sign-off command's ``--record`` option in the
