@@ -259,7 +259,7 @@ m20       flag gate by weighted cost                   electrical fails (3 pins,
 m23       on s22; hops of at most 600 um               electrical fails (0.527 ns on a net
                                                        released for the design rules)
 m24       design-rule release from touching cells      pass with clocks; +0.235, +0.110
-e18       on e17's routed database: a clock-leaf split  clock-path slew 1.35 ns: three clones
+e18       on e17's routed database: a leaf split       clock-path slew 1.35 ns: three clones
           takes its input beside the leaf it relieves  on a clock gate's output; dropped
 e19       clones only where a clock buffer drives the  whole run SIGNOFF PASS; +1.645,
           leaf, behind a gate after it; a net made in  +0.111; 11 splits, core_clk 17
