@@ -152,8 +152,8 @@ specification, Clocking and constraints), and about 0.7 ns above release
 figures above. The port budgets count from the tree's mean arrival, so the
 port registers' skew (0.273 ns at ss) is what the port paths see. The
 saturating revision keeps the same tree and adds four sinks to core_clk
-leaves; its core_clk insertion at ss is 4.756 to 6.276 ns, and metal revision
-1's 4.772 to 6.297 ns.
+leaves; its core_clk insertion at ss is 4.757 to 6.277 ns, and metal revision
+1's 4.771 to 6.302 ns.
 
 The core_clk tree of release 1.2 has 1,475 cells in 17 levels, and contains
 the block's 205 clock gates at LANES = 12 (run record r13). Of these, 135 were in release 1.0 (stores, lanes and histogram),

@@ -1150,7 +1150,7 @@ open. The
 first layouts of release 1.2 split leaves in series (27 cells, up to four
 deep: 19 levels, insertion 4.753 to 6.626 ns, skew 1.873 ns; run record r14).
 The saturating layout keeps the tree (1,475 cells), and its core_clk insertion
-at ss is 4.756 to 6.276 ns with a skew of 1.520 ns. The
+at ss is 4.757 to 6.277 ns with a skew of 1.520 ns. The
 core_clk pin has not moved since release 1.0 and the root stands at (1567, 35),
 against (1571, 57) then.
 

@@ -318,9 +318,11 @@ Release 1.1 (run record r13) against release 1.2. Cells by kind come from the
 final DEFs by flow/cell_kinds.py (repair buffers by their instance names, the
 clock network by the trees' names and the clock gates); power by group from
 the sign-off command's power of each instance by flow/power_groups.py, on the
-whole sign-off runs of e19, s26 and m26, the release layouts. Release 1.1's
-power groups are those of run record r13, which took the clock network by cell
-type.
+whole sign-off runs of e19, s26 and m26, the release layouts; clock figures
+from make clocks in the third release run. Release 1.1's power groups are
+those of run record r13, which took the clock network by cell type. On the
+first release layouts (e17, s22, m24) core_clk read 6.626, 6.646 and 6.691 ns
+of insertion, 1.873 to 1.908 ns of skew and 1,491 tree cells.
 
 =======================  ===========  ===========  ===========  ===========  ===========
 Cells by kind            1.1 base     1.1 sat      1.2 base     1.2 sat      1.2 metal 1
@@ -365,6 +367,9 @@ register clock pin, tt     125.6 ps     128.6 ps     134.3 ps     136.6 ps     1
 port skew, core_clk, ss    0.231 ns     0.227 ns     0.273 ns     0.269 ns     0.277 ns
 cell area                  437,493 um2  439,894 um2  485,467 um2  488,009 um2  488,009 um2
 ECO cells (limit 400)      -            357          -            353          0
+core_clk insertion, ss     5.578 ns     5.593 ns     6.244 ns     6.277 ns     6.302 ns
+core_clk skew, ss          0.985 ns     0.995 ns     1.493 ns     1.520 ns     1.531 ns
+core_clk tree cells        1,283        1,283        1,475        1,475        1,475
 =========================  ===========  ===========  ===========  ===========  ===========
 
 The saturating revision's setup rose from +0.403 to +0.622 ns. On the first
@@ -383,81 +388,94 @@ ns on the revision, whose worst path is now bank 0's write data of bit 4. Hold r
 all drive template-store registers, none a port register, and the cause was
 not traced further. Sign-off's port check passes on all three layouts.
 
+Release run
+-----------
+
+We ran ``make signoff`` three times, each in a fresh clone with ``build/``
+linked to an empty cache folder.
+
+The first, of commit 33d7564 (the layouts of e17, s22 and m24), rebuilt all
+three layouts, each equal to its trial in every line of its final DEF, and
+gave SIGNOFF PASS in the release runs of the base (29 checks) and of the
+saturating revision (30 checks). It then stopped at the project's four-state
+reset check (xcheck): its RTL run had no model of the kit's tie cell, which the
+metal revision field instantiates since this release ('no module
+sky130_fd_sc_hd__conb_1'). The lock check of those runs had nothing to compare,
+since the clone lay outside the project's parent folder. With the tie cell's
+model added (commit 6912f7c) and the model's and the revisions' source markers
+dated so that nothing was rebuilt, the remaining steps ran in the same clone on
+the same layouts and passed: the project's checks and cases, the proofs, the
+equivalence of all three final netlists, the layer comparison, metal revision
+1's checks and its release run (SIGNOFF PASS, 30 checks, 75 nets rerouted).
+Its clock step failed once on the tree-cell target, which was then not on the
+pending list (1,491 cells, met in release 1.1); it has been a pending row
+since.
+
+The second, of commit df05b89 (the same layouts), lay beside the project's
+checkout, so that its lock checks compared the locked files. Its base release
+run passed (30 checks). The saturating revision's release run failed its
+gate-level simulation: the dense workload's second seed gave no verdict within
+the command's 20 minutes. Four trial sign-off runs and trial flows ran on the
+same machine at the time, and the machine ran out of memory once (one trial
+run was killed). The command was stopped after that failure, before the
+project's checks and metal revision 1's run, and its layouts were replaced by
+those of the trials e19, s26 and m26 before the next release run.
+
+The third, of commit e0e7268, ran alone on the machine and ended with exit 0
+after 102 minutes. It rebuilt all three layouts, each byte for byte equal to
+its trial's final DEF (e19, s26, m26), and gave:
+
+* SIGNOFF PASS in the release runs of the base (30 checks), the saturating
+  revision (31) and metal revision 1 (31), with the lock check comparing the
+  locked files and the record check holding each to runs/signoff.csv
+  (excerpts r14_release_base.txt, r14_release_saturating.txt and
+  r14_release_metal1.txt);
+* metal revision 1's stage: 57 spares used, no cell added, removed, moved or
+  resized, no antenna violation;
+* the project's checks on the base and the saturating revision, each bad-input
+  case failing for its own reason (SCAN, XCHECK, TRACES, TARGETS, CASES), the
+  pipeline proofs of both banks, the counter run and the spare check with its
+  case;
+* the equivalence of all three final netlists with their RTL (6 to 7 s each),
+  and its case (NOT-EQUIVALENT on a spoiled product gate);
+* the layer comparison: mcon, met1, via, met2, via2, met3, via3 and met4
+  differ, and no other layer;
+* the clock reports with their case: every register clock pin and clock path
+  within its limit on all three layouts, and the three core_clk targets open
+  as pending (insertion 6.244, 6.277 and 6.302 ns; skew 1.493, 1.520 and
+  1.531 ns; 1,475 tree cells);
+* metal revision 1's checks: its chains, its RTL after each reset, its port
+  traces against the saturating revision's RTL (workload 69,615 and hazard
+  60,132 cycles, equal but for the ID read), its routing targets, and its
+  bench's saturate and sat_clear runs on the final netlist.
+
+The lines of the project's checks are in excerpts/r14_release_checks.txt.
+
 Hand-off views
 --------------
 
-``make handoff THREADS=4`` in the release clone wrote the views of all three
-layouts (GDS, LEF, Liberty at each corner, netlists with and without supplies,
-SPEF, SDC of both modes) and read each back with another tool, in 9.5
-minutes: VIEWS CHECK PASS on the base, the saturating revision and metal
-revision 1. The readings of the abstract with each timing model, and of the
-netlists with the parasitics and the standalone SDCs, in ns:
+``make handoff THREADS=4`` in the clone of the third release run wrote the
+views of all three layouts (GDS, LEF, Liberty at each corner, each in a
+session of its own, netlists with and without supplies, SPEF, SDC of both
+modes) and read each back with another tool, in 10 minutes: VIEWS CHECK PASS
+on the base, the saturating revision and metal revision 1. The readings of the
+abstract with each timing model, and of the netlists with the parasitics and
+the standalone SDCs, in ns:
 
 ==============================  ===========  ===========  ===========
 Reading                         Base         Saturating   Metal 1
 ==============================  ===========  ===========  ===========
-model, setup at ss              +7.740       +7.727       +7.727
+model, setup at ss              +7.740       +7.731       +7.731
 model, hold at ff               +0.190       +0.190       +0.190
-flat func, setup at ss          +1.608       +0.135       +0.134
-flat func, hold at ff           +0.121       +0.120       +0.120
-flat shift, setup at ss         +17.905      +17.880      +17.861
+flat func, setup at ss          +1.586       +0.482       +0.500
+flat func, hold at ff           +0.121       +0.121       +0.120
+flat shift, setup at ss         +17.909      +17.897      +17.878
 ==============================  ===========  ===========  ===========
 
 The flat readings use the flow's own extraction and lie below sign-off's
-(+1.659, +0.233 and +0.235 ns setup) on the core clock, as in release 1.1.
-
-Release run
------------
-
-We ran ``make signoff`` in a fresh clone of commit 33d7564 with ``build/``
-linked to an empty cache folder, outside the project's parent folder. It
-rebuilt all three layouts, each equal to its trial (e17, s22, m24) in every
-line of its final DEF, and gave SIGNOFF PASS in the release runs of the base
-(29 checks) and of the saturating revision (30 checks), with the record check
-holding both to runs/signoff.csv (excerpts r14_release_base.txt and
-r14_release_saturating.txt). It then stopped at the project's four-state reset
-check (xcheck): its RTL run had no model of the kit's tie cell, which the
-metal revision field instantiates since this release ('no module
-sky130_fd_sc_hd__conb_1'). The lock check of those runs had nothing to compare,
-since the clone lay outside the project's parent folder; ``signoff lock`` in
-the project's own checkout gave LOCK PASS on the same locked files.
-
-With the tie cell's model added (commit 6912f7c) and the model's and the
-revisions' source markers dated so that nothing was rebuilt, the remaining
-steps of the command ran in the same clone on the same layouts:
-
-* checks, bad-input cases, saturating checks, the pipeline proofs and their
-  case, the counter run and the spare check case: all passed
-  (SCAN, XCHECK, TRACES, TARGETS, CASES, PROOF, COUNTERS, SPARE CHECK);
-* the equivalence of all three final netlists with their RTL (5 to 6 s each)
-  and its case;
-* the layer comparison: mcon, met1, via, met2, via2, met3, via3 and met4
-  differ, and no other layer; its case found a moved cell;
-* the clock reports: every register clock pin and clock path within its
-  limit, and three core_clk targets missed: insertion (6.626, 6.646 and
-  6.691 ns against 3.5 ns), skew (1.873 to 1.908 ns against 0.5 ns) and tree
-  cells (1,491 against fewer than 1,297). The tree-cell target had been met in
-  release 1.1 (1,283) and was not on the pending list, so this step failed;
-  it is now a pending row, with the other two. The tree builder made 1,287
-  buffers on release 1.2's placement (1,107 in release 1.1), with the 36
-  spare flops among its sinks, and the clock-leaf repair after routing adds 54
-  clkbuf_16 splits of template-store leaves, in series, which add levels (19
-  against 17) to the far sinks;
-* metal revision 1's checks: its chains, its RTL after each reset, its port
-  traces against the saturating revision's RTL (workload 69,615 and hazard
-  60,132 cycles, equal but for the ID read), its routing targets, and its
-  bench's saturate and sat_clear runs on the final netlist;
-* the release run of metal revision 1: SIGNOFF PASS, 30 checks, with no
-  cell added, moved or resized and 75 nets routed again (excerpt
-  r14_release_metal1.txt).
-
-The remaining steps took 25.7 minutes for metal revision 1's checks and
-release run, after 56.7 minutes for the first part. With the tree-cell row
-pending, ``make clocks sat-clocks m1-clocks`` in the same clone printed the
-three core_clk targets as open and passed. A single uninterrupted ``make
-signoff`` of the final commit was not run in this release for lack of time; it
-is the first item of the next session.
-The lines of the project's checks are in excerpts/r14_release_checks.txt.
+(+1.645, +0.622 and +0.640 ns setup) on the core clock, as in release 1.1.
+The views of the first release layouts, read back the same way in the clone of
+the first release run, gave +1.608, +0.135 and +0.134 ns flat setup.
 
 Metal revision 1 as released
 ----------------------------
