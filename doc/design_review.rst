@@ -15,7 +15,11 @@ revision, and makes one change in metal only. R5-1 to R5-8 are the findings of
 the review of its plan, and R6-1 to R6-10 those of a reviewer who had no part
 in the specification's sections for it and was given only the requirements
 and those sections. R7-1 to R7-11 record the faults found while closing
-release 1.2 (run record r14).
+release 1.2 (run record r14). Release 1.3 recovers area and power on the same
+RTL. R8-1 to R8-7 are the findings of the review of its plan, and R9-1 to
+R9-10 those of a reviewer who was given only the requirements, the
+specification and the run records. R10-1 to R10-5 record the faults found
+while closing release 1.3 (run record r15).
 
 The runs named below are runs of the top-level testbench: the workload run,
 the hazard run, the resets run, and edge-case runs. The accumulator pipeline
@@ -664,3 +668,172 @@ cycles) and one against a read and a write of the same word on one edge.
      - A hop must bring the clear nearer its goal; where no group within
        600 um does, one within 800 um is taken.
      - The metal stage's route report and metal revision 1's sign-off.
+   * - R8-1
+     - A repair-buffer target of 11,700 with up to 1,000 hold cells leaves
+       10,700 for slew and other buffers, one below release 1.1's 10,701,
+       while release 1.3 keeps the spares, decap and rounds after routing to
+       which release 1.2's slew growth (2,637 to 3,900) was ascribed.
+     - serious
+     - Slew buffers classified by the nets that they serve; the target
+       restated as at most 12,500 (16,040 less the hold cells over 1,000 and
+       the 475 other buffers then ascribed to the setup margins).
+     - Repair buffers by class in run record r15, before and after.
+   * - R8-2
+     - The tree targets were release 1.1's figures, but on the release 1.2
+       placement the tree read 5.67 ns before any leaf split, the split behind
+       a template-store gate took the latest arrival to 6.244 ns, and the
+       spare flops, spare groups and metal-fix tracks that add to the tree are
+       kept.
+     - serious
+     - The template store's move round the map SRAM's corner traced to the
+       spare flops' places in the chains before the timing-driven placement;
+       they join the chains behind the tree. The cost of each kept item
+       measured by one trial without it; targets are release 1.1's figures
+       plus that cost, and below release 1.2's.
+     - make clocks on the release 1.3 layouts; trials n1, n2 and n7 in run
+       record r15.
+   * - R8-3
+     - With lower base margins ordinary paths end near +0.3 ns, and the
+       saturating ECO sized every endpoint of the design under 0.4 ns on a
+       flow that reads 0.14 ns below sign-off, so its rounds would resize
+       and move base cells against 47 cells of headroom and a frozen tree.
+     - serious
+     - The ECO sizes to 0.4 ns only on its own endpoints; its endpoints keep
+       in the base the slack that it consumes (Repair margins).
+     - The ECO's cell count and the frozen check of the saturating
+       revision's sign-off.
+   * - R8-4
+     - Hold was repaired with scan_en and test_mode free, padding paths that
+       neither mode nor sign-off times; 137 data inputs cannot account for
+       3,221 more hold cells.
+     - serious
+     - Hold repaired with the test pins held by mode. The trace found the
+       freed pins worth six cells; 3,037 cells stood on shift links between
+       leaves and 2,944 came from padding of ends that met the margin.
+       Chains ordered by leaf, padding turned off.
+     - Hold cells by class in run record r15; hold slack at sign-off in both
+       modes.
+   * - R8-5
+     - Port-register skew was said to return with the tree, but trial e17
+       had the worse tree and 0.168 ns, the release layout the better tree
+       and 0.273 ns.
+     - minor
+     - Traced: the two figures are different items. 0.168 ns is the
+       functional one, 0.273 ns the shift mode's, where every register reset
+       from core_rst_n is a port register; e17 read 0.273 ns too. The scan
+       chains' ends, port registers in both modes, move to ungated flops near
+       the mean arrival.
+     - Port skew at ss, tt and ff in run record r15.
+   * - R8-6
+     - The hold allowance named only the saturating ECO's routes, while it
+       also adds four sinks to frozen leaves, resizes cells and frees clock
+       nets, and has no hold repair.
+     - minor
+     - The allowance is the ECO's measured loss on every base end, which
+       covers all of these (Repair margins).
+     - Hold slack of the saturating revision at ff.
+   * - R8-7
+     - Chain order by clock leaf made before the leaf splits after routing
+       is undone by a later split.
+     - minor
+     - Ordered behind the tree; the few links that a split cuts get hold
+       cells in the ECO stage's repair, which follows the leaf rounds.
+     - Shift hold at ff on the final layouts.
+   * - R9-1
+     - Every figure of the release 1.3 sections cited run record r15, which
+       did not exist when they were read.
+     - serious
+     - Run record r15 written with the report lines of each figure.
+     - Run record r15.
+   * - R9-2
+     - A hold margin of 0.07 ns from single samples left 0.002 ns of
+       headroom; run record r08 had a 0.033 ns loss on a base end on a flag's
+       leaf, which on metal revision 1 would end at -0.010 ns.
+     - serious
+     - Margin 0.10 ns from the worst figures seen (Repair margins); trial
+       e26 at 0.07 ns read +0.025 ns at sign-off.
+     - Hold slack of all three layouts at sign-off.
+   * - R9-3
+     - The saturating ECO left base paths alone above -0.14 ns, the largest
+       flow-to-sign-off gap seen, where a path with a smaller gap signs off
+       negative.
+     - serious
+     - The ECO sizes every path that reads under 0 in the flow.
+     - Setup slack of the saturating revision at sign-off.
+   * - R9-4
+     - An ECO-stage setup margin of 0.1 ns lay under the 0.18 ns that the
+       stage's last slew rounds took in trial e21.
+     - serious
+     - 0.2 ns.
+     - Setup slack of the base at sign-off.
+   * - R9-5
+     - The endpoint margin leaves the saturating ECO short of its own 0.4 ns
+       aim, so it still sizes; and it was not said whether the ECO loads the
+       base's extra uncertainty.
+     - minor
+     - Only the base's repairs load it; the ECO sizing its own endpoints is
+       its job within 400 cells.
+     - The ECO's cell count.
+   * - R9-6
+     - No mode times capture; with one pulse on all three clock pins the
+       register port's bundle races the request synchronizer.
+     - minor
+     - The specification states that capture pulses one clock at a time.
+     - None; a test protocol for integration.
+   * - R9-7
+     - Eight spare flops lie by the banks, beside chain 5 alone, which can
+       take about six while lengths stay within one flop.
+     - minor
+     - The spare that loses most by missing its nearest chain chooses first:
+       six bank spares join chain 5, bank 0's two the chain passing bank 0.
+     - The chain list of the base (trial e30).
+   * - R9-8
+     - The repair-buffer budget did not add up by kind.
+     - minor
+     - Measured: the setup margins of release 1.2 added no buffers (trial
+       e21 at 0 ns kept 7,921 setup buffers against 7,905), only rebuilt
+       logic; the target is met through hold and slew.
+     - Repair buffers by kind in run record r15.
+   * - R9-9
+     - Nothing in the plan brought the port skew to 0.231 ns.
+     - minor
+     - See R8-5.
+     - Port skew in run record r15.
+   * - R9-10
+     - Nothing checked that the template store stays north of the map SRAM.
+     - minor
+     - The floorplan check holds 95% of its flops north of the map SRAM; it
+       fails the release 1.2 placement (181 of 1,632).
+     - make check-floorplan in CI.
+   * - R10-1
+     - Row gates put at a macro's corner (trial e24) left the tree builder's
+       first buffer at the sinks' centre, 1.0 ns of slew on the gate output
+       and insertion 6.91 ns.
+     - minor
+     - Withdrawn; the template store moved north instead (R8-2).
+     - make clocks of trial e24.
+   * - R10-2
+     - A slew margin of 10% at routing left slow nets that the setup repair
+       buffered: 2,192 setup buffers in place of 335 (trial e23).
+     - minor
+     - 20% kept at routing, 10% on extracted wires.
+     - Repair buffers of the base.
+   * - R10-3
+     - Running the tree stage again read the chain list that the last run
+       had rewritten: the spare flops stood in it twice (trial e27).
+     - minor
+     - Stitching keeps a copy of its own list, which the reorder reads, and
+       the reorder stops on a flop listed twice.
+     - The reorder's own check.
+   * - R10-4
+     - A leaf split's clone on the net of a clkbuf_4 took 0.55 ns to the
+       latest sink (trial e26).
+     - minor
+     - The feed buffer of a clone is made a clkbuf_16.
+     - make clocks (trial e29: insertion 6.069 ns, skew 1.195 ns).
+   * - R10-5
+     - A chain end chosen behind a template-store gate on the built tree
+       read 0.26 ns late at sign-off (trial e29).
+     - minor
+     - Chain ends are taken among ungated flops.
+     - Port skew of the base at sign-off.

@@ -1078,8 +1078,17 @@ gate at the centre of its registers. The tree builder makes the rest. Left to
 placement, the map SRAM's gates went into the front end's region, 1.2 mm from
 their pins.
 
-Routing can take a leaf round an SRAM corner, and a gated template-store word
-spreads its flops on both sides of the map SRAM's south-west corner. After
+The template store's flops stand north of the map SRAM, one row of flops for
+each gated word, as in release 1.1. In release 1.2 the spare flops were stitched
+into the scan chains before the timing-driven placement, and their links pulled
+the template store round the map SRAM's south-west corner: each gated word then
+spread its flops west and south of the corner, the builder made 1,287 buffers
+where release 1.1's placement took 1,107, and the latest sink sat behind a
+template-store gate whose branch ran 987 um round the corner (run record r15).
+From release 1.3 the spare flops join the chains only once the tree is built
+(Scan and test), and stay among the tree's sinks.
+
+Routing can take a leaf round an SRAM corner. After
 routing, a register clock leaf over 130 ps at tt gets the next larger clock
 buffer, and a clkbuf_16 that is still too weak gives the farther of two
 clusters of its sinks (by place) a clkbuf_16 of its own; up to six rounds, so
@@ -1248,11 +1257,9 @@ Port budgets count from the mean clock arrival at the port registers. Setup is
 met at ss, 1.60 V, 100 C with on-chip variation, and hold also at ff. The SDC
 picks the register of that mean arrival when it is read, so the flow reads it
 again behind the tree once wires are estimated or extracted, and its repairs
-then time the ports as sign-off does. Setup is repaired to 1.5 ns before
-routing and sized to 1.6 ns on the extracted wires, which keeps release 1.1's
-slack for the metal revision's taps on the register file's access registers. Every
-output port is driven from a register (pix_ready, stk_valid, stk_last,
-stk_data, reg_ack, reg_rdata, fs_out).
+then time the ports as sign-off does. The margins of the repairs follow (Repair
+margins). Every output port is driven from a register (pix_ready, stk_valid,
+stk_last, stk_data, reg_ack, reg_rdata, fs_out).
 
 .. list-table:: Clock domain crossings
    :header-rows: 1
@@ -1282,6 +1289,127 @@ stk_data, reg_ack, reg_rdata, fs_out).
 The pass-through has no crossing. Nothing else crosses between clocks.
 
 
+Repair margins
+~~~~~~~~~~~~~~
+
+From release 1.3 every repair is sized to what a path, or a later stage,
+needs. Release 1.2 repaired setup to 1.5 ns and sized to 1.6 ns on every path,
+and repaired hold to 0.12 ns with the test pins free. Its base ended with
+16,040 repair buffers, 3,601 of them hold cells (run record r14).
+
+The flow times setup at ss and hold at ff in the func and shift scenes
+together, with scan_en and test_mode held as each mode holds them. The test
+pins are freed only for the slew and load repairs, so that their own nets get
+buffers. Neither mode times scan_en into the capture cycle. The tester changes
+it between clock pulses, at least half a 50 ns shift period from any edge, so
+no constraint of its own is needed. Freed, the hold repair of release 1.2 had
+put only six cells on scan_en branches (run record r15).
+
+Hold is repaired to a margin of 0.10 ns at the tree, routing and ECO stages.
+The repair pads only the ends under the margin. By default it also pads ends
+that meet it narrowly, which gave 2,944 cells for 113 ends in the ECO stage of
+release 1.2.
+
+.. list-table:: Hold margin
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Part
+     - Measured
+     - Allowed
+   * - flow's extraction above sign-off's at ff
+     - 0.029 ns, 0.045 ns
+     - 0.05 ns
+   * - loss on a base end from the saturating ECO at ff
+     - 0.021 ns, 0.033 ns
+     - 0.03 ns
+   * - loss on a saturating end from metal revision 1 at ff
+     - 0.018 ns
+     - 0.02 ns
+   * - margin
+     -
+     - 0.10 ns
+
+The first figures were read on the release 1.2 layouts with sign-off's own
+extraction loaded in the flow's timer, which then reproduces sign-off's printed
+slacks within 0.3 ps: the worst 200 ends of each mode for the flow's
+extraction, and every end for the two revisions (run record r15). The second
+figures are the worst seen elsewhere: trial e26 repaired to 0.07 ns and read
+0.025 ns at sign-off, and the first saturating ECO took 0.033 ns from a base
+end on a flag's leaf (run record r08). The saturating ECO has no hold repair,
+so its share covers its routes, its four flag flops on frozen leaves, its
+resized cells and its freed clock nets. Metal revision 1 can add no hold cell.
+The target at sign-off is a hold slack of at least 0 on all three layouts.
+
+Setup margins are set by stage and by endpoint. A stage's margin on every path
+covers what the next stage's estimate can take from it. The endpoints that the
+saturating ECO changes keep the slack that it consumes on top. The ECO's margin
+is set as extra setup uncertainty on the capture clock pins of those endpoints,
+in the flow's repairs only; sign-off reads the SDC as written.
+
+.. list-table:: Setup margins
+   :header-rows: 1
+   :widths: 22 22 18 38
+
+   * - Stage
+     - Wires
+     - Every path
+     - Endpoints of the saturating change
+   * - placement
+     - placed
+     - 0
+     - none
+   * - clock tree
+     - placed, propagated tree
+     - 0.3 ns
+     - 1.45 ns more (sums, SRAM write port), 0.2 ns more (read data)
+   * - routing
+     - global routes
+     - 0.2 ns
+     - as above
+   * - ECO, sizing only
+     - extracted
+     - 0.2 ns
+     - as above
+
+* The routing stage repairs setup by sizing, pin swaps and rebuilt logic
+  only. Allowed to buffer, it added 730 buffers after sizing had already met
+  the margin (trial e30).
+* On the built tree of trial e22 the estimate of a placed path read up to
+  2.1 ns above sign-off's slack on the final layout (mean 0.49 ns over the 300
+  worst ends), on the read data register and the tile store's row registers
+  and on stack outputs. The later stages repair again on better wires, so
+  the early margins only bound the work left to the ECO stage's sizing.
+* With every margin at 0 the base missed setup by 0.18 ns at sign-off (trial
+  e21): the ECO stage's last slew rounds slowed a net from the photon stage to
+  bank 3 after its sizing. The ECO stage's 0.2 ns covers that loss.
+* In release 1.2 the saturating ECO took 1.30 ns of setup slack on the write
+  data of bank 0 and 1.16 ns on the accumulate loop of bank 1, and 0.05 ns on
+  the STATUS read (sign-off slack of the base against the saturating layout).
+  The flow reads 0.14 ns below sign-off on the saturating layout. So the sum
+  registers and the accumulator SRAMs' write clock pins keep 1.30 + 0.14 =
+  1.44 ns, rounded to 1.45 ns, and the read data register 0.05 + 0.14 ns,
+  rounded to 0.2 ns.
+* Metal revision 1 changed no setup slack of the saturating layout by more than
+  0.02 ns in release 1.2, and its clear paths read over 1.5 ns, so it needs no
+  margin of its own.
+
+Only the base's repair steps load these extra uncertainties. The saturating ECO
+sizes to 0.4 ns on its own endpoints (the sum registers, the accumulator SRAMs'
+write ports, the flags and the read data register), and sizes any other path
+only where the change has taken it under 0 in the flow. The base leaves every
+path at least 0.2 ns on the flow's extraction, so the ECO touches a base path
+only where its own cells or nets slow it.
+
+Slew and load are repaired with a margin of 20% on placed wires and on global
+routes, and of 10% on extracted wires. A lower margin at routing left slow
+nets that the setup repair then buffered (trial e23: at 10% the routing stage
+inserted 774 fewer slew buffers, and its setup repair 2,192 buffers instead of
+335). The ECO stage repairs on each new extraction while a
+pin is over its limit, and its last rounds hold data pins to 0.475 ns, since
+sign-off's extraction read 0.5005 ns at a pin that the flow read under the
+0.5 ns limit (trial e30).
+
 Scan and test
 -------------
 
@@ -1294,6 +1422,31 @@ in the RTL (Twine-LIS interface, Scan). A chain that passes from the flops of
 one clock to those of another does so through a lockup latch. No chain ends on
 the first stage of a synchronizer. Shift runs at 20 MHz in the shift mode (see
 Modes).
+
+The chains are stitched before the clock tree exists, so most shift links
+joined flops on two different leaves, and every hold cell on a shift link of
+release 1.2 stood on such a link. After the tree is built each chain is
+ordered again. It keeps its flops, its two ends and its runs of one clock, and
+within a run its flops are taken leaf by leaf, the nearest leaf next and the
+nearest flop of a leaf next. A synchronizer's second stage stays right after
+its first. The lockup latches are made again where the clock changes. Leaf
+splits after routing (Clock trees) can still divide a leaf, and the hold
+repair of the ECO stage covers the links that they cut.
+
+The 36 spare flops join the chains at the same step. Pairs of spare flop and
+chain are taken nearest first (to the nearest flop of the spare's clock) while
+a chain is short of the common length, so that the lengths still differ by at
+most one. Stitched with the other flops before the timing-driven placement,
+their links moved the template store (Clock trees).
+
+The first and last flops of each chain are port registers of the scan ports,
+and sign-off's port skew counts their clock arrival from the mean. At the same
+step each chain's ends move to the core_clk flops nearest the mean arrival on
+the built tree, within 200 um of the old ends. Synchronizer stages stay inside
+the chains.
+
+In capture the tester pulses one clock pin at a time, so that no path between
+two clocks is captured in the same pulse. scan_en changes only between pulses.
 
 After the three resets at power-up, no control output of the block (pix_ready,
 stk_valid, stk_last, reg_ack) is unknown in a four-state simulation.
