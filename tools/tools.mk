@@ -14,6 +14,11 @@ PLACE_AND_ROUTE = laypnr -exit
 # The tree builder's own limit on the slew at register clock pins, which leaves the trunk free.
 export CTS_ARGS := -max_sink_slew 0.150
 
+# Hold repair pads only the ends under its margin. Left alone it also pads ends that meet the
+# margin narrowly, for coupling and variation that sign-off does not model: 2,944 cells for 113
+# ends under the margin in the release 1.2 base.
+export HOLD_ARGS := -hold_missed_only
+
 # EQUIVALENCE
 # The netlist of the last CI step is proved against the RTL in functional mode: scan_en is held
 # at 0 and the scan outputs, which the RTL ties low, are taken off both designs.
