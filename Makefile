@@ -276,3 +276,4 @@ include tests/formal.mk
 include tests/lanes.mk
 include tests/gds_compare.mk
 include flow/pictures.mk
+include flow/trace.mk
