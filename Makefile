@@ -156,7 +156,7 @@ route: $(ROUTE_DB)
 eco: $(ECO_DB)
 final: $(FINAL_DB)
 
-$(BUILD)/4_1_cts.odb: $(PLACE_DB) flow/cts.tcl $(LAYOUT_INPUTS)
+$(BUILD)/4_1_cts.odb: $(PLACE_DB) flow/cts.tcl flow/scan_order.tcl $(LAYOUT_INPUTS)
 	$(call layout_step,flow/cts.tcl,4_1_cts)
 
 $(CTS_DB): $(BUILD)/4_1_cts.odb flow/cts_repair.tcl $(LAYOUT_INPUTS)

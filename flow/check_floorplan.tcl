@@ -171,6 +171,20 @@ for {set bank 0} {$bank < 4} {incr bank} {
     [format "bank %d's sum register has %d free sites and %.0f%% density within 50 um" $bank $free $density]
 }
 
+# TEMPLATE STORE
+# The template store's flops stand north of the map SRAM. Round the SRAM's south-west corner its
+# gated words took clock branches of up to 987 um and held core_clk's latest sink (release 1.2).
+set map_box [[$block findInst u_frontend.u_map_sram.u_macro] getBBox]
+set store_flops 0
+set north 0
+foreach inst [$block getInsts] {
+  if {![string match u_template_store.* [$inst getName]] || [$inst findITerm Q] eq "NULL"} continue
+  incr store_flops
+  incr north [expr {[lindex [$inst getLocation] 1] >= [$map_box yMax]}]
+}
+check [expr {$store_flops > 0 && $north >= 0.95 * $store_flops}] \
+  "$north of $store_flops template-store flops lie north of the map SRAM, not 95%"
+
 # KEEP-OUTS
 # No cell within the halo of a macro, and the read-data channels keep their soft blockages.
 set halo [expr {round(5 * $units) - 1}]
@@ -310,8 +324,10 @@ proc chain_loads {net} {
   }
   return $found
 }
+# The spare flops join the chains behind the clock tree, so the placed chains hold the others.
 set flop_count 0
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} continue
   incr flop_count [expr {[$inst findITerm SCD] ne "NULL"}]
 }
 set lengths {}

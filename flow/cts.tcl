@@ -90,6 +90,7 @@ clock_tree_synthesis \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   {*}$::env(CTS_ARGS)
 repair_clock_nets
+source flow/scan_order.tcl
 detailed_placement
 
 # The spare flops now hang on their leaves and are kept from every later repair.

@@ -1,4 +1,5 @@
 source flow/setup.tcl
+set change_margins 1
 open_stage 5_1_route 1
 set block [ord::get_db_block]
 
@@ -9,22 +10,22 @@ read_extracted_parasitics 5_2_eco
 free_test_pins
 
 # REPAIR
-# The extraction here reads slews a few percent above sign-off's, but the nets routed again after
-# the repair can come out longer, which left four pins up to 0.556 ns against the 0.5 ns limit
-# with a margin of 10%, so the margin is that of global route.
+# The margin is 10%. At 20%, as before routing, this stage added 648 buffers in release 1.2
+# against release 1.1's 136 at 10%; a net that comes out longer once routed again is caught by
+# the rounds below.
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 10 -cap_margin 10
 
 # SETUP ON EXTRACTED WIRES
-# The repairs before routing aim at 1.5 ns on estimated wires, which left 0.6 to 1.1 ns at
-# sign-off. Cells are sized here on the extracted wires, with the test pins held as the modes
-# hold them, to 1.6 ns; sizing keeps the placement and the wires of all other nets.
+# Cells are sized on the extracted wires, with the test pins held as the modes hold them, to
+# 0.2 ns: the slew and hold rounds that follow took 0.18 ns from a path sized with none (trial
+# e21). Sizing keeps the placement and the wires of all other nets.
 reread_constraints
-repair_timing -setup -setup_margin 1.6 -sequence size
+repair_timing -setup -setup_margin 0.2 -sequence size
 free_test_pins
 
 # LEGALIZE AND REROUTE
@@ -165,6 +166,13 @@ proc split_clock_net {net driver} {
     $input disconnect
     $input connect $feed
     puts "eco: [llength $far] sinks of [$net getName] on a clkbuf_16 [$split getName] beside its driver, fed by [$feed getName]"
+    # The clone's input loads the feed, and a clkbuf_4 there took 0.55 ns to the latest sink of
+    # a trial (e26), so a feed buffer below clkbuf_16 is made one.
+    if {$feed_master ne "sky130_fd_sc_hd__clkbuf_16"} {
+      set feed_driver [[$feed getFirstOutput] getInst]
+      replace_cell [$feed_driver getName] sky130_fd_sc_hd__clkbuf_16
+      puts "eco: [$feed_driver getName] to clkbuf_16 for the split on [$feed getName]"
+    }
   } else {
     puts "eco: [llength $far] sinks of [$net getName] on a clkbuf_16 [$split getName] after its driver"
   }
@@ -211,7 +219,7 @@ for {set round 1} {$round <= 3} {incr round} {
   if {$count == 0} break
   set masters [masters_now]
   global_route -start_incremental
-  repair_design -slew_margin 20 -cap_margin 20
+  repair_design -slew_margin 10 -cap_margin 10
   upsize_clock_drivers 0
   legalize_and_route $masters
 }
@@ -246,35 +254,45 @@ read_extracted_parasitics 5_2_eco
 reread_constraints
 set masters [masters_now]
 global_route -start_incremental
-repair_timing -setup -setup_margin 1.6 -sequence size
+repair_timing -setup -setup_margin 0.2 -sequence size
 legalize_and_route $masters
 
 # HOLD
 # A larger clock buffer takes its sinks' clock earlier, so hold is repaired once more at the
 # margin of the route stage, on the final extraction, and the hold cells are placed and routed.
 read_extracted_parasitics 5_2_eco
-free_test_pins
+reread_constraints
 set masters [masters_now]
 global_route -start_incremental
-repair_timing -hold -hold_margin 0.12
+repair_timing -hold -hold_margin 0.10 {*}$::env(HOLD_ARGS)
 legalize_and_route $masters
 
 # LAST SLEW AND LOAD
 # The clock-leaf and hold rounds route nets again too, and a trial base (e9) ended with two pins
-# at 0.545 ns at sign-off after them; slew and load are repaired as above once more, at most three
-# rounds.
+# at 0.545 ns at sign-off after them; slew and load are repaired once more, at most three rounds.
+# Sign-off's extraction can read a slew a little above this one (0.5005 ns against the 0.5 ns
+# limit at one pin of trial e30), so these rounds hold data pins to 0.475 ns and repair only the
+# nets over it.
+proc hold_data_slew_to {limit} {
+  foreach mode {func shift} {
+    set_mode $mode
+    set_max_transition $limit [current_design]
+  }
+}
 for {set round 1} {$round <= 3} {incr round} {
   read_extracted_parasitics 5_2_eco
   free_test_pins
+  hold_data_slew_to 0.475
   set count [limit_violations]
-  puts "eco: $count slew and load violations before last round $round"
+  puts "eco: $count slew and load violations at 0.475 ns before last round $round"
   if {$count == 0} break
   set masters [masters_now]
   global_route -start_incremental
-  repair_design -slew_margin 20 -cap_margin 20
+  repair_design -slew_margin 0 -cap_margin 10
   upsize_clock_drivers 0
   legalize_and_route $masters
 }
+reread_constraints
 check_antennas
 
 # REPORTS

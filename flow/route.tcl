@@ -1,4 +1,5 @@
 source flow/setup.tcl
+set change_margins 1
 open_stage 4_2_cts 1
 
 # SRAM DATA BUFFERS
@@ -60,19 +61,20 @@ global_route -guide_file $build/5_1_route.guide -congestion_iterations 50 \
 
 # REPAIR ON ROUTES
 # Routed wires are longer than placed ones: slew and load limits are met again before timing.
-# Setup is repaired to the margin of the clock-tree stage (see there), with the test pins held as
-# both modes hold them. With them free the repair
-# went by paths that no mode times (-14 ns into the pass-through's resets), and its 2,100
-# buffers and 5,700 resized cells crowded the channel between the score and map SRAMs. Hold is
-# repaired with them free, so that the shift paths are covered.
+# Setup and hold are repaired with the test pins held as both modes hold them, and the shift
+# paths are timed in the shift mode's scenes. With them free the setup repair went by paths that
+# no mode times (-14 ns into the pass-through's resets), and hold repair padded every path from
+# scan_en and test_mode. Setup aims at what the extraction takes from a global route, by sizing,
+# pin swaps and rebuilt logic: buffering here added 730 buffers on paths that sizing had already
+# brought over the margin (trial e30).
 estimate_parasitics -global_routing
 reread_constraints
 free_test_pins
 repair_design -slew_margin 20 -cap_margin 20
 reread_constraints
-repair_timing -setup -setup_margin 1.5
+repair_timing -setup -setup_margin 0.2 -sequence "size,swap,remap"
+repair_timing -hold -hold_margin 0.10 {*}$::env(HOLD_ARGS)
 free_test_pins
-repair_timing -hold -hold_margin 0.12
 
 # ANTENNAS
 # The SRAM inputs carry a gate area in the LEF copies, so nets into them are repaired too.

@@ -1161,10 +1161,18 @@ proc setup_missed {} {
   expr {$slack < $::setup_aim}
 }
 
-# Setup is sized up to 0.4 ns of slack, release 1.1's sign-off figure of this revision, and slew
-# and load with the margin of the base's repairs after routing: 10% left the SRAM write data of
-# bank 1 at 0.511 ns against the 0.5 ns limit.
-set ::setup_aim 0.4
+# Setup is sized up to 0.4 ns of slack, release 1.1's sign-off figure of this revision, on the
+# endpoints of the change: the sum registers, the SRAM write data and masks of the banks, the
+# flags and the read data register. Every other path is sized only where it reads under 0, so
+# the base's paths are left as they are unless the change slowed them. One aim serves both: the
+# change's endpoints carry 0.4 ns more setup uncertainty while the repair runs. Slew and load
+# are repaired with the margin of the base's repairs after routing: 10% left the SRAM write data
+# of bank 1 at 0.511 ns against the 0.5 ns limit.
+set ::setup_aim 0.0
+set change_clock_pins [get_pins {u_bank*.sum_value*/CLK u_bank*.saturated*/CLK
+  u_bank*.u_acc_*.u_macro/clk0 u_regfile.rdata_hold*/CLK}]
+set_mode func
+set_clock_uncertainty -setup [expr {0.40 + 0.4}] $change_clock_pins
 
 for {set round 1} {$round <= 3 && ([violations] > $base_violations || [setup_missed])} {incr round} {
   set state [snapshot]
@@ -1183,6 +1191,9 @@ for {set round 1} {$round <= 3 && ([violations] > $base_violations || [setup_mis
   read_extracted_parasitics 5_2_eco
   step_done "repair round $round"
 }
+
+set_mode func
+unset_clock_uncertainty -setup $change_clock_pins
 
 # SLEW AND LOAD OF THE WHOLE DESIGN
 # Rerouting beside the base's nets can push one of them just over a limit (a clock gate's enable

@@ -67,10 +67,14 @@ proc first_stage {inst} {
 }
 
 # FLOPS BY CLOCK
+# The spare flops join the chains once the clock tree is built (scan_order.tcl). Stitched here,
+# ahead of the timing-driven placement, their links pulled the template store from the north
+# side of the map SRAM round its south-west corner (release 1.2).
 set flops [dict create]
 set domain [dict create]
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] eq "NULL"} continue
+  if {[string match spare_* [$inst getName]]} continue
   set clock [clock_of $inst]
   dict lappend flops $clock $inst
   dict set domain $inst $clock
@@ -253,6 +257,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   $scan_out connect $net
 }
 close $report
+# The chains are ordered again behind the clock tree (scan_order.tcl), which rewrites the list;
+# this copy keeps the order as stitched for that step, so that it can run again.
+file copy -force $build/scan_chains.txt $build/scan_chains.stitched.txt
 
 # Tie cells that drove only the scan outputs go too.
 foreach inst [$block getInsts] {

@@ -143,6 +143,23 @@ proc reread_constraints {} {
   dict for {mode sdc} $modes {
     read_sdc -mode $mode $sdc
   }
+  if {[info exists ::change_margins]} {
+    keep_change_margins
+  }
+}
+
+# CHANGE MARGINS
+# The saturating ECO puts its clamp into each bank's accumulate loop and SRAM write data, and
+# adds the flags to the STATUS read. In release 1.2 it took up to 1.30 ns of setup slack on the
+# write data and 1.16 ns on the loops, and 0.05 ns on the read (sign-off slack of the base
+# against the saturating layout), and the flow read 0.14 ns below sign-off on the saturating
+# layout. The repair steps of the base keep that slack on those endpoints alone, as extra setup
+# uncertainty on their capture clock pins in functional mode. Sign-off reads the SDC as written.
+proc keep_change_margins {} {
+  set_mode func
+  set_clock_uncertainty -setup [expr {0.40 + 1.45}] \
+    [get_pins {u_bank*.sum_value*/CLK u_bank*.u_acc_*.u_macro/clk0}]
+  set_clock_uncertainty -setup [expr {0.40 + 0.20}] [get_pins u_regfile.rdata_hold*/CLK]
 }
 
 # STAGES
