@@ -270,9 +270,9 @@ legalize_and_route $masters
 # LAST SLEW AND LOAD
 # The clock-leaf and hold rounds route nets again too, and a trial base (e9) ended with two pins
 # at 0.545 ns at sign-off after them; slew and load are repaired once more, at most three rounds.
-# Sign-off's extraction can read a slew a little above this one (0.5005 ns against the 0.5 ns
-# limit at one pin of trial e30), so these rounds hold data pins to 0.475 ns and repair only the
-# nets over it.
+# Sign-off's extraction can load a net more than this one: 0.068 against 0.060 pF on a 294 um
+# net of trial e36, whose inv_2 then read 0.506 ns of slew at sign-off and 0.450 ns here. So these
+# rounds hold data pins to 0.43 ns, 14% under the limit, and repair only the nets over it.
 proc hold_data_slew_to {limit} {
   foreach mode {func shift} {
     set_mode $mode
@@ -282,9 +282,9 @@ proc hold_data_slew_to {limit} {
 for {set round 1} {$round <= 3} {incr round} {
   read_extracted_parasitics 5_2_eco
   free_test_pins
-  hold_data_slew_to 0.475
+  hold_data_slew_to 0.43
   set count [limit_violations]
-  puts "eco: $count slew and load violations at 0.475 ns before last round $round"
+  puts "eco: $count slew and load violations at 0.43 ns before last round $round"
   if {$count == 0} break
   set masters [masters_now]
   global_route -start_incremental

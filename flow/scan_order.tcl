@@ -185,7 +185,8 @@ puts "scan order: [llength $spares] spare flops joined the chains, lengths\
 # skew counts their clock arrival from the mean of all registers: the end of one chain stood
 # 0.245 ns late at ss behind a template-store gate in a trial (e26). Each chain's ends move to
 # the ungated flops of core_clk nearest the mean arrival on the built tree, within 200 um of the
-# old ends so that the scan ports' wires stay short; synchronizer stages stay inside the chains.
+# old ends so that the scan ports' wires stay short, or 600 um where an old end is gated and no
+# ungated flop is nearer; synchronizer stages stay inside the chains.
 set ::clock_tree_built 1
 reread_constraints
 estimate_parasitics -placement
@@ -227,15 +228,18 @@ proc end_flop {members old} {
   global domain mean
   set best $old
   set best_offset [expr {abs([arrival $old] - $mean) + 1.0 * [gated $old]}]
-  foreach member $members {
-    if {[dict get $domain $member] ne "core_clk" || [gated $member]} continue
-    if {[regexp {(first|second)_stage} [$member getName]]} continue
-    if {[gap [place_of $member] [place_of $old]] > 200} continue
-    set offset [expr {abs([arrival $member] - $mean)}]
-    if {$offset < $best_offset} {
-      set best $member
-      set best_offset $offset
+  foreach reach {200 600} {
+    foreach member $members {
+      if {[dict get $domain $member] ne "core_clk" || [gated $member]} continue
+      if {[regexp {(first|second)_stage} [$member getName]]} continue
+      if {[gap [place_of $member] [place_of $old]] > $reach} continue
+      set offset [expr {abs([arrival $member] - $mean)}]
+      if {$offset < $best_offset} {
+        set best $member
+        set best_offset $offset
+      }
     }
+    if {![gated $best]} break
   }
   return $best
 }
