@@ -446,6 +446,27 @@ proc nearest_in_box {point box} {
   lassign $box left bottom right top
   list [expr {min(max($x, $left), $right)}] [expr {min(max($y, $bottom), $top)}]
 }
+# A tap loads its copy's net. On the saturating layout of trial s37 a 97 um tap took the net of a
+# buf_2 copy from 0.34 ns of slew at ss (this extraction) to 0.509 ns at sign-off, whose
+# extraction loads nets up to 13% more. A copy is tapped only where its slew, plus 2.5 ps per um
+# of tap for a drive of 2 and less for stronger drivers, stays under 0.43 ns.
+set base [file dirname $::env(ECO_START)]
+read_spef -corner func_ss_100C_1v60 $base/5_2_eco.ss_100C_1v60.spef
+reread_constraints
+proc tap_slew {net drive tap} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    foreach edge {slew_max_rise slew_max_fall} {
+      set slew [get_property $pin $edge]
+      if {$slew ne "" && $slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  expr {$worst + 0.0025 * $tap * 2.0 / max($drive, 2)}
+}
+
 # The four flag gates are taken first, so that the clears' hops do not use up the buffers of the
 # groups beside the flag copies; a group needs a free buffer only where the hold load lies more
 # than 100 um away.
@@ -475,7 +496,7 @@ foreach bank {0 1 2 3} {
     set drive 1
     regexp {_(\d+)$} [[[[$candidate getFirstOutput] getInst] getMaster] getName] -> drive
     set weight [expr {$drive <= 2 ? 1.0 : ($drive <= 4 ? 0.5 : 0.25)}]
-    lappend copies [list $candidate [box_of_pins $candidate] $penalty $weight]
+    lappend copies [list $candidate [box_of_pins $candidate] $penalty $weight $drive]
     foreach iterm [$candidate getITerms] {
       set inst [$iterm getInst]
       if {![$iterm isOutputSignal] && [is_buffer [[$inst getMaster] getName]]} {
@@ -491,8 +512,9 @@ foreach bank {0 1 2 3} {
     if {[distance $point $goal] > 100 && [free_spares buf_8 $group] == 0} continue
     set far [expr {max(0.0, [distance $point $goal] - 400)}]
     foreach copy $copies {
-      lassign $copy net box penalty weight
+      lassign $copy net box penalty weight drive
       set tap [distance $point [nearest_in_box $point $box]]
+      if {[tap_slew $net $drive $tap] > 0.43} continue
       lappend candidates [list $group [expr {$tap * $weight + $penalty + $far}] $net \
         [nearest_in_box $point $box] $tap]
     }
