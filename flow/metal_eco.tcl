@@ -362,14 +362,14 @@ proc hold_loads_of {bank flag_net cone} {
 }
 
 # CLEAR ROUTES
-# A clear leaves the register file on a spare buffer and hops from group to group while its goal
-# is more than 550 um away, taking each time the group with a free buffer within 600 um that lies
-# nearest the goal (within 800 um where none within 600 um is nearer the goal than the present
-# group), at most eight times. Routed with every other net held, runs of 650 to 720 um reached
-# 0.52 to 0.53 ns at the buf_8 inputs at their ends (trials m15, m20). Each run ends on a buffer or
-# gate input with a spare diode of that group beside it. A hop must bring the clear nearer its
-# goal: in trial m25 the group nearest the goal within 600 um of bank 2's group lay behind it, and
-# the clear of bank 3 turned back there and ran out of hops.
+# A clear leaves the register file on a spare buffer and hops from group to group until its goal
+# lies within 550 um, by the shortest way through groups with a free buffer and diode, in hops of
+# at most 600 um (800 um at twice the cost), at most eight. Routed with every other net held, runs
+# of 650 to 720 um reached 0.52 to 0.53 ns at the buf_8 inputs at their ends (trials m15, m20).
+# Each run ends on a buffer or gate input with a spare diode of that group beside it. Taking at
+# each hop the group nearest the goal failed twice: in trial m25 the clear of bank 3 turned back
+# and ran out of hops, and in trial m39 the clear of bank 1 reached a group from which no group
+# within 800 um lay nearer the goal, where a way round through the channel stations existed.
 set spare_names [dict create]
 foreach inst [$block getInsts] {
   if {[regexp {^spare_([a-z0-9]+_\d+)_(.+)_\d+$} [$inst getName] -> group kind]} {
@@ -396,31 +396,38 @@ foreach inst [$block getInsts] {
 }
 proc hops {from goal reserved} {
   global groups
-  set path [list $reserved]
-  set here $from
-  while {[distance $here $goal] > 550} {
-    set best ""
-    foreach reach {600 800} {
-      set best_left 1e30
-      foreach group $groups {
-        set point [group_point $group]
-        if {$group in $path || [distance $here $point] > $reach} continue
-        if {[distance $point $goal] >= [distance $here $goal]} continue
-        if {[free_spares buf_8 $group] == 0 || [free_spares diode_2 $group] == 0} continue
-        if {[distance $point $goal] < $best_left} {
-          set best $group
-          set best_left [distance $point $goal]
-        }
-      }
-      if {$best ne ""} break
-    }
-    if {$best eq "" || [llength $path] > 8} {
-      error "metal: no group leads on from $here toward $goal"
-    }
-    lappend path $best
-    set here [group_point $best]
+  if {[distance $from $goal] <= 550} {
+    return {}
   }
-  return [lrange $path 1 end]
+  # Shortest way by wire from the start to a group within 550 um of the goal, through groups with
+  # a free buffer and diode, hops of at most 600 um, or 800 um at a cost, and at most eight hops.
+  set open [list [list [distance $from $goal] 0.0 $from {}]]
+  set settled [dict create]
+  while {[llength $open] > 0} {
+    set open [lsort -real -index 0 $open]
+    set open [lassign $open item]
+    lassign $item estimate length here path
+    if {[llength $path] > 0} {
+      set last [lindex $path end]
+      if {[dict exists $settled $last]} continue
+      dict set settled $last 1
+      if {[distance $here $goal] <= 550} {
+        return $path
+      }
+    }
+    if {[llength $path] >= 8} continue
+    foreach group $groups {
+      if {$group eq $reserved || $group in $path || [dict exists $settled $group]} continue
+      if {[free_spares buf_8 $group] == 0 || [free_spares diode_2 $group] == 0} continue
+      set point [group_point $group]
+      set step [distance $here $point]
+      if {$step > 800} continue
+      set cost [expr {$step > 600 ? 2.0 * $step : $step}]
+      set so_far [expr {$length + $cost}]
+      lappend open [list [expr {$so_far + [distance $point $goal]}] $so_far $point [concat $path [list $group]]]
+    }
+  }
+  error "metal: no way through the groups from $from toward $goal"
 }
 
 # The flag gate comes from the group with a free AND-OR nearest the pins of the flag's copy that
@@ -448,8 +455,9 @@ proc nearest_in_box {point box} {
 }
 # A tap loads its copy's net. On the saturating layout of trial s37 a 97 um tap took the net of a
 # buf_2 copy from 0.34 ns of slew at ss (this extraction) to 0.509 ns at sign-off, whose
-# extraction loads nets up to 13% more. A copy is tapped only where its slew, plus 2.5 ps per um
-# of tap for a drive of 2 and less for stronger drivers, stays under 0.43 ns.
+# extraction loads nets up to 13% more: about 1.1 ps per um of tap on this extraction. A copy is
+# tapped only where its slew, plus 1.1 ps per um of tap for a drive of 2 and less for stronger
+# drivers, stays under 0.43 ns.
 set base [file dirname $::env(ECO_START)]
 read_spef -corner func_ss_100C_1v60 $base/5_2_eco.ss_100C_1v60.spef
 reread_constraints
@@ -464,7 +472,7 @@ proc tap_slew {net drive tap} {
       }
     }
   }
-  expr {$worst + 0.0025 * $tap * 2.0 / max($drive, 2)}
+  expr {$worst + 0.0011 * $tap * 2.0 / max($drive, 2)}
 }
 
 # The four flag gates are taken first, so that the clears' hops do not use up the buffers of the

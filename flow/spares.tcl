@@ -273,7 +273,7 @@ proc make_group {group contents target clock} {
         switch -- $kind/$pin {
           sdfrtp_1/CLK { $iterm connect $clock }
           sdfrtp_1/SCE { $iterm connect $scan_enable }
-          sdfrtp_1/SCD {}
+          sdfrtp_1/SCD { $iterm connect $low }
           sdfrtp_1/RESET_B { $iterm connect $high }
           o21a_1/B1 { $iterm connect $high }
           diode_2/DIODE {}
