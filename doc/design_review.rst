@@ -18,7 +18,7 @@ and those sections. R7-1 to R7-11 record the faults found while closing
 release 1.2 (run record r14). Release 1.3 recovers area and power on the same
 RTL. R8-1 to R8-7 are the findings of the review of its plan, and R9-1 to
 R9-10 those of a reviewer who was given only the requirements, the
-specification and the run records. R10-1 to R10-5 record the faults found
+specification and the run records. R10-1 to R10-9 record the faults found
 while closing release 1.3 (run record r15).
 
 The runs named below are runs of the top-level testbench: the workload run,
@@ -837,3 +837,34 @@ cycles) and one against a read and a write of the same word on one edge.
      - minor
      - Chain ends are taken among ungated flops.
      - Port skew of the base at sign-off.
+   * - R10-6
+     - With the spare flops out of the first stitch, their scan inputs were
+       left open until the chains were ordered again, and CI's flow check
+       failed the placed netlist on 36 unconstrained endpoints.
+     - serious
+     - The spare flops' scan inputs are tied low in their groups until they
+       join the chains.
+     - CI's flow check (make ci-flow).
+   * - R10-7
+     - The ECO stage's last rounds held data pins to 0.475 ns, but sign-off's
+       extraction loaded a 294 um net 13% more than the flow's: 0.506 ns at
+       sign-off where the flow read 0.450 ns (trial e36).
+     - serious
+     - The last rounds hold data pins to 0.43 ns.
+     - Electrical check of the base's sign-off.
+   * - R10-8
+     - On the new saturating layout metal revision 1's flag gate of bank 3
+       tapped a buf_2 copy of the flag already at 0.34 ns of slew, which read
+       0.509 ns at sign-off (trial m37).
+     - serious
+     - A copy is tapped only where its slew plus an estimate of the tap
+       (1.1 ps per um for a drive of 2) stays under 0.43 ns.
+     - Electrical check of metal revision 1's sign-off.
+   * - R10-9
+     - Going each time to the group nearest the goal, bank 1's clear reached
+       a group from which no group within 800 um lay nearer the goal, though
+       a way round through the channel stations existed (trial m39).
+     - minor
+     - The clears take the shortest way through the groups, in hops of 600
+       um (800 um at twice the cost), at most eight.
+     - The metal stage's route report (metal_eco.routes.txt).

@@ -138,26 +138,34 @@ below in their clock-to-output and setup figures.
 =========  ===============  ===============  ===============
 Clock      ss_100C_1v60     tt_025C_1v80     ff_n40C_1v95
 =========  ===============  ===============  ===============
-core_clk   4.751 to 6.244   2.596 to 3.444   1.715 to 2.267
-fs_clk     2.136 to 2.394   1.194 to 1.336   0.794 to 0.889
-reg_clk    0.584 to 0.742   0.327 to 0.421   0.221 to 0.286
+core_clk   4.792 to 6.110   2.595 to 3.330   1.716 to 2.190
+fs_clk     2.228 to 2.527   1.242 to 1.410   0.829 to 0.940
+reg_clk    0.634 to 0.717   0.360 to 0.407   0.247 to 0.278
 =========  ===============  ===============  ===============
 
 Insertion delays in ns, from the clock pin to the clock sinks, on the base
-revision's final layout of release 1.2 with the 5% derates (make clocks in the
-release run, run record r14). Note that core_clk's insertion is about 6.2 ns at
+revision's final layout of release 1.3 with the 5% derates (make clocks in the
+release run, run record r15). Note that core_clk's insertion is about 6.1 ns at
 ss, well above the 3.5 ns that the specification aims at (Twine-LIS
-specification, Clocking and constraints), and about 0.7 ns above release
-1.1's (run record r14); the chip must balance its neighbours against the
-figures above. The port budgets count from the tree's mean arrival, so the
-port registers' skew (0.273 ns at ss) is what the port paths see. The
-saturating revision keeps the same tree and adds four sinks to core_clk
-leaves; its core_clk insertion at ss is 4.757 to 6.277 ns, and metal revision
-1's 4.771 to 6.302 ns.
+specification, Clocking and constraints), and about 0.5 ns above release
+1.1's; the chip must balance its neighbours against the figures above. The
+port budgets count from the tree's mean arrival, so the port registers' skew
+is what the port paths see: 0.151 ns at ss in functional mode (0.064 ns at tt,
+0.048 ns at ff), and 0.177 ns in shift mode, where every register reset from
+core_rst_n counts. The saturating revision keeps the same tree and adds four
+sinks to core_clk leaves; its core_clk insertion at ss is 4.807 to 6.124 ns, and metal
+revision 1's 4.808 to 6.133 ns.
 
-The core_clk tree of release 1.2 has 1,475 cells in 17 levels, and contains
+The core_clk tree of release 1.3 has 1,457 cells in 18 levels, and contains
 the block's 205 clock gates at LANES = 12 (run record r13). Of these, 135 were in release 1.0 (stores, lanes and histogram),
 20 are on the SRAM ports and 50 on rarely loaded registers.
+
+The block's hold slack at ff is +0.093 ns on the base, +0.091 ns on the
+saturating revision and +0.092 ns on metal revision 1 at sign-off. The layout
+flow repairs hold to 0.10 ns on its own extraction, which has read up to 0.045
+ns more hold slack than sign-off's (Twine-LIS specification, Repair margins),
+so a chip flow that extracts the block again with other rules should expect
+its hold figures within that band.
 
 Each clock domain has its own active-low reset, asserted asynchronously and
 released through a two-flop synchronizer in the block. The minimum lengths are
@@ -198,11 +206,11 @@ core, and straps that run out to the die edge. The chip connects on met5 (and
 may on met4) over the whole area or at the ring. The met5 straps cross every
 SRAM and join its own met4 ring.
 
-On the sustained workload the base revision of release 1.2 draws 71.5 mW at
-tt, and the saturating revision and metal revision 1 71.6 mW, of which the ten
-SRAMs take 53.7 mW by their typical views (estimates, run record r14). Release
-1.1 drew 70.6 mW (run record r13) and release 1.0 113.9 mW (run record r12).
-The specification's limit is 75 mW.
+On the sustained workload the base revision of release 1.3 draws 71.55 mW at
+tt, and the saturating revision and metal revision 1 71.66 mW, of which
+the ten SRAMs take 53.7 mW by their typical views (estimates, run record r15).
+Release 1.2 drew 71.5 mW (run record r14), release 1.1 70.6 mW (run record r13)
+and release 1.0 113.9 mW (run record r12). The specification's limit is 75 mW.
 
 In release 1.2 the static drop inside the block, fed at its edge, is 4.84 mV
 (0.27%) on vccd1 and 4.71 mV (0.26%) on vssd1, with 5 mW counted for each SRAM
@@ -227,15 +235,22 @@ Test
 
 In functional use the chip holds scan_en and test_mode at 0. Every flop of the
 block is a scan flop on one of six chains, and chain n runs from scan_in[n] to
-scan_out[n]. The chains are stitched by placement, so their order belongs to
+scan_out[n]. The chains are stitched by placement and, from release 1.3,
+ordered again by clock leaf once the tree is built, so their order belongs to
 one layout, and the layout flow writes it to ``scan_chains.txt`` beside the
 final netlist. A test program must be built from the chain list of the release
-that it tests. The figures below are those of release 1.2, read from the chain
-lists of the three layouts in the release run of run record r14; metal
-revision 1 keeps the saturating revision's chains. The 36 spare flops of
-release 1.2 are chain positions like any other.
+that it tests. The figures below are those of release 1.3, read from the chain
+lists of the three layouts in the release run of run record r15; metal
+revision 1 keeps the saturating revision's chains. The 36 spare flops are
+chain positions like any other; from release 1.3 they join the chains with
+the reordering, six of the eight beside the banks in chain 5.
 
-.. list-table:: Scan chains of release 1.2
+In capture the tester pulses one clock pin at a time: the constraints time no
+path between two clocks in the same pulse (register port to core_clk, for
+one), so a capture pulse on all three pins together can catch such a path
+early. scan_en changes only between pulses.
+
+.. list-table:: Scan chains of release 1.3
    :header-rows: 1
    :widths: 7 15 15 10 12 16 25
 
@@ -380,7 +395,7 @@ flops that take data from the other clock:
   u_regfile.access_addr[9:0] and u_regfile.access_wdata[31:0],
 * on reg_clk, u_regport.u_ack_sync.first_stage and u_regport.reg_rdata[31:0].
 
-.. list-table:: Shift mode slack of release 1.2 (sign-off runs of run record r14)
+.. list-table:: Shift mode slack of release 1.3 (sign-off runs of run record r15)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -389,13 +404,13 @@ flops that take data from the other clock:
      - Saturating
      - Metal revision 1
    * - setup, ss_100C_1v60
-     - +17.846 ns
-     - +17.833 ns
-     - +17.812 ns
+     - +17.336 ns
+     - +17.329 ns
+     - +17.322 ns
    * - hold, ff_n40C_1v95
-     - +0.111 ns
-     - +0.109 ns
-     - +0.109 ns
+     - +0.093 ns
+     - +0.091 ns
+     - +0.092 ns
 
 Revisions
 ---------
@@ -427,7 +442,7 @@ Identification). All three have the same outline, pins, timing budgets and
 views, so the chip may take any one. Metal revision 1 differs from the
 saturating revision in its metal masks alone (Metal revision masks below).
 
-.. list-table:: Sign-off figures of release 1.2 (run record r14; release 1.1's, r13, in brackets)
+.. list-table:: Sign-off figures of release 1.3 (run record r15; release 1.2's, r14, in brackets)
    :header-rows: 1
    :widths: 31 23 23 23
 
@@ -436,29 +451,29 @@ saturating revision in its metal masks alone (Metal revision masks below).
      - Saturating
      - Metal revision 1
    * - setup slack, func at ss_100C_1v60
-     - +1.645 ns (+1.504)
-     - +0.622 ns (+0.403)
-     - +0.640 ns
+     - +0.675 ns (+1.645)
+     - +0.620 ns (+0.622)
+     - +0.617 ns (+0.640)
    * - hold slack at ff_n40C_1v95
-     - +0.111 ns (+0.039)
-     - +0.109 ns (+0.040)
-     - +0.109 ns
+     - +0.093 ns (+0.111)
+     - +0.091 ns (+0.109)
+     - +0.092 ns (+0.109)
    * - register clock-pin slew at tt
-     - 134.3 ps (125.6)
-     - 136.6 ps (128.6)
-     - 136.7 ps
+     - 135.4 ps (134.3)
+     - 135.4 ps (136.6)
+     - 135.4 ps (136.7)
    * - port register skew, core_clk at ss
-     - 0.273 ns (0.231)
-     - 0.269 ns (0.227)
-     - 0.277 ns
+     - 0.177 ns (0.273)
+     - 0.347 ns (0.269)
+     - 0.350 ns (0.277)
    * - workload power (estimate)
-     - 71.5 mW (70.6)
-     - 71.6 mW (70.7)
-     - 71.6 mW
+     - 71.55 mW (71.5)
+     - 71.66 mW (71.6)
+     - 71.66 mW (71.6)
    * - cells added and moved by the ECO
      -
-     - 346 and 7 (335 and 22; limit 400)
-     - none; 57 spare cells used
+     - 362 and 3 (346 and 7; limit 400)
+     - none; 57 spare cells used (57)
 
 The saturating revision's worst setup path is bank 0's SRAM write data behind
 the clamp. Its four flag flops are on scan chain 5 (see Test).
@@ -466,13 +481,13 @@ the clamp. Its four flag flops are on scan chain 5 (see Test).
 Spare cells and metal changes
 -----------------------------
 
-Every layout of release 1.2 carries 688 spare cells in 28 groups, named
+Every layout from release 1.2 on carries 688 spare cells in 28 groups, named
 spare_<group>_<cell>_<n>, so that a later fix can be made in the metal masks
 alone (Twine-LIS specification, Metal-fix readiness). Inputs are tied low
 through the group's tie cell (spare_<group>_tie), except the flops' RESET_B and
 the OR-AND gates' B1, which are tied high, and outputs are open. The spare flops
 are scan flops on an ungated core_clk leaf (reg_clk in the register port) and
-are stitched into the chains, so a chip test program sees them as ordinary chain
+are stitched into the chains (from release 1.3 once the tree is built), so a chip test program sees them as ordinary chain
 positions. The table gives each group's lower-left corner in the base layout
 of release 1.2 (the base layout of run record r14, from its spare list, in um from
 the die origin); the three layouts share it.

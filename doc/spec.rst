@@ -1105,11 +1105,11 @@ routed wire from the clock pin on the south edge. A clkbuf_16 stage takes about
 their clock gate. The balanced tree pads every branch to the slowest, and the
 5% derates alone spread a 5 ns tree by 0.5 ns.
 
-The trees of the release 1.2 base layout follow (make clocks on the final
-layout in the release run, run record r14), with release 1.1's core_clk
-figures (run record r13) in brackets. Insertion includes the 5% derates, skew runs from the
-earliest early-derated arrival to the latest late-derated one, and cells count
-buffers and clock gates.
+The trees of the release 1.3 base layout follow (make clocks on the final
+layout in the release run, run record r15), with release 1.2's core_clk
+figures (run record r14) in brackets. Insertion includes the 5% derates, skew
+runs from the earliest early-derated arrival to the latest late-derated one,
+and cells count buffers and clock gates.
 
 .. list-table:: Clock trees
    :header-rows: 1
@@ -1124,44 +1124,39 @@ buffers and clock gates.
      - Insertion at ff (ns)
      - Skew at ss (ns)
    * - core_clk
-     - (1567, 35)
-     - 17 (17)
-     - 1,475 (1,283)
-     - 4.751 to 6.244 (4.593 to 5.578)
-     - 2.596 to 3.444 (2.501 to 3.065)
-     - 1.715 to 2.267 (1.653 to 2.033)
-     - 1.493 (0.985)
+     - (1687, 30)
+     - 18 (17)
+     - 1,457 (1,475)
+     - 4.792 to 6.110 (4.751 to 6.244)
+     - 2.595 to 3.330 (2.596 to 3.444)
+     - 1.716 to 2.190 (1.715 to 2.267)
+     - 1.318 (1.493)
    * - fs_clk
-     - (49, 1469)
+     - (220, 1477)
      - 6
-     - 26
-     - 2.136 to 2.394
-     - 1.194 to 1.336
-     - 0.794 to 0.889
-     - 0.258
+     - 19
+     - 2.228 to 2.527
+     - 1.242 to 1.410
+     - 0.829 to 0.940
+     - 0.299
    * - reg_clk
-     - (1452, 52)
+     - (1411, 46)
      - 2
      - 7
-     - 0.584 to 0.742
-     - 0.327 to 0.421
-     - 0.221 to 0.286
-     - 0.159
+     - 0.634 to 0.717
+     - 0.360 to 0.407
+     - 0.247 to 0.278
+     - 0.083
 
-core_clk's skew is 0.847 ns at tt and 0.552 ns at ff. Its register clock pins
-read 131 ps at tt. Release 1.2 splits register clock leaves after routing
-(Clock trees): 11 clkbuf_16 cells, ten beside the leaves that they relieve
-and one after a leaf behind a clock gate. The tree builder itself made 1,287
-buffers on the release 1.2 placement, against 1,107 in release 1.1, with the
-36 spare flops among its sinks; its path to the latest sink was not compared
-with release 1.1's. The tree-cell target of release 1.1 is missed and stands
-open. The
-first layouts of release 1.2 split leaves in series (27 cells, up to four
-deep: 19 levels, insertion 4.753 to 6.626 ns, skew 1.873 ns; run record r14).
-The saturating layout keeps the tree (1,475 cells), and its core_clk insertion
-at ss is 4.757 to 6.277 ns with a skew of 1.520 ns. The
-core_clk pin has not moved since release 1.0 and the root stands at (1567, 35),
-against (1571, 57) then.
+core_clk's skew is 0.735 ns at tt and 0.475 ns at ff. Its register clock pins
+read 135 ps at tt at sign-off. The tree builder made 1,231 core_clk buffers in
+18 levels on the release 1.3 placement (1,254 in release 1.2, 1,075 in release
+1.1), and the repair after routing adds twelve leaf splits beside their
+leaves. The latest sink is a template-store flop behind a trunk of 4.61 ns,
+its gate, one branch buffer and a leaf; release 1.1's trunk to its latest sink
+took 4.34 ns (run record r15). The saturating layout keeps the tree. The
+core_clk pin has not moved since release 1.0; the tree builder put the root at
+(1687, 30), against (1567, 35) in release 1.2.
 
 Clock-path slew
 ~~~~~~~~~~~~~~~
@@ -1228,6 +1223,43 @@ out by delay cells (run record r13). None reached 3.5 ns, so the flow keeps the
 builder's tree with the gate places given above. Integration
 balances against the insertion as built (Twine-LIS integration notes, Clocks
 and resets).
+
+Release 1.3 sets its own tree targets: release 1.1's figures plus the measured
+cost of what release 1.3 keeps, and below release 1.2's. One trial without
+each kept item, on one flow, gave the cost: 23 tree cells for the 36 spare
+flops as sinks, 17 for the spare groups, none for the metal-fix tracks, and no
+cost above the spread between runs (up to 0.32 ns) on insertion or skew (run
+record r15).
+
+.. list-table:: Tree targets of release 1.3 (run record r15)
+   :header-rows: 1
+   :widths: 30 26 28 16
+
+   * - Target
+     - Limit
+     - Base layout
+     - Result
+   * - core_clk tree cells
+     - at most 1,323, below 1,475
+     - 1,457
+     - missed, below 1.2
+   * - core_clk insertion at ss
+     - at most 5.578 ns, below 6.244 ns
+     - 6.110 ns
+     - missed, below 1.2
+   * - core_clk skew at ss
+     - at most 0.985 ns, below 1.493 ns
+     - 1.318 ns
+     - missed, below 1.2
+   * - port-register skew on core_clk at ss
+     - at most 0.231 ns
+     - 0.177 ns (0.071 ns at tt, 0.058 ns at ff)
+     - met
+
+The three tree targets stand open in the sign-off pending list (tree_recovery)
+with the three structures tried. The port-register skew is the shift mode's
+figure, in which every register reset from core_rst_n is a port register; the
+functional figure is 0.151 ns.
 
 Timing targets and crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1437,7 +1469,9 @@ The 36 spare flops join the chains at the same step. Pairs of spare flop and
 chain are taken nearest first (to the nearest flop of the spare's clock) while
 a chain is short of the common length, so that the lengths still differ by at
 most one. Stitched with the other flops before the timing-driven placement,
-their links moved the template store (Clock trees).
+their links moved the template store (Clock trees). Until they join, their
+scan inputs are tied low in their groups, so that no scan input is left
+unconstrained.
 
 The first and last flops of each chain are port registers of the scan ports,
 and sign-off's port skew counts their clock arrival from the mean. At the same

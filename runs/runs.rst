@@ -38,6 +38,11 @@ r14   metal revision 1      metal ECO     +0.235      0       +0.110      -     
 r14   splits beside leaves  GDS           +1.645      0       +0.111      0         0    485,467      r14_metal_fix_readiness
 r14   saturating ECO, 353   ECO, GDS      +0.622      0       +0.109      -         0    488,009      r14_metal_fix_readiness
 r14   metal revision 1      metal ECO     +0.640      0       +0.109      -         0    488,009      r14_metal_fix_readiness
+r15   margins by need, e22  GDS           +0.571      0       +0.083      -         -    -            r15_repairs_by_need
+r15   spares behind tree    GDS           +1.082      0       +0.025      -         -    -            r15_repairs_by_need
+r15   release base, e38     GDS           +0.675      0       +0.093      -         0    455,305      r15_repairs_by_need
+r15   saturating ECO, 365   ECO, GDS      +0.620      0       +0.091      -         0    457,774      r15_repairs_by_need
+r15   metal revision 1      metal ECO     +0.617      0       +0.092      -         0    457,774      r15_repairs_by_need
 ====  ====================  ============  ==========  ======  ==========  ========  ===  ===========  ================
 
 runs/signoff.csv is written by the sign-off command's ``--record`` option in the
