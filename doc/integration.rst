@@ -212,9 +212,10 @@ the ten SRAMs take 53.7 mW by their typical views (estimates, run record r15).
 Release 1.2 drew 71.5 mW (run record r14), release 1.1 70.6 mW (run record r13)
 and release 1.0 113.9 mW (run record r12). The specification's limit is 75 mW.
 
-In release 1.2 the static drop inside the block, fed at its edge, is 4.84 mV
-(0.27%) on vccd1 and 4.71 mV (0.26%) on vssd1, with 5 mW counted for each SRAM
-(run record r14; 4.8 mV in release 1.1, 7.8 mV in release 1.0). The 3% limit of
+In release 1.3 the static drop inside the block, fed at its edge, is 4.83 mV
+(0.27%) on vccd1 and 4.68 mV (0.26%) on vssd1, with 5 mW counted for each SRAM
+(run record r15; 4.84 mV in release 1.2, 4.8 mV in release 1.1, 7.8 mV in
+release 1.0). The 3% limit of
 the specification covers the chip's grid and the block's together, since the
 drops add, so with that drop the chip's grid may drop at most 2.73% up to the
 block's edge. The decap in the fill (400 pF) is not counted in the static
@@ -475,8 +476,9 @@ saturating revision in its metal masks alone (Metal revision masks below).
      - 362 and 3 (346 and 7; limit 400)
      - none; 57 spare cells used (57)
 
-The saturating revision's worst setup path is bank 0's SRAM write data behind
-the clamp. Its four flag flops are on scan chain 5 (see Test).
+The worst setup path of every layout runs from an access address register of
+the register file to the read data register (rdata_hold), whose margin the
+base keeps for the saturating change's STATUS read. Its four flag flops are on scan chain 5 (see Test).
 
 Spare cells and metal changes
 -----------------------------

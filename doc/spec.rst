@@ -1438,9 +1438,9 @@ routes, and of 10% on extracted wires. A lower margin at routing left slow
 nets that the setup repair then buffered (trial e23: at 10% the routing stage
 inserted 774 fewer slew buffers, and its setup repair 2,192 buffers instead of
 335). The ECO stage repairs on each new extraction while a
-pin is over its limit, and its last rounds hold data pins to 0.475 ns, since
-sign-off's extraction read 0.5005 ns at a pin that the flow read under the
-0.5 ns limit (trial e30).
+pin is over its limit, and its last rounds hold data pins to 0.43 ns, 14%
+under the limit: sign-off's extraction loaded a 294 um net 13% more than the
+flow's, and read 0.506 ns of slew where the flow read 0.450 ns (trial e36).
 
 Scan and test
 -------------
@@ -1465,10 +1465,11 @@ its first. The lockup latches are made again where the clock changes. Leaf
 splits after routing (Clock trees) can still divide a leaf, and the hold
 repair of the ECO stage covers the links that they cut.
 
-The 36 spare flops join the chains at the same step. Pairs of spare flop and
-chain are taken nearest first (to the nearest flop of the spare's clock) while
-a chain is short of the common length, so that the lengths still differ by at
-most one. Stitched with the other flops before the timing-driven placement,
+The 36 spare flops join the chains at the same step, each next to its nearest
+flop of its own clock in a chain that is short of the common length, so that
+the lengths still differ by at most one. The spare that loses most by missing
+its nearest chain chooses first, since eight bank spares lie beside chain 5
+alone. Stitched with the other flops before the timing-driven placement,
 their links moved the template store (Clock trees). Until they join, their
 scan inputs are tied low in their groups, so that no scan input is left
 unconstrained.
@@ -1759,8 +1760,8 @@ RESET_B are tied high, so no spare flop is held in reset. Outputs are open.
 The flops take D from the tie cell, scan_en on SCE, and their clock
 from the clock root of their region (core_clk, or reg_clk in the register
 port), so the tree builder puts each on an ungated leaf and a metal change
-that uses one adds no sink. The flops are stitched into their region's chain
-with the rest.
+that uses one adds no sink. From release 1.3 the flops join the chains once
+the tree is built (Scan and test).
 
 Spare gates, buffers, diodes and ties are dont_touch from their creation, so
 no repair step resizes, removes or rebuilds them. Spare flops become
@@ -1817,8 +1818,10 @@ revision's decode, and a spare buffer carries it to the decode group, where
 the four clear NANDs take the write data bits beside their registers. Each
 clear leaves on a spare buffer of the decode group, crosses the channel
 between the score and map SRAMs in the metal-fix tracks, and runs to its bank
-through the groups and stations of the vertical and central channels, each hop
-bringing it nearer the flag gate.
+through the groups and stations of the vertical and central channels, by the
+shortest way through groups with a free buffer and diode, in hops of at most
+600 um (800 um at twice the cost). Taking at each hop the group nearest the
+flag gate left a clear with no group to go on to (trial m39, run record r15).
 
 The channel between the score and map SRAMs is full once every other net is
 held: in trials, new nets from the decode group north went round an SRAM, 2.2
@@ -1841,6 +1844,9 @@ input with a spare diode of the group where it ends, since no diode can be
 added, and a net that still breaks the antenna rule takes the nearest free
 spare diode. Each gate takes its inputs from the copy of the signal (through
 repair buffers) nearest to it, so that a register output gains no long wire.
+A flag gate taps a copy only where the copy's slew at ss, plus an estimate of
+the tap's load (1.1 ps per um for a drive of 2), stays under 0.43 ns: a 97 um
+tap on a buf_2 copy read 0.509 ns at sign-off (trial m37, run record r15).
 The stage adds, removes, moves and resizes no cell, fails on an antenna or
 design-rule violation, and the two DEFs are then compared to show that every
 net outside the change kept its wiring.
@@ -1849,8 +1855,8 @@ In the first trials of release 1.2 the strobe tapped weak nets 150 to 650 um
 from the nearest spare group and broke the slew limit at 45 pins (run record
 r14). The read-back group and the metal-fix tracks are the fix.
 
-The saturating revision has 0.04 ns of hold margin at ff, and no hold buffer
-can be added. The new nets are long and start at registers of the register
+The saturating revision had 0.04 ns of hold margin at ff in release 1.1 and
+has 0.091 ns in release 1.3, and no hold buffer can be added. The new nets are long and start at registers of the register
 file, so hold on them is not at risk. Other wires do not move, but the new
 wires couple to their neighbours, so hold is compared endpoint by endpoint
 between the saturating revision and metal revision 1 at ff. Should a later

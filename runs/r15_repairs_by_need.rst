@@ -392,3 +392,73 @@ core_rst_n and added to a frozen leaf, reads 0.347 ns early in shift mode
 release's port-skew target is the base's. Metal revision 1 used 57 spares and
 routed 68 nets again (57 and 70 in release 1.2).
 
+Release run
+-----------
+
+We ran ``make signoff THREADS=4`` twice, each in a fresh clone with ``build/``
+linked to an empty cache folder and nothing else running on the machine; the
+thread count is that of every trial.
+
+The first, of commit 9d6c461 (the layouts of e37, s37 and m38), rebuilt the
+three layouts and stopped in the base's sign-off when the disk filled with the
+trials' build folders. Its clone also lay where the sign-off command finds no
+locked limits (lock not applicable). CI on that commit then failed its flow
+check on the spare flops' open scan inputs (review row R10-6), which trial e38
+mended.
+
+The second, of commit 813c894, rebuilt all three layouts, each equal in every
+line of its final DEF to its trial (e38, s38, m39), and ended with exit 0
+after 91 minutes:
+
+* SIGNOFF PASS in the release run of the base (30 checks), the saturating
+  revision (31) and metal revision 1 (31), each with the locked limits
+  compared and the record held (runs/excerpts/r15_release_base.txt,
+  r15_release_saturating.txt, r15_release_metal1.txt).
+* The project's checks and their bad-input cases, both bank proofs and their
+  failing case, the counter run, the spare check and its case, the
+  equivalence of all three final netlists with their RTL (7 s each) and its
+  spoiled case, the layer comparison (only mcon, met1 to met4 and via to via3
+  differ) and its case, metal revision 1's checks and bench, and make clocks
+  on all three layouts, with the core_clk targets open as pending
+  (runs/excerpts/r15_release_checks.txt).
+* The port traces of the base and saturating netlists equal release 1.0's RTL
+  on the workload (69,615 cycles) and hazard (60,132 cycles) runs, and metal
+  revision 1's equal the saturating revision's RTL on the same runs, the ID
+  read aside.
+
+``make handoff THREADS=4`` in the clone of the second release run wrote the
+views of all three layouts and read each back with another tool, in 9
+minutes: VIEWS CHECK PASS on the base, the saturating revision and metal
+revision 1. The readings, in ns:
+
+==============================  ===========  ===========  ===========
+Reading                         Base         Saturating   Metal 1
+==============================  ===========  ===========  ===========
+model, setup at ss              +7.727       +7.732       +7.732
+model, hold at ff               +0.170       +0.171       +0.171
+flat func, setup at ss          +0.528       +0.469       +0.469
+flat func, hold at ff           +0.103       +0.101       +0.099
+flat shift, setup at ss         +17.410      +17.397      +17.388
+==============================  ===========  ===========  ===========
+
+The flat readings use the flow's own extraction and lie below sign-off's
+(+0.675, +0.620 and +0.617 ns setup) on the core clock, as in releases 1.1 and
+1.2.
+
+What was not run or stays open
+------------------------------
+
+* The tree targets of release 1.3 (1,323 cells, 5.578 ns and 0.985 ns at ss)
+  and its power target (71.0 mW) are missed, each after three attempts, and
+  stand in signoff/pending (tree_recovery, power_recovery). So do release
+  1.0's tree targets (3.5 ns, 0.5 ns, fewer than 1,297 cells).
+* The clock network's power rose by 0.28 mW from release 1.2 with fewer tree
+  cells, and the scan_en and test_mode trees took 121 more slew buffers; neither
+  was traced.
+* The saturating revision's port skew reads 0.347 ns in shift mode, from its
+  bank 0 flag flop on a frozen leaf; the release's port-skew target is the
+  base's, and sign-off's limit in that mode is 1.5 ns.
+* The trials' slack and power figures are those of sign-off's --only runs;
+  only e30 and the release runs ran every check.
+* No capture-mode timing is run: the specification states the test protocol
+  (one clock pin a pulse) instead (review row R9-6).
