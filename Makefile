@@ -2,6 +2,11 @@ DESIGN := twine_lis
 BUILD ?= build/$(DESIGN)
 KIT ?= build/kit
 
+# CORE CLOCK
+# The flow closes every layout at the 85 MHz speed grade, and sign-off judges each at 75 MHz and at
+# 85 MHz; the functional SDC takes the period from this variable.
+CORE_CLK_PERIOD ?= 11.765
+
 # SOURCES
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 SDC_FUNC := constraints/$(DESIGN)_func.sdc
@@ -43,7 +48,7 @@ CI_NETLIST := $(BUILD)/3_2_global.v
 
 include tools/tools.mk
 
-export DESIGN BUILD THREADS RTL_FILES SDC_FUNC SDC_SHIFT DONT_USE SYNTH_NETLIST
+export CORE_CLK_PERIOD DESIGN BUILD THREADS RTL_FILES SDC_FUNC SDC_SHIFT DONT_USE SYNTH_NETLIST
 export TECH_LEF CELL_LEF LIB_SLOW LIB_TYPICAL LIB_FAST RC_RULES SRAM_LIBS SRAM_LEFS
 
 .DEFAULT_GOAL := place

@@ -1,5 +1,12 @@
 # CLOCKS
-create_clock -name core_clk -period 13.333 [get_ports core_clk]
+# The core_clk period is the mode's variable CORE_CLK_PERIOD: 13.333 ns at the requirements' 75 MHz,
+# 11.765 ns in the 85 MHz speed grade (Twine-LIS specification, Speed grades). The flow and each
+# sign-off configuration set it; nothing else differs between the grades.
+if {![info exists ::env(CORE_CLK_PERIOD)]} {
+  error "CORE_CLK_PERIOD is not set: the flow's make variable or the sign-off mode's vars give the core_clk period"
+}
+set core_period $::env(CORE_CLK_PERIOD)
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name fs_clk -period 10.0 [get_ports fs_clk]
 create_clock -name reg_clk -period 40.0 [get_ports reg_clk]
 
@@ -83,7 +90,7 @@ set_input_delay {*}$reg_outside 0.0 [get_ports reg_rst_n]
 
 # Each raw reset is asserted asynchronously and reaches only its own domain's synchronizer. Its wire
 # is bounded to one period of that clock, and no hold check applies to an asynchronous assertion.
-set_max_delay 13.333 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports fs_rst_n]
 set_false_path -hold -from [get_ports fs_rst_n]
@@ -94,13 +101,13 @@ set_false_path -hold -from [get_ports reg_rst_n]
 # reg_clk to core_clk: the request level enters a two-flop synchronizer, and the bundle (write
 # flag, address, write data) loads on the same reg_clk edge but is read only two core_clk edges
 # after the request is seen. One core_clk period bounds both, and hold has no meaning across.
-set_max_delay 13.333 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 
 # core_clk to reg_clk: the acknowledge level enters a two-flop synchronizer, and the read data
 # loads with it but is taken only two reg_clk edges after the acknowledge is seen. One core_clk
 # period bounds both, well inside the reg_clk period.
-set_max_delay 13.333 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 
 # SCAN
@@ -109,6 +116,6 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 # once the chains are stitched.
 set lockups [get_cells -quiet scan_lockup_*]
 if {[llength $lockups]} {
-  set_max_delay 13.333 -ignore_clock_latency -from $lockups
+  set_max_delay $core_period -ignore_clock_latency -from $lockups
   set_false_path -hold -from $lockups
 }
