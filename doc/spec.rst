@@ -11,7 +11,8 @@ The host reads that array on a stream while stacking goes on and sets the block
 up through a register port.
 
 The block is closed on sky130 (sky130_fd_sc_hd and the sky130 SRAM macros) as
-one flat design named ``twine_lis``, with a 75 MHz core clock. Its ports,
+one flat design named ``twine_lis``, with a 75 MHz core clock and an 85 MHz
+speed grade of the same layouts (Speed grades). Its ports,
 registers, and the outcome wherever two requests meet, are given in Twine-LIS
 interface. The findings of the plan review, and the runs that cover
 them, are in Twine-LIS plan review.
@@ -1959,6 +1960,153 @@ than it is selected.
      - 100%
      - 1.1%
 
+
+Speed grades
+------------
+
+From release 1.4 the same layouts of each revision (base, saturating revision,
+metal revision 1) are closed at an 85 MHz core clock and signed off twice:
+against the requirements at 75 MHz, and against the 85 MHz speed grade. A part
+runs at either clock, as a speed bin of the same silicon, and no target of the
+requirements is relaxed at either clock.
+
+.. list-table:: The two grades
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - 75 MHz (requirements)
+     - 85 MHz (speed grade)
+   * - core_clk period in func, ss 1.60 V 100 C with OCV
+     - 13.333 ns
+     - 11.765 ns
+   * - frames a second at 4,160 cycles a frame
+     - 18,029
+     - 20,433
+   * - limits (locked)
+     - signoff/twine_lis.limits.toml
+     - signoff/twine_lis_85.limits.toml
+   * - sign-off configurations
+     - twine_lis, twine_lis-sat, twine_lis-sat-m1
+     - twine_lis_85, twine_lis_85-sat, twine_lis_85-sat-m1
+   * - workload power goal (at the SDC's period)
+     - at most 75 mW
+     - at most 78.3 mW
+   * - pixel stream inside the block, after uncertainty
+     - 7.63 ns
+     - 6.07 ns
+   * - stack stream inside the block, after uncertainty
+     - 6.93 ns
+     - 5.37 ns
+
+One SDC serves each mode at both grades. The functional SDC takes the core_clk
+period from the variable CORE_CLK_PERIOD, which each sign-off configuration
+sets in its functional mode and which the flow sets to 11.765 ns; the bounds of
+one core_clk period on the resets, the register handshake and the lockup
+latches follow it. Everything else is the same at both grades: setup
+uncertainty 0.40 ns on core_clk and hold uncertainty 50 ps; fs_clk at 100 MHz
+and reg_clk at 25 MHz; the port budgets in ns (the neighbours' delays do not
+scale with our clock, so the time left inside the block on the pixel and stack
+streams shrinks by 1.568 ns: 11.765 - 5.3 - 0.40 = 6.07 ns and 11.765 - 6.0 -
+0.40 = 5.37 ns); scan shift at 20 MHz; IR drop of 3% a rail; signals on met1 to
+met4; the outline, pins, macro places, pass-through stages, spare plan and the
+metal change. Hold, the shift mode, the clock-path slew limit and the port
+register skew do not depend on the functional period: they are measured once
+a layout and reported under both grades.
+
+The 78.3 mW is release 1.1's 75 mW goal with the part beside the SRAMs scaled
+to the faster clock. Sign-off adds the limits' 5 mW for each of the ten SRAMs
+whatever the period, so 50 + 25 x 85/75 = 78.3 mW. Release 1.3's base would
+read about 50 + 21.55 x 85/75 = 74.4 mW before any cell that the grade adds.
+
+Where the grade binds
+~~~~~~~~~~~~~~~~~~~~~
+
+At 11.765 ns the release 1.3 layouts read -0.89 ns (base), -0.95 ns (saturating
+revision) and -0.95 ns (metal revision 1) at ss. The saturating and metal
+revisions set the gap, not the base: the saturating change lengthens the
+accumulate write data and loop of every bank by its clamp, and the base must
+hold that time on those endpoints. The register read path, which carries the
+saturating change's STATUS read behind the base's read mux, and the
+correlator lanes also miss (run record r16).
+
+The accumulate write data runs from the read-data register or the sum register
+(the forward select) through the 32-bit add of the 17-bit weight, the
+saturating clamp, the stack-clear gate and the SRAM data buffers to din0 of the
+macro that the word's bank half selects, clocked by the port 0 write clock. The
+loop is the same path into the sum register, and the flag the overflow test
+into the flag flop. The requirements fix the loop at one cycle and issue to
+write at five cycles, so no stage can be added. The table gives the budget of
+the write data of the saturating revision at 11.765 ns, part by part, beside
+the parts of release 1.3's worst path (bank 0, din0[14] of the north macro,
+sign-off's timer, run record r16).
+
+.. list-table:: Accumulate write data at 11.765 ns, ss (ns)
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Part
+     - Release 1.3 at 11.765 ns
+     - Budget
+   * - period less setup uncertainty
+     - 11.365
+     - 11.365
+   * - macro setup at din0 (typical view, 10% derate)
+     - 0.103
+     - 0.10
+   * - launch latency less capture latency, less pessimism removed
+     - 5.901 - 4.839 - 0.118 = 0.944
+     - 0.0
+   * - clock to output of the read-data or sum register, or the forward select
+     - 0.806
+     - 0.8
+   * - select: the forward select's fan-out to 32 bits and the 2:1 choice
+     - 1.453
+     - 1.2
+   * - 32-bit add, up to the wrapped sum's bit 17
+     - 6.089
+     - 5.0
+   * - saturating clamp: the overflow test on bit 17 and its OR into each bit
+     - 1.680
+     - 1.5
+   * - stack-clear gate, SRAM data buffers and the wire to din0
+     - 1.230
+     - 1.2
+   * - slack
+     - -0.942
+     - 1.56
+
+* Launch and capture. The accumulator SRAMs' write gates stand beside the
+  macros, where the tree is shallow, and the tree builder balanced each as a
+  sink of its own: the write clock reached the macro 1.06 ns before the bank
+  register that launched the data. From release 1.4 each write gate takes its
+  clock from the leaf of its bank's sum registers, so that the write clock
+  follows the registers through the gate's own delay (Clock trees).
+* The add. Release 1.3's synthesis built the adds of the banks and of the
+  correlator lanes as ripple chains of full-adder cells, about 0.9 ns a bit at
+  ss: at 75 MHz its estimate of the layout, with no skew and short wires, had
+  the time. From release 1.4 synthesis is given the block's wires, tree depth
+  and skew, 5% more derate than the layout, and the saturating change's
+  endpoints keep their share as a path margin (Repair margins), so that it
+  builds the carry networks that the paths need.
+* The clamp. The overflow test waits for the wrapped sum's bit 17, about half
+  way along the carry network, and drives the OR on all 32 bits. A faster
+  carry into bit 17 shortens it directly; the ECO's own cells stay within its
+  400.
+* The loop into the sum register has the register's setup (0.44 ns at ss) in
+  place of the macro's, and no SRAM data buffer or stack-clear gate, and its
+  launch and capture registers share a leaf; it read 0.03 ns or more on the
+  saturating layout of release 1.3.
+
+The read path of the register file runs from the access address register
+through the address decode, the read mux across the template store, histogram,
+counters and configuration registers, to the read data register. In release
+1.3 it read -0.89 ns on the base at 11.765 ns: the address fans out across the
+logic region through ten repair buffers (1.9 ns), the decode takes 1.4 ns and
+the decoded select again runs through six buffers (2.6 ns), against 0.23 ns of
+net skew. The correlator lanes read -0.64 ns, with 0.75 ns of net skew (the
+template store's read gate against a lane's gate) and a ripple of full-adder
+cells in the lane's adder tree.
 
 Sign-off
 --------
