@@ -48,3 +48,25 @@ trace-slew: flow/trace_slew.py
 	python3 flow/trace_slew.py $(TRACE_BASE) $(TRACE_BUILD) --lef $(CELL_LEF) $(SRAM_LEFS) \
 	  > $(TRACE_OUT)/trace_slew.txt || { tail -5 $(TRACE_OUT)/trace_slew.txt; exit 1; }
 	@head -12 $(TRACE_OUT)/trace_slew.txt
+
+.PHONY: trace-groups trace-split
+
+# The worst setup slack of each path group on a sign-off run with the slack check (TRACE_RUN, its
+# --out folder), and the worst path of the groups in flow/trace_split.groups written in full, for
+# flow/trace_split.tcl's report to be split by hand into latencies, cells and wires.
+TRACE_RUN ?= build/signoff/$(DESIGN)
+SRAM_SLOW_VIEWS := $(SRAMS:%=$(SRAM_DIR)/lib/%_TT_1p8V_25C.lib)
+
+trace-groups: flow/trace_groups.py
+	@mkdir -p $(TRACE_OUT)
+	python3 flow/trace_groups.py $(TRACE_RUN) > $(TRACE_OUT)/trace_groups.txt \
+	  || { tail -5 $(TRACE_OUT)/trace_groups.txt; exit 1; }
+	@column -t -s '	' $(TRACE_OUT)/trace_groups.txt | cut -c1-160
+
+trace-split: flow/trace_split.tcl flow/trace_split.groups $(SDC_FUNC)
+	@mkdir -p $(TRACE_OUT)
+	TRACE_RUN=$(TRACE_RUN) TRACE_CORNER=ss_100C_1v60 TRACE_GROUPS=flow/trace_split.groups \
+	  LIB_SLOW=$(LIB_SLOW) SRAM_LIBS="$(SRAM_SLOW_VIEWS)" \
+	  openroad -no_splash -no_init -exit flow/trace_split.tcl > $(TRACE_OUT)/trace_split.log 2>&1 \
+	  || { tail -5 $(TRACE_OUT)/trace_split.log; exit 1; }
+	@grep -c '^GROUP' $(TRACE_OUT)/trace_split.log
