@@ -17,3 +17,8 @@ vars = { CORE_CLK_PERIOD = "11.765" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/twine_lis_shift.sdc"]
+
+# The workload run gives power at the grade's period; the bench takes the core_clk period from
+# its first +period_ns.
+[power]
+workload = "test=workload +period_ns=11.765"
