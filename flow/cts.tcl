@@ -90,6 +90,61 @@ clock_tree_synthesis \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   {*}$::env(CTS_ARGS)
 repair_clock_nets
+
+# SRAM WRITE CLOCKS
+# The builder balances each accumulator SRAM's write gate as a sink of its own beside the macro,
+# where the tree is shallow: in release 1.3 the write clock reached the macro about 1 ns before
+# the bank registers that launch its write data, and the write data of banks 0 and 1 read -0.94
+# and -0.80 ns at 85 MHz on the saturating layout, the skew being the largest part after the
+# clamp (run record r16). Each write gate therefore takes its clock from the leaf of its bank's
+# sum registers, and the branch that fed it alone goes.
+proc unloaded_branch {net} {
+  set removed 0
+  while {$net ne "NULL"} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        incr loads
+      }
+    }
+    if {$loads > 0 || [llength [$net getBTerms]] > 0} {
+      break
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match *clkbuf* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set inst [$driver getInst]
+    set upstream [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    set net $upstream
+  }
+  return $removed
+}
+
+for {set bank 0} {$bank < 4} {incr bank} {
+  set sum [$block findInst [format {u_bank%d.sum_value\[0\]$_DFF_P_} $bank]]
+  if {$sum eq "NULL"} {
+    error "cts: no sum register in bank $bank"
+  }
+  set leaf [[$sum findITerm CLK] getNet]
+  foreach side {n s} {
+    set gate [$block findInst "u_bank$bank.u_acc_$side.u_write_gate.u_cell"]
+    if {$gate eq "NULL"} {
+      error "cts: no write gate u_bank$bank.u_acc_$side"
+    }
+    set pin [$gate findITerm CLK]
+    set old [$pin getNet]
+    if {$old eq $leaf} continue
+    set old_name [$old getName]
+    $pin disconnect
+    $pin connect $leaf
+    set gone [unloaded_branch $old]
+    puts "cts: write gate of u_bank$bank.u_acc_$side moved from $old_name to the sum registers' leaf [$leaf getName], $gone buffers removed"
+  }
+}
 source flow/scan_order.tcl
 detailed_placement
 

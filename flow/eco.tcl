@@ -154,6 +154,22 @@ proc split_clock_net {net driver} {
     error "eco: clock buffer [$driver getName] has no driven input net"
   }
   set feed_master [[[[$feed getFirstOutput] getInst] getMaster] getName]
+  set feed_loads 0
+  foreach iterm [$feed getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr feed_loads
+    }
+  }
+  # Behind a clock gate whose output feeds this buffer alone, the second buffer is a clone too, but
+  # beside the first: the gate's output stays short, and each buffer drives its half of the wire.
+  # Put at the far sinks and fed by the first, a split of a gate's root net left the root's own
+  # wire as it was, and three such splits stood in series on one template-store gate in trial e40
+  # (1.0 ns more clock to its registers, hold -0.16 ns at sign-off, the root still at 0.47 ns).
+  set gate_clone [expr {[string match "sky130_fd_sc_hd__sdlclkp_*" $feed_master] && $feed_loads == 1}]
+  if {$gate_clone} {
+    set x [expr {$dx / double($units)}]
+    set y [expr {$dy / double($units)}]
+  }
   set load_pins [get_pins [lmap sink $far { lindex $sink 3 }]]
   insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -location [list $x $y] \
     -load_pins $load_pins -buffer_name clock_split -net_name clock_split
@@ -161,7 +177,12 @@ proc split_clock_net {net driver} {
   set new_net [[[[ord::get_db_block] findInst $sink_name] findITerm $sink_pin] getNet]
   lappend ::clock_nets_made [$new_net getName]
   set split [[$new_net getFirstOutput] getInst]
-  if {[string match "sky130_fd_sc_hd__clkbuf_*" $feed_master]} {
+  if {$gate_clone} {
+    set input [$split findITerm A]
+    $input disconnect
+    $input connect $feed
+    puts "eco: [llength $far] sinks of [$net getName] on a clkbuf_16 [$split getName] beside its driver, fed by the gate's [$feed getName]"
+  } elseif {[string match "sky130_fd_sc_hd__clkbuf_*" $feed_master]} {
     set input [$split findITerm A]
     $input disconnect
     $input connect $feed
@@ -279,20 +300,47 @@ proc hold_data_slew_to {limit} {
     set_max_transition $limit [current_design]
   }
 }
-for {set round 1} {$round <= 3} {incr round} {
+# Clock nets keep their own limit of 0.45 ns here: judged at 0.43 ns, these rounds split clock
+# nets that met it. Up to five rounds run while the count falls (trial e40 ended three rounds
+# with 27 pins over 0.43 ns, five of them over the limit).
+proc last_slew_rounds {first} {
+  set clock_changes 0
+  set last_count -1
+  for {set round $first} {$round <= $first + 4} {incr round} {
+    read_extracted_parasitics 5_2_eco
+    free_test_pins
+    hold_data_slew_to 0.43
+    set count [limit_violations]
+    puts "eco: $count slew and load violations at 0.43 ns before last round $round"
+    if {$count == 0 || ($last_count >= 0 && $count >= $last_count)} break
+    set last_count $count
+    set masters [masters_now]
+    global_route -start_incremental
+    repair_design -slew_margin 0 -cap_margin 10
+    reread_constraints
+    incr clock_changes [upsize_clock_drivers 0]
+    legalize_and_route $masters
+  }
+  reread_constraints
+  return $clock_changes
+}
+set clock_changes [last_slew_rounds 1]
+
+# A clock buffer that these rounds made larger, or a split, takes its sinks' clock earlier or
+# later, so hold is repaired again on the new extraction, and slew once more behind it.
+if {$clock_changes > 0} {
+  puts "eco: $clock_changes clock nets changed in the last rounds; hold is repaired again"
   read_extracted_parasitics 5_2_eco
-  free_test_pins
-  hold_data_slew_to 0.43
-  set count [limit_violations]
-  puts "eco: $count slew and load violations at 0.43 ns before last round $round"
-  if {$count == 0} break
+  reread_constraints
   set masters [masters_now]
   global_route -start_incremental
-  repair_design -slew_margin 0 -cap_margin 10
-  upsize_clock_drivers 0
+  repair_timing -hold -hold_margin 0.10 {*}$::env(HOLD_ARGS)
   legalize_and_route $masters
+  set clock_changes [last_slew_rounds 6]
+  if {$clock_changes > 0} {
+    puts "eco: $clock_changes clock nets changed after the hold repair"
+  }
 }
-reread_constraints
 check_antennas
 
 # REPORTS
