@@ -247,9 +247,9 @@ doc/twine_lis_layout.png: $(FINAL_DB) flow/picture.tcl
 # FULL SIGN-OFF
 # Three layouts from a clean checkout: the base to GDS, the saturating revision by its ECO on the
 # base's final database, and metal revision 1 by its metal change on the saturating revision's. A
-# release run of the sign-off command on each, then the project's own checks and proofs, the
-# equivalence of every final netlist with its RTL, the layer comparison of the metal revision, and
-# the clock trees. The clock-tree runs go on past a failure, so that every layout is reported.
+# release run of the sign-off command on each at 75 MHz and at the 85 MHz grade, then the
+# project's own checks and proofs, the equivalence of every final netlist with its RTL, the layer
+# comparison of the metal revision, and the clock trees. The clock-tree runs go on past a failure, so that every layout is reported.
 # The metal revision's own checks and sign-off come last, after everything of the other two. It
 # runs outside CI.
 .PHONY: signoff
@@ -258,13 +258,16 @@ signoff:
 	$(MAKE) sat-gds sat-source
 	$(MAKE) m1-gds m1-source m1-synth
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --release
+	signoff run signoff/$(DESIGN)_85.toml -j $(SIGNOFF_JOBS) --release
 	signoff run signoff/$(SAT_DESIGN).toml -j $(SIGNOFF_JOBS) --release
+	signoff run signoff/$(DESIGN)_85_sat.toml -j $(SIGNOFF_JOBS) --release
 	$(MAKE) checks check-cases sat-checks proof proof-case counter-wrap spare-check-case
 	$(MAKE) equiv-final sat-equiv-final m1-equiv-final equiv-final-case
 	$(MAKE) gds-compare gds-compare-case
 	$(MAKE) -k clocks-case clocks sat-clocks m1-clocks
 	$(MAKE) m1-checks
 	signoff run signoff/$(M1_DESIGN).toml -j $(SIGNOFF_JOBS) --release
+	signoff run signoff/$(DESIGN)_85_sat_m1.toml -j $(SIGNOFF_JOBS) --release
 
 # HAND-OFF
 # The views of both revisions, each read back by another tool.

@@ -4,12 +4,15 @@
 # starts a rebuild of a revision; make final and make gds (or the revision's own rules) build them.
 VIEWS = $(BUILD)/views
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-VIEW_MODES := func shift
+# One functional SDC for each speed grade, written at its core_clk period, and one for shift.
+VIEW_SETS := func_75mhz func_85mhz shift
+view_mode = $(firstword $(subst _, ,$(1)))
+view_period = $(if $(filter func_75mhz,$(1)),13.333,11.765)
 VIEW_DB = $(FINAL_DB:.odb=.def)
 VIEW_GDS_SOURCE = $(abspath $(GDS))
 VIEW_SPEFS = $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN).%.spef)
 VIEW_LIBS = $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN).%.lib)
-VIEW_SDCS = $(VIEW_MODES:%=$(VIEWS)/$(DESIGN).%.sdc)
+VIEW_SDCS = $(VIEW_SETS:%=$(VIEWS)/$(DESIGN).%.sdc)
 VIEW_NETLISTS = $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).pwr.v
 VIEW_FILES = $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEW_NETLISTS) $(VIEW_SPEFS) $(VIEW_LIBS) $(VIEW_SDCS)
 MODEL_SDC = $(BUILD)/7_views.model.sdc
@@ -39,7 +42,8 @@ $(VIEWS)/$(DESIGN).%.lib: $(VIEWS)/$(DESIGN).%.spef $(MODEL_SDC) flow/views_timi
 
 # CONSTRAINTS
 $(VIEWS)/$(DESIGN).%.sdc: $(VIEW_SPEFS) flow/views_sdc.tcl $(LAYOUT_INPUTS)
-	VIEWS=$(VIEWS) VIEW_MODE=$* $(call layout_step,flow/views_sdc.tcl,7_views.$*)
+	VIEWS=$(VIEWS) VIEW_MODE=$(call view_mode,$*) VIEW_NAME=$* CORE_CLK_PERIOD=$(call view_period,$*) \
+	  $(call layout_step,flow/views_sdc.tcl,7_views.$*)
 	@grep 'port delays written' $(BUILD)/logs/7_views.$*.log
 
 # CHECK IN OTHER TOOLS
@@ -55,7 +59,7 @@ view_check_passed = ! grep -E '^(Warning|\[WARNING)' $(1) | grep -v -E '$(if $(2
 
 views-check: $(CHECK_RESULTS)/layout.pass $(CHECK_RESULTS)/supplies.pass \
   $(VIEW_CORNERS:%=$(CHECK_RESULTS)/block.%.pass) \
-  $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(CHECK_RESULTS)/flat.$(mode).%.pass))
+  $(foreach set,$(VIEW_SETS),$(VIEW_CORNERS:%=$(CHECK_RESULTS)/flat.$(set).%.pass))
 	@echo "VIEWS CHECK PASS: $(CHECK_VIEWS)"
 
 # Magic reports the SRAM layouts' stacked duplicate contacts as errors while it reads them; those
@@ -86,7 +90,8 @@ $(CHECK_RESULTS)/block.%.pass: $(CHECK_VIEWS)/$(DESIGN).lef $(CHECK_VIEWS)/$(DES
 	@$(call view_check_passed,$(CHECK_RESULTS)/block.$*.log)
 	touch $@
 
-# One session for each mode and corner, as sign-off times them.
+# One session for each constraint set (a grade's functional SDC, or shift) and corner, as sign-off
+# times them.
 define flat_check
 $(CHECK_RESULTS)/flat.$(1).$(2).pass: $(CHECK_VIEWS)/$(DESIGN).v $(CHECK_VIEWS)/$(DESIGN).$(2).spef \
   $(CHECK_VIEWS)/$(DESIGN).$(1).sdc tests/views_flat.tcl
@@ -97,7 +102,7 @@ $(CHECK_RESULTS)/flat.$(1).$(2).pass: $(CHECK_VIEWS)/$(DESIGN).v $(CHECK_VIEWS)/
 	@$$(call view_check_passed,$(CHECK_RESULTS)/flat.$(1).$(2).log)
 	touch $$@
 endef
-$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call flat_check,$(mode),$(corner)))))
+$(foreach set,$(VIEW_SETS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call flat_check,$(set),$(corner)))))
 
 # BAD INPUTS
 # The check must fail on an abstract that lacks a pin and on a cut-off timing model, each for its

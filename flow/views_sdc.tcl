@@ -20,7 +20,7 @@ read_sdc -mode $mode [dict get $modes $mode]
 # The port budgets are written out with their reference pins. With three corners loaded, each
 # driving cell is written with the slow library's name, which would tie the file to one corner,
 # so the name is taken out. The file must need nothing from the sign-off installation.
-set sdc $views/$design.$mode.sdc
+set sdc $views/$design.$::env(VIEW_NAME).sdc
 write_sdc -mode $mode -digits 4 $sdc
 set channel [open $sdc]
 set text [read $channel]
