@@ -3,11 +3,13 @@
 Usage: python3 flow/cell_kinds.py build/NAME/6_final.def
 
 Counts the components of the DEF by kind, with the groups of flow/power_groups.py and the
-repair buffers apart: SRAM macros; clock network (clock gates and the trees' buffers); registers (flip-flops and scan lockup latches); spare cells (spare_*); repair
-buffers (buffers and delay cells that the repairs inserted, by their instance names); decap;
-fill; tap cells; and the rest of the logic. The cell area in um2 of each kind comes from the
-widths and heights of the LEF macros named after the DEF with --lef. A DEF without components,
-or a component without a known size, stops the script.
+repair buffers apart: SRAM macros; clock network (clock gates and the trees' buffers); registers
+(flip-flops and scan lockup latches); spare cells (spare_*); repair buffers (buffers and delay
+cells that the repairs inserted, by their instance names), split into hold cells, slew and load
+buffers, and the others (setup repair, SRAM data buffers, clock splits); decap; fill; tap cells;
+and the rest of the logic. The cell area in um2 of each kind comes from the widths and heights
+of the LEF macros named after the DEF with --lef. A DEF without components, or a component
+without a known size, stops the script.
 """
 import argparse
 import re
@@ -29,7 +31,11 @@ def kind_of(instance, cell):
             return "fill"
         return "taps"
     if group == "logic" and REPAIR.match(instance) and re.match(r"(buf|dlygate|clkbuf|clkdlybuf|inv|clkinv)", name):
-        return "repair buffers"
+        if instance.startswith("hold"):
+            return "repair buffers, hold"
+        if instance.startswith("load_slew"):
+            return "repair buffers, slew"
+        return "repair buffers, other"
     return group
 
 

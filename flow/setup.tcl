@@ -152,16 +152,17 @@ proc reread_constraints {} {
 # The saturating ECO puts its clamp into each bank's accumulate loop and SRAM write data, and
 # adds the flags to the STATUS read. The repair steps of the base keep the slack that it takes on
 # those endpoints alone, as extra setup uncertainty on their capture clock pins in functional
-# mode; sign-off reads the SDC as written. At 85 MHz the ECO took up to 1.78 ns on the loops
-# (bank 2) and 1.52 ns on the write data (bank 0), and nothing on the read data register
-# (sign-off slack of base trial e42 against saturating trial s43, run record r16); the flow read
-# 0.14 ns below sign-off on the saturating layout of release 1.2. So the sum registers keep
-# 1.78 + 0.14 = 1.92 ns, rounded to 1.95 ns, the accumulator SRAMs' write clock pins 1.52 + 0.14 =
-# 1.66 ns, rounded to 1.7 ns, and the read data register 0.14 ns, rounded to 0.2 ns.
+# mode; sign-off reads the SDC as written. Release 1.2's ECO took up to 1.30 ns, and the flow read
+# 0.14 ns below sign-off, so the sums and the accumulator SRAMs' write clock pins keep 1.45 ns and
+# the read data register 0.2 ns. At 85 MHz the ECO took up to 1.78 ns on the loops and 1.52 ns
+# on the write data, and nothing on the read data (base trial e42 against saturating trial s43,
+# sign-off); e42's loops read 4.09 ns and more in the flow at the ECO's start and its write data
+# 2.93 ns, above the 1.92 and 1.66 ns that the ECO needs, so no margin is added. Raised to those
+# needs (trial e44), the margins changed the tree stage's repairs and nothing that the ECO uses.
 proc keep_change_margins {} {
   set_mode func
-  set_clock_uncertainty -setup [expr {0.40 + 1.95}] [get_pins {u_bank*.sum_value*/CLK}]
-  set_clock_uncertainty -setup [expr {0.40 + 1.7}] [get_pins {u_bank*.u_acc_*.u_macro/clk0}]
+  set_clock_uncertainty -setup [expr {0.40 + 1.45}] \
+    [get_pins {u_bank*.sum_value*/CLK u_bank*.u_acc_*.u_macro/clk0}]
   set_clock_uncertainty -setup [expr {0.40 + 0.20}] [get_pins u_regfile.rdata_hold*/CLK]
 }
 
