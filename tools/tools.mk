@@ -6,9 +6,6 @@ THREADS ?= 8
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTHESIZE = gatesyn $(SYNTH_SCRIPT)
 SYNTH_SUMMARY = grep -E 'FLOW-040|PROOF-001'
-export SYNTH_FIGURES ?= wires 1.5 wire_lag 0.7 latency_buffers 2.6 latency_growth 0.3 skew 0.3 derate 0.05
-export SYNTH_CHANGE_MARGIN ?= 1.1
-export SYNTH_READ_MARGIN ?= 1.0
 
 # PLACE AND ROUTE
 # The layout steps are plain OpenROAD scripts, which this tool runs as they are.
