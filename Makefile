@@ -3,9 +3,14 @@ BUILD ?= build/$(DESIGN)
 KIT ?= build/kit
 
 # CORE CLOCK
-# The flow closes every layout at the 85 MHz speed grade, and sign-off judges each at 75 MHz and at
-# 85 MHz; the functional SDC takes the period from this variable.
+# The layout flow closes every layout at the 85 MHz speed grade, and sign-off judges each at 75 MHz
+# and at 85 MHz; the functional SDC takes the period from this variable. Synthesis builds for the
+# requirements' 75 MHz, which gives release 1.3's netlist: built for 85 MHz, with or without the
+# layout's figures, its wider netlist drew the template store south round the map SRAM's corner in
+# placement (trials e40 to e64, run record r16), and the layout flow closes 85 MHz on the netlist
+# of 75 MHz (trial e65).
 CORE_CLK_PERIOD ?= 11.765
+SYNTH_CORE_CLK_PERIOD := 13.333
 
 # SOURCES
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
@@ -75,7 +80,8 @@ synth: $(SYNTH_NETLIST)
 $(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) $(SRAM_LIBS) $(SRAM_LEFS)
 	@mkdir -p $(BUILD)/logs
 	rm -rf $(BUILD)/1_synth.stages
-	SYNTH_STAGES=$(BUILD)/1_synth.stages $(SYNTHESIZE) > $(BUILD)/logs/1_synth.log 2>&1 \
+	CORE_CLK_PERIOD=$(SYNTH_CORE_CLK_PERIOD) SYNTH_STAGES=$(BUILD)/1_synth.stages $(SYNTHESIZE) \
+	  > $(BUILD)/logs/1_synth.log 2>&1 \
 	  || { tail -20 $(BUILD)/logs/1_synth.log; exit 1; }
 	@$(SYNTH_SUMMARY) $(BUILD)/logs/1_synth.log || true
 

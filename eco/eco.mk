@@ -46,7 +46,7 @@ $(SAT_SYNTH_NETLIST): $(SAT_RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) $(SRAM_LIBS) 
 	@mkdir -p $(SAT_BUILD)/logs
 	rm -rf $(SAT_BUILD)/1_synth.stages
 	BUILD=$(SAT_BUILD) RTL_FILES="$(SAT_RTL_FILES)" SYNTH_NETLIST=$@ SYNTH_STAGES=$(SAT_BUILD)/1_synth.stages \
-	  $(SYNTHESIZE) > $(SAT_BUILD)/logs/1_synth.log 2>&1 || { tail -20 $(SAT_BUILD)/logs/1_synth.log; exit 1; }
+	  CORE_CLK_PERIOD=$(SYNTH_CORE_CLK_PERIOD) $(SYNTHESIZE) > $(SAT_BUILD)/logs/1_synth.log 2>&1 || { tail -20 $(SAT_BUILD)/logs/1_synth.log; exit 1; }
 	@$(SYNTH_SUMMARY) $(SAT_BUILD)/logs/1_synth.log || true
 
 # ECO ON THE ROUTED DATABASE
@@ -122,7 +122,7 @@ $(M1_SYNTH_NETLIST): $(M1_RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) $(SRAM_LIBS) $(
 	@mkdir -p $(M1_BUILD)/logs
 	rm -rf $(M1_BUILD)/1_synth.stages
 	BUILD=$(M1_BUILD) RTL_FILES="$(M1_RTL_FILES)" SYNTH_NETLIST=$@ SYNTH_STAGES=$(M1_BUILD)/1_synth.stages \
-	  $(SYNTHESIZE) > $(M1_BUILD)/logs/1_synth.log 2>&1 || { tail -20 $(M1_BUILD)/logs/1_synth.log; exit 1; }
+	  CORE_CLK_PERIOD=$(SYNTH_CORE_CLK_PERIOD) $(SYNTHESIZE) > $(M1_BUILD)/logs/1_synth.log 2>&1 || { tail -20 $(M1_BUILD)/logs/1_synth.log; exit 1; }
 	@$(SYNTH_SUMMARY) $(M1_BUILD)/logs/1_synth.log || true
 
 # METAL CHANGE ON THE ROUTED DATABASE
@@ -142,7 +142,16 @@ $(M1_FINAL_DB): BUILD := $(M1_BUILD)
 $(M1_FINAL_DB): $(M1_BASE)/6_final.def flow/metal_eco.tcl $(LAYOUT_INPUTS)
 	@mkdir -p $(M1_BUILD)/logs $(M1_BUILD)/reports
 	cp $(M1_BASE)/spares.txt $(M1_BUILD)/spares.txt
-	ECO_START=$(M1_BASE)/6_final.odb $(call layout_step,flow/metal_eco.tcl,6_final)
+	rm -f $(M1_BUILD)/metal_eco.passed_over.txt $(M1_BUILD)/logs/6_final.try*.log
+	@# A try that leaves design-rule faults names the spares inside them, and the next passes
+	@# them over; at most four tries.
+	for try in 1 2 3 4; do \
+	  ECO_START=$(M1_BASE)/6_final.odb $(PLACE_AND_ROUTE) flow/metal_eco.tcl > $(M1_BUILD)/logs/6_final.log 2>&1 && break; \
+	  cp $(M1_BUILD)/logs/6_final.log $(M1_BUILD)/logs/6_final.try$$try.log; \
+	  grep -q '^metal: spares to pass over' $(M1_BUILD)/logs/6_final.log && [ $$try -lt 4 ] \
+	    || { tail -20 $(M1_BUILD)/logs/6_final.log; exit 1; }; \
+	  grep '^metal: spares to pass over' $(M1_BUILD)/logs/6_final.log; \
+	done
 	@grep -E '^METAL CHANGE|^metal: [0-9]+ nets' $(M1_BUILD)/logs/6_final.log
 
 $(M1_BUILD)/6_final.held: $(M1_FINAL_DB) flow/held_nets.py

@@ -29,11 +29,11 @@
 +  assign sum_wrap = addend + {15'h0000, data_weight};
 +
 +  // CLAMP
-+  // The weight is below 2^17, so a sum passes full scale exactly when the addend's top bit is
-+  // set and the wrapped sum's top bit is clear. The test reads two register bits; one on bit 17
-+  // read the fifteen top bits of both the sum and the read data.
-+  wire addend_top = data_forward ? sum_value[31] : data_value[31];
-+  wire overflow = addend_top & ~sum_wrap[31];
++  // The weight is below 2^17, so a sum passes full scale exactly when bits 31 to 17 of the
++  // addend are all set and a carry into bit 17 has cleared that bit of the wrapped sum. That bit
++  // is ready half-way along the carry chain, so the clamp does not wait for the top bit.
++  wire addend_top_set = data_forward ? (&sum_value[31:17]) : (&data_value[31:17]);
++  wire overflow = addend_top_set & ~sum_wrap[17];
 +  wire [31:0] sum_next = sum_wrap | {32{overflow}};
  
    always @(posedge clk) begin

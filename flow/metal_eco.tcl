@@ -64,16 +64,24 @@ proc centre_of_net {net} {
 }
 
 # SPARES
-# The nearest unused spare of a kind, from the groups given.
+# The nearest unused spare of a kind, from the groups given. A spare that an earlier try of this
+# stage left inside a design-rule fault is passed over (see DESIGN RULES).
 set used [dict create]
+set passed_over {}
+if {[file exists $build/metal_eco.passed_over.txt]} {
+  set channel [open $build/metal_eco.passed_over.txt]
+  set passed_over [split [string trim [read $channel]]]
+  close $channel
+  puts "metal: spares passed over from earlier tries: $passed_over"
+}
 proc take_spare {kind groups point} {
-  global block used
+  global block used passed_over
   lassign $point px py
   set best ""
   set best_distance 1e30
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $used $name]} continue
+    if {[dict exists $used $name] || $name in $passed_over} continue
     set match 0
     foreach group $groups {
       if {[string match "spare_${group}_${kind}_*" $name]} {
@@ -308,7 +316,9 @@ set write_data {}
 foreach bank {0 1 2 3} {
   lappend write_data [register_named "^u_regfile\\.access_wdata\\\\\\\[[expr {4 + $bank}]\\\\\\\]"]
 }
-set writers [nearest_groups [centre_of_insts $write_data] 2]
+# A try that passes spares over takes the third nearest group too, so that the clears do not use
+# up one group's buffers (trial m45's second try ran out of buf_8 in the decode group).
+set writers [nearest_groups [centre_of_insts $write_data] [expr {[llength $passed_over] ? 3 : 2}]]
 puts "metal: clears made in $writers"
 
 # FLAG HOLD
@@ -561,7 +571,11 @@ foreach bank {0 1 2 3} {
   set clear [gate_at nand2_1 $writers "clear_${bank}_n" [$register getLocation] \
     A $write_status B [output_of $register]]
   set nand [[$clear getFirstOutput] getInst]
-  set clear [gate_at buf_8 [list [spare_group $nand]] "clear_${bank}_n_0" [$nand getLocation] A $clear]
+  set buffer_groups [list [spare_group $nand]]
+  if {[free_spares buf_8 [spare_group $nand]] == 0} {
+    set buffer_groups $writers
+  }
+  set clear [gate_at buf_8 $buffer_groups "clear_${bank}_n_0" [$nand getLocation] A $clear]
   set first $clear
   set hop 1
   set path [hops [[[$clear getFirstOutput] getInst] getLocation] [group_point $kept_group] $kept_group]
@@ -772,7 +786,52 @@ for {set round 1} {$round <= 3} {incr round} {
   puts "metal: design rule round $round, [llength $nets] nets routed again"
   route_nets $nets 0
 }
-if {[llength [lindex [drc_faults $build/reports/metal_eco.drc.rpt] 0]] > 0} {
+# A fault that three rounds leave lies in a pocket where the router cannot reach a rewired spare's
+# pins with its abutting neighbours in place: in trials m42 and m43 a nand2_1 of the register
+# port's group, between a tie-connected nor2_1 and a tap, kept shorts on met1 on its input and
+# output. The spares of the change within 2 um of each fault are written down, and the make rule
+# runs the stage again from the start, passing them over.
+proc pass_over_faults {} {
+  global build units used spare_names
+  set faults_left [drc_faults $build/reports/metal_eco.drc.rpt]
+  if {[llength [lindex $faults_left 0]] == 0} {
+    return 0
+  }
+  set reach [expr {2 * $units}]
+  set passed {}
+  foreach fault [lindex $faults_left 1] {
+    lassign $fault x0 y0 x1 y1
+    dict for {name inst} $used {
+      set box [$inst getBBox]
+      if {[$box xMin] < $x1 + $reach && [$box xMax] > $x0 - $reach
+          && [$box yMin] < $y1 + $reach && [$box yMax] > $y0 - $reach && $name ni $passed} {
+        lappend passed $name
+      }
+    }
+  }
+  # The spares of that kind in that group abut the same tied neighbours: in trial m44 three tries
+  # took three nand2_1 of the register port's group in turn, and each kept its shorts. So the next
+  # try passes over the whole kind in that group; buffers and diodes, which the clears' hops count
+  # on by group, are passed over one by one.
+  set whole {}
+  foreach name $passed {
+    if {[regexp {^spare_(.+_\d+)_(.+)_\d+$} $name -> group kind] && $kind ni {buf_8 diode_2}
+        && [dict exists $spare_names $group,$kind]} {
+      lappend whole {*}[dict get $spare_names $group,$kind]
+    } else {
+      lappend whole $name
+    }
+  }
+  set passed [lsort -unique $whole]
+  if {[llength $passed] > 0} {
+    set channel [open $build/metal_eco.passed_over.txt a]
+    puts $channel [join $passed "\n"]
+    close $channel
+    puts "metal: spares to pass over in the next try: $passed"
+  }
+  return 1
+}
+if {[pass_over_faults]} {
   error "metal: design rule violations are left after three rounds"
 }
 puts "metal: [llength $released] neighbouring nets routed again for the design rules: $released"
@@ -818,7 +877,7 @@ for {set round 1} {$round <= 3} {incr round} {
     puts "metal: round $round, diode [$diode getName] on $name at $pin_inst"
   }
   route_nets $cured
-  if {[llength [lindex [drc_faults $build/reports/metal_eco.drc.rpt] 0]] > 0} {
+  if {[pass_over_faults]} {
     error "metal: the antenna round left design rule violations"
   }
 }
