@@ -154,11 +154,10 @@ proc reread_constraints {} {
 # those endpoints alone, as extra setup uncertainty on their capture clock pins in functional
 # mode; sign-off reads the SDC as written. Release 1.2's ECO took up to 1.30 ns, and the flow read
 # 0.14 ns below sign-off, so the sums and the accumulator SRAMs' write clock pins keep 1.45 ns and
-# the read data register 0.2 ns. At 85 MHz the ECO took up to 1.78 ns on the loops and 1.52 ns
-# on the write data, and nothing on the read data (base trial e42 against saturating trial s43,
-# sign-off); e42's loops read 4.09 ns and more in the flow at the ECO's start and its write data
-# 2.93 ns, above the 1.92 and 1.66 ns that the ECO needs, so no margin is added. Raised to those
-# needs (trial e44), the margins changed the tree stage's repairs and nothing that the ECO uses.
+# the read data register 0.2 ns. At 85 MHz the ECO took up to 1.21 ns on the loops, 1.19 ns on
+# the write data and 0.14 ns on the read data (sign-off, base trial e65 against saturating trial
+# s67), and the flow read the write data 0.04 ns below sign-off: 1.25, 1.23 and 0.18 ns, inside
+# what is kept, so no margin is added.
 proc keep_change_margins {} {
   set_mode func
   set_clock_uncertainty -setup [expr {0.40 + 1.45}] \
