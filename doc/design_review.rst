@@ -19,7 +19,11 @@ release 1.2 (run record r14). Release 1.3 recovers area and power on the same
 RTL. R8-1 to R8-7 are the findings of the review of its plan, and R9-1 to
 R9-10 those of a reviewer who was given only the requirements, the
 specification and the run records. R10-1 to R10-9 record the faults found
-while closing release 1.3 (run record r15).
+while closing release 1.3 (run record r15). Release 1.4 adds an 85 MHz speed
+grade of the same three layouts. R11-1 to R11-4 are the findings of the review
+of its plan, R12-1 to R12-11 those of a reviewer who was given only the
+requirements and the specification's section Speed grades, and R13-1 to R13-8
+record the faults found while closing it (run record r16).
 
 The runs named below are runs of the top-level testbench: the workload run,
 the hazard run, the resets run, and edge-case runs. The accumulator pipeline
@@ -868,3 +872,200 @@ cycles) and one against a read and a write of the same word on one edge.
      - The clears take the shortest way through the groups, in hops of 600
        um (800 um at twice the cost), at most eight.
      - The metal stage's route report (metal_eco.routes.txt).
+   * - R11-1
+     - The plan sized the gap from the base alone, but the saturating and
+       metal revisions read -0.95 ns at 11.765 ns; the base must hold about
+       1.44 ns on the accumulate groups, with the loop fixed at one cycle
+       and the ECO 35 cells from its limit.
+     - serious
+     - Trace all three layouts first; each SRAM write gate on its bank's
+       sum-register leaf (the net skew on the worst write data path from
+       0.944 to 0.298 ns); repairs aimed at 11.765 ns; the change margins
+       measured again (the ECO took up to 1.21 ns, inside the 1.45 ns kept).
+     - Run record r16: the trace of release 1.3 at 11.765 ns, the ECO's
+       consumption by group at sign-off, and the release runs of
+       twine_lis_85 and twine_lis_85-sat.
+   * - R11-2
+     - An RTL change to the read path or the adders can remove the points
+       where the saturating change joins the base, and copying the read
+       cones whole took over 600 cells.
+     - serious
+     - The base RTL is unchanged in release 1.4; the saturating patch is
+       release 1.3's. An overflow test on the top bits (two register bits in
+       place of thirty) took the ECO from 402 to 350 cells on a trial base
+       built from another synthesis, and went with it.
+     - The saturating ECO's count in the release (frozen check and goals of
+       twine_lis-sat and twine_lis_85-sat); the traces of the final netlists.
+   * - R11-3
+     - Metal revision 1 cannot size or buffer, and its clears had no slack on
+       record; at 85 MHz a 1.5 ns bound at 75 MHz is -0.07 ns.
+     - minor
+     - Each clear and strobe path keeps 1.57 ns at 13.333 ns, by the choice of
+       spares and hops.
+     - metal_eco.nets.txt of metal revision 1: 3.15 ns and more at 11.765 ns
+       (4.7 ns and more at 13.333 ns); release runs of both metal revision
+       configurations.
+   * - R11-4
+     - The power goal of 78 mW sat below its own derivation, and the plan
+       called the 75 mW goal the requirements'.
+     - minor
+     - Goal locked at 78.3 mW with its derivation; the specification calls the
+       75 mW its own goal.
+     - Sign-off power at both clocks (power check of all six release runs).
+   * - R12-1
+     - The section says the same layouts close at 85 MHz, but its fixes change
+       the base; the saturating and metal revisions cannot close -0.95 ns
+       under the ECO's rules.
+     - serious
+     - Release 1.4's layouts are new, built by the flow at 85 MHz; the
+       saturating ECO and the metal change run again on them, and each layout
+       is signed off at both grades. "The same layouts" means one set signed
+       twice.
+     - The six release runs; the ECO's count and the metal revision's frozen
+       check in them.
+   * - R12-2
+     - The stack and pixel outputs were read against the whole insertion
+       delay: 5.65 to 6.71 ns against 5.37 ns.
+     - serious
+     - None needed: the port budgets count from the tree's mean arrival at
+       the port registers (Timing targets and crossings), so insertion
+       cancels; the ports group reads +0.376 ns on release 1.3 and +1.114 ns
+       on release 1.4's base at 11.765 ns.
+     - The ports group of the trace (run record r16); slack check of the 85
+       MHz release runs.
+   * - R12-3
+     - The register read path (-0.89 ns) and the lanes (-0.64 ns) had no
+       budget and no fix.
+     - serious
+     - Traced part by part (run record r16); closed by the repairs aimed at
+       11.765 ns without an RTL change: +1.037 and +0.529 ns on release 1.4's
+       base.
+     - Slack check of the 85 MHz release runs; make trace-groups.
+   * - R12-4
+     - The loop into the sum register and the flag had no budget row.
+     - serious
+     - The section gives the loops' and flags' slack on the saturating layout
+       (+0.495 ns and more at 11.765 ns).
+     - make trace-groups on the saturating release run at 85 MHz.
+   * - R12-5
+     - "About 0.9 ns a bit" did not fit 6.089 ns to bit 17; the table's slack
+       and the revision's worst differed; the port budgets round to 6.06 and
+       5.36 ns.
+     - minor
+     - The per-bit figure was the lanes' full-adder cells and is restated;
+       -0.942 ns is bank 0's write data, -0.948 ns the revision's worst (the
+       register read path). 6.065 and 5.365 ns are rounded half up, as the
+       plan writes them.
+     - Run record r16's path table.
+   * - R12-6
+     - The SRAM figures rest on a typical view with a 10% derate and were not
+       marked as estimates; the SRAM read path had no figure.
+     - minor
+     - Marked as estimates in the section; the banks' read data groups read
+       +0.732 ns and more at 11.765 ns on release 1.4.
+     - make trace-groups; the note of sign-off's slack check.
+   * - R12-7
+     - Moving the write clock later takes hold margin at the macro pins.
+     - serious
+     - Hold is repaired and signed off with the new clocks at every corner;
+       the base reads +0.065 ns of hold at sign-off.
+     - Hold items of the slack check in all six release runs.
+   * - R12-8
+     - One SDC for both grades gives the integrator no constraints for a
+       grade, and an unset period passes silently.
+     - serious
+     - The functional SDC stops with an error when CORE_CLK_PERIOD is unset;
+       make handoff writes twine_lis.func_75mhz.sdc and
+       twine_lis.func_85mhz.sdc with the period written out. The lockup
+       latches' bound stays in the functional SDC, where their hop has no
+       use but is still timed.
+     - VIEWS CHECK of make handoff (each SDC read alone at every corner).
+   * - R12-9
+     - "A speed bin" implies a screen, and no at-speed capture mode exists.
+     - minor
+     - Every part meets both grades at ss; no binning and no at-speed test are
+       planned. Capture-mode timing stays covered by the test protocol only
+       (R9 rows).
+     - None: no at-speed capture is defined.
+   * - R12-10
+     - The power basis at 85 MHz, IR drop at its activity, and the headroom
+       were not checked.
+     - minor
+     - The 85 MHz configurations run the workload at 11.765 ns, and sign-off's
+       IR drop uses that power.
+     - Power and ir checks of the 85 MHz release runs.
+   * - R12-11
+     - The readout stall path, synchronizer MTBF at the new ratio, reset
+       lengths, and the bench at 85 MHz were not addressed.
+     - minor
+     - The readout and stack stream group reads +1.51 ns at 11.765 ns. The
+       reset lengths are in cycles of each domain's own clock and do not
+       change. The workload runs at 11.765 ns for power and passes. MTBF was
+       not computed.
+     - make trace-groups; the power check's workload run. MTBF: not covered.
+   * - R13-1
+     - In the ECO stage's last slew rounds, three splits stood in series on a
+       template-store gate's root net after the hold repair: hold -0.16 ns
+       at sign-off (trial e40).
+     - serious
+     - A split of a gate's root net clones its buffer beside it; the last
+       rounds judge clock nets at 0.45 ns; hold is repaired again when they
+       change a clock net.
+     - Hold and electrical checks of the base's release runs.
+   * - R13-2
+     - On a base from the 85 MHz synthesis the ECO took 402 cells (trial s42).
+     - serious
+     - That synthesis was not kept (R13-4); on release 1.3's netlist the ECO
+       takes 391 cells with release 1.3's patch.
+     - Goals of the saturating release runs.
+   * - R13-3
+     - Metal revision 1 on a layout with the template store south of the map
+       SRAM kept shorts on met1 at spares of the register port's group, and
+       the design-rule rounds rerouted neighbours with 2.3 ns of slew
+       (trials m42 to m47).
+     - serious
+     - The template store stays north (R13-4). A try that leaves design-rule
+       faults passes the spares in them over and runs again, at most four
+       tries.
+     - The metal stage's log and METAL CHANGE PASS; electrical check of the
+       metal revision's release runs.
+   * - R13-4
+     - Built for 85 MHz, with or without the layout's figures, synthesis gave
+       a netlist whose placement drew the template store south round the map
+       SRAM's corner (287 to 1,265 of 1,632 flops north, trials e45 to e63),
+       and regions that held the store or the register file in place
+       overflowed the routing or left shorts beside the SRAM (e46, e51, e52,
+       e55, e59, e64).
+     - serious
+     - Synthesis builds for 75 MHz and gives release 1.3's netlist; the layout
+       flow closes 85 MHz on it.
+     - make check-floorplan in CI and in the release.
+   * - R13-5
+     - With the change margins raised to a measured need, the ECO stage's last
+       slew rounds built nine buffers in series on one net: -1.70 ns at
+       sign-off (trial e44). The last rounds are not followed by a setup
+       repair.
+     - minor
+     - The margins stay where the paths have what they need. The weakness of
+       the last rounds stays open.
+     - None beyond sign-off's slack check.
+   * - R13-6
+     - A trial synthesis failed the detailed placement's padding check where a
+       spare group landed beside a padded cell (trials e41 and e58).
+     - minor
+     - Not traced; the release flow does not meet it.
+     - None.
+   * - R13-7
+     - The saturating ECO stopped on a base whose register read path cone had
+       no counterpart for one of its pins (trial s44), and on one with 1,100
+       antenna violations left by a route that did not close (s51).
+     - minor
+     - Not traced; both bases were dropped.
+     - None.
+   * - R13-8
+     - make clocks names the final database as a prerequisite, so asking for
+       clock reports on a trial folder rebuilt its stages once a flow input was
+       newer.
+     - minor
+     - Trial folders are reported with make's -o on their databases.
+     - None.

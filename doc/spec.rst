@@ -1423,9 +1423,21 @@ in the flow's repairs only; sign-off reads the SDC as written.
   registers and the accumulator SRAMs' write clock pins keep 1.30 + 0.14 =
   1.44 ns, rounded to 1.45 ns, and the read data register 0.05 + 0.14 ns,
   rounded to 0.2 ns.
+* From release 1.4 the repairs aim at the 85 MHz grade, 11.765 ns, and the
+  margins above stay in ns. Measured again at that period on release 1.4's
+  layouts (sign-off, base against saturating revision), the ECO took up to
+  1.21 ns on the loops (bank 1), 1.19 ns on the write data (bank 2) and
+  0.14 ns on the register read path, and the flow read the saturating
+  layout's write data 0.04 ns below sign-off. The need is 1.25, 1.23 and
+  0.18 ns, inside the 1.45 and 0.2 ns kept, so no margin was added. Raised to
+  the larger needs of a trial with another synthesis (1.95 and 1.7 ns, trial
+  e44), the margins changed the tree stage's repairs and nothing that the ECO
+  uses (run record r16).
 * Metal revision 1 changed no setup slack of the saturating layout by more than
   0.02 ns in release 1.2, and its clear paths read over 1.5 ns, so it needs no
-  margin of its own.
+  margin of its own. At 85 MHz its clear and strobe paths read 3.15 ns and more
+  at 11.765 ns in the flow (4.7 ns and more at 13.333 ns), and it changed no
+  group's worst slack by more than 0.02 ns at sign-off.
 
 Only the base's repair steps load these extra uncertainties. The saturating ECO
 sizes to 0.4 ns on its own endpoints (the sum registers, the accumulator SRAMs'
@@ -2036,67 +2048,87 @@ saturating clamp, the stack-clear gate and the SRAM data buffers to din0 of the
 macro that the word's bank half selects, clocked by the port 0 write clock. The
 loop is the same path into the sum register, and the flag the overflow test
 into the flag flop. The requirements fix the loop at one cycle and issue to
-write at five cycles, so no stage can be added. The table gives the budget of
-the write data of the saturating revision at 11.765 ns, part by part, beside
-the parts of release 1.3's worst path (bank 0, din0[14] of the north macro,
-sign-off's timer, run record r16).
+write at five cycles, so no stage can be added. The table gives the write data
+of the saturating revision at 11.765 ns part by part: release 1.3's worst path
+(bank 0, din0[14] of the north macro), the budget that this plan set before
+design work, and release 1.4's worst path (bank 0, din0[13] of the south
+macro), all from sign-off's timer (run record r16). Paths through the SRAMs
+rest on their typical-only views and are estimates.
 
 .. list-table:: Accumulate write data at 11.765 ns, ss (ns)
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 46 20 14 20
 
    * - Part
-     - Release 1.3 at 11.765 ns
+     - Release 1.3
      - Budget
+     - Release 1.4
    * - period less setup uncertainty
+     - 11.365
      - 11.365
      - 11.365
    * - macro setup at din0 (typical view, 10% derate)
      - 0.103
      - 0.10
+     - 0.103
    * - launch latency less capture latency, less pessimism removed
      - 5.901 - 4.839 - 0.118 = 0.944
      - 0.0
-   * - clock to output of the read-data or sum register, or the forward select
+     - 5.770 - 5.343 - 0.129 = 0.298
+   * - clock to output of the forward select
      - 0.806
      - 0.8
+     - 0.833
    * - select: the forward select's fan-out to 32 bits and the 2:1 choice
      - 1.453
      - 1.2
+     - 1.275
    * - 32-bit add, up to the wrapped sum's bit 17
      - 6.089
      - 5.0
+     - 6.166
    * - saturating clamp: the overflow test on bit 17 and its OR into each bit
      - 1.680
      - 1.5
+     - 1.313
    * - stack-clear gate, SRAM data buffers and the wire to din0
      - 1.230
      - 1.2
+     - 0.996
    * - slack
      - -0.942
      - 1.56
+     - +0.380
+
+The loop into the sum register has the register's setup (0.44 ns at ss) in
+place of the macro's, no stack-clear gate or SRAM data buffer, and its launch
+and capture registers on one leaf. The flag flop takes the overflow test and
+the flag's own hold term. On the saturating layout of release 1.4 the loops
+and flags of the four banks read +0.512, +0.624, +0.971 and +0.495 ns at
+11.765 ns (the worst of each bank, a flag in banks 0 and 3).
 
 * Launch and capture. The accumulator SRAMs' write gates stand beside the
   macros, where the tree is shallow, and the tree builder balanced each as a
   sink of its own: the write clock reached the macro 1.06 ns before the bank
   register that launched the data. From release 1.4 each write gate takes its
   clock from the leaf of its bank's sum registers, so that the write clock
-  follows the registers through the gate's own delay (Clock trees).
-* The add. Release 1.3's synthesis built the adds of the banks and of the
-  correlator lanes as ripple chains of full-adder cells, about 0.9 ns a bit at
-  ss: at 75 MHz its estimate of the layout, with no skew and short wires, had
-  the time. From release 1.4 synthesis is given the block's wires, tree depth
-  and skew, 5% more derate than the layout, and the saturating change's
-  endpoints keep their share as a path margin (Repair margins), so that it
-  builds the carry networks that the paths need.
-* The clamp. The overflow test waits for the wrapped sum's bit 17, about half
-  way along the carry network, and drives the OR on all 32 bits. A faster
-  carry into bit 17 shortens it directly; the ECO's own cells stay within its
-  400.
-* The loop into the sum register has the register's setup (0.44 ns at ss) in
-  place of the macro's, and no SRAM data buffer or stack-clear gate, and its
-  launch and capture registers share a leaf; it read 0.03 ns or more on the
-  saturating layout of release 1.3.
+  follows the registers through the gate's own delay (Clock trees). The net
+  skew on the worst path fell from 0.944 to 0.298 ns.
+* The add. The budget asked for a carry network that gains 1 ns. Synthesis
+  builds for the requirements' 75 MHz, as in release 1.3, so the add is the
+  same ripple of two full-adder cells and nand2 stages to bit 17. Built for 85
+  MHz, with or without the block's wire and tree figures, the netlist drew the
+  template store south round the map SRAM's corner in placement, and regions
+  that held it north overflowed the routing beside the SRAM (run record r16).
+  The layout flow aims its repairs at 11.765 ns and closes the grade on the
+  netlist of 75 MHz.
+* The clamp. The overflow test waits for the wrapped sum's bit 17, half way
+  along the ripple, and drives the OR on all 32 bits; the saturating ECO sizes
+  its own cells to 0.4 ns, which took the clamp from 1.680 to 1.313 ns. The
+  ECO adds 339 cells and moves 52, within its 400.
+* The base holds what the saturating revision needs (Repair margins): the ECO
+  took up to 1.21 ns on the loops and 1.19 ns on the write data at sign-off,
+  and 0.14 ns on the register read path.
 
 The read path of the register file runs from the access address register
 through the address decode, the read mux across the template store, histogram,
@@ -2104,9 +2136,11 @@ counters and configuration registers, to the read data register. In release
 1.3 it read -0.89 ns on the base at 11.765 ns: the address fans out across the
 logic region through ten repair buffers (1.9 ns), the decode takes 1.4 ns and
 the decoded select again runs through six buffers (2.6 ns), against 0.23 ns of
-net skew. The correlator lanes read -0.64 ns, with 0.75 ns of net skew (the
-template store's read gate against a lane's gate) and a ripple of full-adder
-cells in the lane's adder tree.
+net skew. With the repairs aimed at 11.765 ns it reads +1.037 ns on release
+1.4's base, with no change to the RTL. The correlator lanes read -0.64 ns in
+release 1.3, with 0.75 ns of net skew (the template store's read gate against
+a lane's gate) and a ripple of full-adder cells in the lane's adder tree, and
++0.529 ns in release 1.4.
 
 Sign-off
 --------
