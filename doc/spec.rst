@@ -1068,6 +1068,15 @@ in release 1.0. test_mode does not reach the gates, since it only bypasses the
 reset synchronizers. In capture (scan_en at 0) the gates follow enables from
 scan-loaded registers, as csb did in release 1.0.
 
+From release 1.4 the write gate of each accumulator SRAM (port 0) takes its
+clock from the leaf of its bank's sum registers, which launch the write data
+through the forward select, and the branch that the tree builder had built to
+the gate alone is removed. Balanced as a sink of its own beside the macro, the
+gate had clocked the macro about 1.06 ns before those registers at ss, which
+the write data lost at 85 MHz (Speed grades). Hold at the macro's port 0 pins
+is repaired with the new clock and signed off at every corner. The read
+gates (port 1) stay where the builder balances them.
+
 Clock trees
 ~~~~~~~~~~~
 
@@ -1932,6 +1941,44 @@ use clock-buffer cells count as logic there.
      - 0.17
      - 0.17
 
+Release 1.4 signs the same layouts off at two periods. The 85 MHz
+configurations run the workload at 11.765 ns, so power rises with the clock
+but for the SRAMs' fixed 5 mW each; the goal at 85 MHz is 78.3 mW (Speed
+grades).
+
+.. list-table:: Workload power of the base revision in release 1.4 (mW, tt)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Group
+     - Release 1.3, 75 MHz (r15)
+     - Release 1.4, 75 MHz (r16)
+     - Release 1.4, 85 MHz (r16)
+   * - macros
+     - 53.68
+     - 53.68
+     - 54.15
+   * - clock network
+     - 7.17
+     - 6.94
+     - 7.75
+   * - registers
+     - 4.54
+     - 4.53
+     - 5.00
+   * - logic
+     - 6.04
+     - 6.03
+     - 6.22
+   * - spare cells
+     - 0.12
+     - 0.12
+     - 0.14
+   * - total
+     - 71.55
+     - 71.31
+     - 73.25
+
 The share of workload cycles in which each port is selected (csb low) is the
 same in both releases, and the accumulator figures are the mean over the eight
 macros. In release 1.0 every port was clocked in every cycle.
@@ -2154,16 +2201,24 @@ Sign-off
    * - level
      - twine_lis, flat
    * - limits
-     - signoff/twine_lis.limits.toml (locked)
+     - signoff/twine_lis.limits.toml at 75 MHz and signoff/twine_lis_85.limits.toml
+       at 85 MHz (both locked)
    * - base revision
-     - signoff/twine_lis.toml
+     - signoff/twine_lis.toml and signoff/twine_lis_85.toml
    * - saturating revision
-     - signoff/twine_lis_sat.toml, same limits, starting from the base's final
-       DEF (an ECO on all layers, at most 400 cells added or moved)
+     - signoff/twine_lis_sat.toml and signoff/twine_lis_85_sat.toml, starting
+       from the base's final DEF (an ECO on all layers, at most 400 cells
+       added or moved)
    * - saturating revision, metal revision 1
-     - signoff/twine_lis_sat_m1.toml, same limits, starting from the
-       saturating revision's final DEF, with base layers, ports, pins, pin
-       order, outline and clock tree frozen, and no cell added or moved
+     - signoff/twine_lis_sat_m1.toml and signoff/twine_lis_85_sat_m1.toml,
+       starting from the saturating revision's final DEF, with base layers,
+       ports, pins, pin order, outline and clock tree frozen, and no cell
+       added or moved
+   * - layout parts
+     - each pair reads one file in signoff/parts (files, macros, crossings,
+       frozen start and goals); the pair differs only in its limits, the
+       functional mode's CORE_CLK_PERIOD and, at 85 MHz, the workload run's
+       period for power
    * - modes
      - func, shift
    * - corners
