@@ -2,7 +2,9 @@ Twine-LIS integration notes
 ===========================
 
 Twine-LIS is a flat hard block of 3430.48 x 2144.05 um on sky130_fd_sc_hd with
-ten SRAM macros. It is delivered in two revisions from one layout: the base
+ten SRAM macros. From release 1.4 every layout is signed off at two speed
+grades of core_clk: 75 MHz (13.333 ns), the requirements', and 85 MHz
+(11.765 ns). A part runs at either; see Speed grades below. It is delivered in two revisions from one layout: the base
 revision, whose accumulators wrap, and the saturating revision, made from the
 base's routed database by one functional ECO. The two have the same outline,
 pins, pin order, macros, pass-through stages and clock tree, so the chip can
@@ -38,9 +40,11 @@ r10). They are built, not committed.
    * - twine_lis.CORNER.lib
      - timing model at each corner, each written with only that corner
        loaded, from the functional constraints without driving cells
-   * - twine_lis.func.sdc, twine_lis.shift.sdc
-     - the constraints of each mode with the port budgets as figures, which
-       source no helper
+   * - twine_lis.func_75mhz.sdc, twine_lis.func_85mhz.sdc,
+       twine_lis.shift.sdc
+     - the constraints of the functional mode at each grade (core_clk at
+       13.333 and 11.765 ns) and of shift mode, with the port budgets as
+       figures, which source no helper
 
 Pins
 ----
@@ -138,30 +142,33 @@ below in their clock-to-output and setup figures.
 =========  ===============  ===============  ===============
 Clock      ss_100C_1v60     tt_025C_1v80     ff_n40C_1v95
 =========  ===============  ===============  ===============
-core_clk   4.792 to 6.110   2.595 to 3.330   1.716 to 2.190
-fs_clk     2.228 to 2.527   1.242 to 1.410   0.829 to 0.940
-reg_clk    0.634 to 0.717   0.360 to 0.407   0.247 to 0.278
+core_clk   4.752 to 5.995   2.600 to 3.286   1.710 to 2.170
+fs_clk     2.431 to 2.745   1.353 to 1.526   0.904 to 1.022
+reg_clk    0.644 to 0.730   0.366 to 0.414   0.251 to 0.283
 =========  ===============  ===============  ===============
 
 Insertion delays in ns, from the clock pin to the clock sinks, on the base
-revision's final layout of release 1.3 with the 5% derates (make clocks in the
-release run, run record r15). Note that core_clk's insertion is about 6.1 ns at
-ss, well above the 3.5 ns that the specification aims at (Twine-LIS
-specification, Clocking and constraints), and about 0.5 ns above release
-1.1's; the chip must balance its neighbours against the figures above. The
-port budgets count from the tree's mean arrival, so the port registers' skew
-is what the port paths see: 0.151 ns at ss in functional mode (0.064 ns at tt,
-0.048 ns at ff), and 0.177 ns in shift mode, where every register reset from
-core_rst_n counts. The saturating revision keeps the same tree and adds four
-sinks to core_clk leaves; its core_clk insertion at ss is 4.807 to 6.124 ns, and metal
-revision 1's 4.808 to 6.133 ns.
+revision's final layout of release 1.4 with the 5% derates (make clocks, run
+record r16). They are the same at both grades: the tree does not depend on the
+period. Note that core_clk's insertion is about 6.0 ns at ss, well above the
+3.5 ns that the specification aims at (Twine-LIS specification, Clocking and
+constraints); the chip must balance its neighbours against the figures above.
+The port budgets count from the tree's mean arrival, so the port registers'
+skew is what the port paths see: 0.188 ns at ss in functional mode (0.114 ns
+at tt, 0.065 ns at ff), and 0.203 ns in shift mode, where every register reset
+from core_rst_n counts (sign-off's clocks check, the same at both grades). The
+saturating revision keeps the same tree and adds four sinks to core_clk
+leaves.
 
-The core_clk tree of release 1.3 has 1,457 cells in 18 levels, and contains
-the block's 205 clock gates at LANES = 12 (run record r13). Of these, 135 were in release 1.0 (stores, lanes and histogram),
-20 are on the SRAM ports and 50 on rarely loaded registers.
+The core_clk tree of release 1.4 has 1,471 cells in 18 levels, and contains
+the block's 205 clock gates at LANES = 12 (run record r13). Of these, 135 were
+in release 1.0 (stores, lanes and histogram), 20 are on the SRAM ports and 50
+on rarely loaded registers. From release 1.4 each accumulator SRAM's write
+gate hangs on the leaf of its bank's sum registers.
 
-The block's hold slack at ff is +0.093 ns on the base, +0.091 ns on the
-saturating revision and +0.092 ns on metal revision 1 at sign-off. The layout
+The block's hold slack at ff is +0.065 ns on the base, +0.060 ns on the
+saturating revision and +0.060 ns on metal revision 1 at sign-off, at both
+grades. The layout
 flow repairs hold to 0.10 ns on its own extraction, which has read up to 0.045
 ns more hold slack than sign-off's (Twine-LIS specification, Repair margins),
 so a chip flow that extracts the block again with other rules should expect
@@ -183,6 +190,47 @@ does this:
   nothing else.
 
 The resets may be asserted and released together in any order.
+
+Speed grades
+------------
+
+.. list-table:: The two grades
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - 75 MHz
+     - 85 MHz
+   * - core_clk period in func
+     - 13.333 ns
+     - 11.765 ns
+   * - frames a second (4,160 cycles a frame)
+     - 18,029
+     - 20,433
+   * - hand-off SDC, functional mode
+     - twine_lis.func_75mhz.sdc
+     - twine_lis.func_85mhz.sdc
+   * - hand-off SDC, shift mode (20 MHz)
+     - twine_lis.shift.sdc
+     - twine_lis.shift.sdc
+   * - Liberty models
+     - twine_lis.CORNER.lib (one set)
+     - the same
+   * - port budgets (pixel, stack, register, pass-through)
+     - 5.3, 6.0, 18, 4.5 ns
+     - the same in ns
+   * - time left inside the block, pixel and stack streams
+     - 7.63 and 6.93 ns
+     - 6.07 and 5.37 ns
+   * - workload power goal
+     - 75 mW
+     - 78.3 mW
+
+Time the block with the functional SDC of the grade at which the chip runs
+core_clk; the other clocks, the port budgets in ns, the shift mode and the
+models are the same at both grades. The source's functional SDC takes the
+period from the variable CORE_CLK_PERIOD and stops without it; the hand-off
+SDCs have it written out. fs_clk stays at 100 MHz and reg_clk at 25 MHz.
 
 Pass-through bus
 ----------------
@@ -206,20 +254,22 @@ core, and straps that run out to the die edge. The chip connects on met5 (and
 may on met4) over the whole area or at the ring. The met5 straps cross every
 SRAM and join its own met4 ring.
 
-On the sustained workload the base revision of release 1.3 draws 71.55 mW at
-tt, and the saturating revision and metal revision 1 71.66 mW, of which
-the ten SRAMs take 53.7 mW by their typical views (estimates, run record r15).
-Release 1.2 drew 71.5 mW (run record r14), release 1.1 70.6 mW (run record r13)
-and release 1.0 113.9 mW (run record r12). The specification's limit is 75 mW.
+On the sustained workload the base revision of release 1.4 draws 71.31 mW at
+tt at 75 MHz and 73.25 mW at 85 MHz, and the saturating revision and metal
+revision 1 71.43 and 71.44 mW, and 73.38 and 73.39 mW; the ten SRAMs take
+53.7 and 54.2 mW by their typical views (estimates, run record r16). Release
+1.3 drew 71.55 mW, release 1.2 71.5 mW (run record r14), release 1.1 70.6 mW
+(run record r13) and release 1.0 113.9 mW (run record r12). The
+specification's limits are 75 mW at 75 MHz and 78.3 mW at 85 MHz.
 
-In release 1.3 the static drop inside the block, fed at its edge, is 4.83 mV
-(0.27%) on vccd1 and 4.68 mV (0.26%) on vssd1, with 5 mW counted for each SRAM
-(run record r15; 4.84 mV in release 1.2, 4.8 mV in release 1.1, 7.8 mV in
-release 1.0). The 3% limit of
-the specification covers the chip's grid and the block's together, since the
-drops add, so with that drop the chip's grid may drop at most 2.73% up to the
-block's edge. The decap in the fill (400 pF) is not counted in the static
-drop.
+In release 1.4 the static drop inside the block, fed at its edge, is 4.84 mV
+(0.27%) on vccd1 and 4.68 mV (0.26%) on vssd1 at 75 MHz, and 4.93 mV (0.27%)
+and 4.77 mV (0.26%) at 85 MHz, with 5 mW counted for each SRAM (run record
+r16; 4.83 mV in release 1.3, 4.84 mV in release 1.2, 4.8 mV in release 1.1,
+7.8 mV in release 1.0). The 3% limit of the specification covers the chip's
+grid and the block's together, since the drops add, so with that drop the
+chip's grid may drop at most 2.72% up to the block's edge. The decap in the
+fill (400 pF) is not counted in the static drop.
 
 Keep-outs
 ---------
@@ -372,7 +422,7 @@ saturating revision and metal revision 1.
 These capture paths are timed:
 
 * Within one clock, the functional constraints time every path into a D pin at
-  that clock's own period (13.333, 10 and 40 ns), all shorter than the
+  that clock's own period (13.333 or 11.765, 10 and 40 ns), all shorter than the
   tester's 50 ns, for setup and hold at every corner. A capture pulse on one
   clock is covered by them, apart from the reset pins, which reach the flops
   directly while test_mode is 1 and are timed for recovery and removal in
@@ -443,7 +493,7 @@ Identification). All three have the same outline, pins, timing budgets and
 views, so the chip may take any one. Metal revision 1 differs from the
 saturating revision in its metal masks alone (Metal revision masks below).
 
-.. list-table:: Sign-off figures of release 1.3 (run record r15; release 1.2's, r14, in brackets)
+.. list-table:: Sign-off figures of release 1.4 (run record r16; release 1.3's, r15, in brackets)
    :header-rows: 1
    :widths: 31 23 23 23
 
@@ -451,34 +501,44 @@ saturating revision in its metal masks alone (Metal revision masks below).
      - Base
      - Saturating
      - Metal revision 1
-   * - setup slack, func at ss_100C_1v60
-     - +0.675 ns (+1.645)
-     - +0.620 ns (+0.622)
-     - +0.617 ns (+0.640)
-   * - hold slack at ff_n40C_1v95
-     - +0.093 ns (+0.111)
-     - +0.091 ns (+0.109)
-     - +0.092 ns (+0.109)
+   * - setup slack, func at ss_100C_1v60, 85 MHz
+     - +0.529 ns (-0.893)
+     - +0.380 ns (-0.948)
+     - +0.382 ns (-0.951)
+   * - setup slack, func at ss_100C_1v60, 75 MHz
+     - +2.097 ns (+0.675)
+     - +1.948 ns (+0.620)
+     - +1.950 ns (+0.617)
+   * - hold slack at ff_n40C_1v95, both grades
+     - +0.065 ns (+0.093)
+     - +0.060 ns (+0.091)
+     - +0.060 ns (+0.092)
    * - register clock-pin slew at tt
-     - 135.4 ps (134.3)
-     - 135.4 ps (136.6)
-     - 135.4 ps (136.7)
+     - 134.5 ps (135.4)
+     - 134.7 ps (135.4)
+     - 134.7 ps (135.4)
    * - port register skew, core_clk at ss
-     - 0.177 ns (0.273)
-     - 0.347 ns (0.269)
-     - 0.350 ns (0.277)
-   * - workload power (estimate)
-     - 71.55 mW (71.5)
-     - 71.66 mW (71.6)
-     - 71.66 mW (71.6)
+     - 0.203 ns (0.177)
+     - 0.202 ns (0.347)
+     - 0.203 ns (0.350)
+   * - workload power at 75 MHz (estimate)
+     - 71.31 mW (71.55)
+     - 71.43 mW (71.66)
+     - 71.44 mW (71.66)
+   * - workload power at 85 MHz (estimate)
+     - 73.25 mW
+     - 73.38 mW
+     - 73.39 mW
    * - cells added and moved by the ECO
      -
-     - 362 and 3 (346 and 7; limit 400)
-     - none; 57 spare cells used (57)
+     - 339 and 52 (362 and 3; limit 400)
+     - none; 47 spare cells used (57)
 
-The worst setup path of every layout runs from an access address register of
-the register file to the read data register (rdata_hold), whose margin the
-base keeps for the saturating change's STATUS read. Its four flag flops are on scan chain 5 (see Test).
+Release 1.3's setup at 85 MHz is its layouts timed at 11.765 ns, which they
+were not closed for. On the base at 85 MHz the worst setup path is a
+correlator lane's (+0.529 ns); on the two revisions it is bank 0's SRAM write
+data through the saturating clamp (+0.380 ns). The four flag flops are on
+scan chain 5 (see Test).
 
 Spare cells and metal changes
 -----------------------------

@@ -30,7 +30,7 @@ The ports stand in the top module ``twine_lis`` in the order of this table.
      - 1
      - 
      - south
-     - core clock, 75 MHz
+     - core clock, 75 MHz (85 MHz in the speed grade)
    * - core_rst_n
      - in
      - 1

@@ -51,7 +51,7 @@ The three clocks are asynchronous to each other.
      - Pin side
      - Drives
    * - core_clk
-     - 13.333 ns (75 MHz)
+     - 13.333 ns (75 MHz); 11.765 ns (85 MHz) in the speed grade
      - south
      - every unit except the two below
    * - fs_clk
@@ -2023,11 +2023,11 @@ than it is selected.
 Speed grades
 ------------
 
-From release 1.4 the same layouts of each revision (base, saturating revision,
-metal revision 1) are closed at an 85 MHz core clock and signed off twice:
-against the requirements at 75 MHz, and against the 85 MHz speed grade. A part
-runs at either clock, as a speed bin of the same silicon, and no target of the
-requirements is relaxed at either clock.
+From release 1.4 one set of layouts (base, saturating revision, metal
+revision 1) is closed at an 85 MHz core clock, and each layout is signed off
+twice: against the requirements at 75 MHz, and against the 85 MHz speed
+grade. A part runs at either clock, and every part meets both at ss; no
+target of the requirements is relaxed at either clock.
 
 .. list-table:: The two grades
    :header-rows: 1
@@ -2060,7 +2060,8 @@ requirements is relaxed at either clock.
 
 One SDC serves each mode at both grades. The functional SDC takes the core_clk
 period from the variable CORE_CLK_PERIOD, which each sign-off configuration
-sets in its functional mode and which the flow sets to 11.765 ns; the bounds of
+sets in its functional mode and which the layout flow sets to 11.765 ns
+(synthesis reads it at 13.333 ns; Where the grade binds); the bounds of
 one core_clk period on the resets, the register handshake and the lockup
 latches follow it. Everything else is the same at both grades: setup
 uncertainty 0.40 ns on core_clk and hold uncertainty 50 ps; fs_clk at 100 MHz

@@ -43,6 +43,12 @@ r15   spares behind tree    GDS           +1.082      0       +0.025      -     
 r15   release base, e38     GDS           +0.675      0       +0.093      -         0    455,305      r15_repairs_by_need
 r15   saturating ECO, 365   ECO, GDS      +0.620      0       +0.091      -         0    457,774      r15_repairs_by_need
 r15   metal revision 1      metal ECO     +0.617      0       +0.092      -         0    457,774      r15_repairs_by_need
+r16   1.3 at 85 MHz, base   GDS           -0.893      10.2    +0.093      -         0    455,305      r16_speed_grade
+r16   1.3 at 85 MHz, sat    ECO, GDS      -0.948      78.4    +0.091      -         0    -            r16_speed_grade
+r16   85 MHz synthesis      GDS           +0.218      0       +0.067      0         0    -            r16_speed_grade
+r16   flow at 85 MHz        GDS           +0.529      0       +0.065      0         0    464,203      r16_speed_grade
+r16   saturating ECO, 391   ECO, GDS      +0.380      0       +0.060      -         0    467,240      r16_speed_grade
+r16   metal revision 1      metal ECO     +0.382      0       +0.060      -         0    467,240      r16_speed_grade
 ====  ====================  ============  ==========  ======  ==========  ========  ===  ===========  ================
 
 runs/signoff.csv is written by the sign-off command's ``--record`` option in the
@@ -52,5 +58,7 @@ r01's cell area is synthesis's; the others are after placement and repair.
 The two r08 rows are the saturating revision, built by its ECO on the layout of
 r06 and on a private rebuild of the base with the floorplan of r07 and the
 constraints of that time.
+From r16 the slack of a layout is read at 85 MHz (11.765 ns), the grade that
+the flow closes; its 75 MHz figures are in the run record.
 Shift-mode hold before the clock tree (r01, r02) read -0.142 and -0.124 ns on
 reset removal; both were met after the tree.
