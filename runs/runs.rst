@@ -49,6 +49,9 @@ r16   85 MHz synthesis      GDS           +0.218      0       +0.067      0     
 r16   flow at 85 MHz        GDS           +0.529      0       +0.065      0         0    464,203      r16_speed_grade
 r16   saturating ECO, 391   ECO, GDS      +0.380      0       +0.060      -         0    467,240      r16_speed_grade
 r16   metal revision 1      metal ECO     +0.382      0       +0.060      -         0    467,240      r16_speed_grade
+r16   release, base         GDS           +0.529      0       +0.065      0         0    464,203      r16_speed_grade
+r16   release, saturating   ECO, GDS      +0.380      0       +0.060      -         0    467,240      r16_speed_grade
+r16   release, metal rev 1  metal ECO     +0.382      0       +0.060      -         0    467,240      r16_speed_grade
 ====  ====================  ============  ==========  ======  ==========  ========  ===  ===========  ================
 
 runs/signoff.csv is written by the sign-off command's ``--record`` option in the
