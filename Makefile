@@ -291,3 +291,4 @@ include tests/lanes.mk
 include tests/gds_compare.mk
 include flow/pictures.mk
 include flow/trace.mk
+include flow/budget.mk
