@@ -2190,6 +2190,323 @@ release 1.3, with 0.75 ns of net skew (the template store's read gate against
 a lane's gate) and a ripple of full-adder cells in the lane's adder tree, and
 +0.529 ns in release 1.4.
 
+Compact derivative
+------------------
+
+The compact derivative (twine_lis_compact) is the same block for chips with less
+room: the RTL, its synthesis and netlist, the clocks, modes, constraints,
+corners, pin edges, routing layers, grid, macros, spare plan and decap goal are
+those of the released design, and so are its saturating revision and metal
+revision 1. Only the outline and what follows from it change. The released
+design stays as it is. Both outlines are laid out by one flow, and each takes
+its die, field, logic region, clock pin and tree targets from its own set of
+outline variables, which the floorplan check reads too. The derivative is
+signed off at 75 MHz only.
+
+Outline
+~~~~~~~
+
+The field of accumulators sets the width of the core. Four macros and three
+inner channels of 80 um take 2,972.4 um, and with outer channels of at least
+60 um the core must be 3,092 um wide, which at 1.6:1 gives a die of 84.5% of
+the released area. We use 85%, the most that the locked die-area goal allows,
+so the outer channels get about 65 um.
+
+.. list-table:: Outlines
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Released
+     - Compact derivative
+   * - die
+     - 3,430.48 x 2,144.05 um
+     - 3,162.72 x 1,976.70 um
+   * - die area
+     - 7,355,121 um2
+     - 6,251,749 um2 (85.0%)
+   * - core
+     - 3,369.76 x 2,083.52 um
+     - 3,101.78 x 1,914.88 um
+   * - utilization (cells, taps and macros over the core) at release 1.4's
+       placed cells
+     - 45.9%
+     - 54.3%
+   * - floorplan check: aspect, utilization
+     - 1.6:1, 42 to 48%
+     - 1.6:1, 51 to 57%
+   * - limits (locked)
+     - signoff/twine_lis.limits.toml
+     - signoff/twine_lis_compact.limits.toml (die area at most 6,251,852 um2)
+
+Field
+~~~~~
+
+The vertical stack of the field is kept: north channel 40 um, north row
+416.5 um, central channel 252.6 um, south row 416.5 um and south channel 60 um.
+The logic region below it is 728.8 um high, against 897.4 um.
+
+The vertical channels carry read data from the far edges of the macros back to
+the central channel, the read addresses of port 1 (east edges) and the controls
+of port 0 (west edges), and the extractor's photons up the channel above the
+map SRAM. Much of the read data crosses the macros on met4 between their
+obstructions. We set each channel's width from the routes that it carries in
+release 1.4's base layout (make channel-routes on trial e65, the release
+layout): the vertical wires on met2 and met4 that cross the middle of each
+macro row inside the channel, and the width those wires take at one track
+pitch (0.46 um on met2, 0.92 um on met4), whichever layer needs more.
+
+.. list-table:: Channel routes in release 1.4 and the derivative's widths
+   :header-rows: 1
+   :widths: 16 16 17 17 17 17
+
+   * - Channel
+     - Width in release 1.4
+     - Nets crossing, north / south row
+     - Read-data nets, north / south
+     - Width the wires take, busier row
+     - Width in the derivative
+   * - 0 (west edge)
+     - 228.6 um
+     - 15 / 17
+     - 8 / 12
+     - 13.8 um
+     - 64.4 um
+   * - 1
+     - 79.6 um
+     - 39 / 39
+     - 27 / 28
+     - 27.6 um
+     - 79.6 um
+   * - 2
+     - 80.0 um
+     - 43 / 126
+     - 30 / 33
+     - 50.6 um
+     - 80.0 um
+   * - 3
+     - 80.0 um
+     - 37 / 35
+     - 24 / 24
+     - 26.7 um
+     - 80.0 um
+   * - 4 (east edge)
+     - 229.8 um
+     - 17 / 17
+     - 9 / 9
+     - 14.7 um
+     - 65.3 um
+
+Channel 2, between columns 1 and 2, is the busiest: above the map SRAM of
+release 1.4 it carries the photons north as well, and its wires take 63% of its
+width. The inner channels keep their 80 um, which their pin access on both
+sides needs as well. The outer channels carry 15 to 17 nets, whose wires take
+at most 23% of 65 um, so they give up the width the smaller core does not have.
+The five channels share 369.3 um.
+
+Row budget
+~~~~~~~~~~
+
+We budget the rows of the logic region along the data flow, from release 1.4's
+placed cell area and density by unit (make unit-budget on trial e65 at detailed
+placement). A unit's room is the row area of the 50 um bins in which it holds
+more cell area than any other unit, and its density is the cell area in those
+bins over that room.
+
+.. list-table:: Release 1.4's units in the logic region
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Unit
+     - Cell area
+     - Room
+     - Density
+     - Place in release 1.4
+   * - front end
+     - 12,628 um2
+     - 65,982 um2
+     - 19.5%
+     - west fence, map SRAM wrapper beside the map SRAM
+   * - tile store
+     - 71,233 um2
+     - 156,483 um2
+     - 44.6%
+     - west of the score SRAM
+   * - correlator lanes
+     - 87,944 um2
+     - 234,331 um2
+     - 38.1%
+     - round the score SRAM
+   * - template store
+     - 70,733 um2
+     - 176,807 um2
+     - 42.7%
+     - north of the map SRAM
+   * - selector
+     - 15,908 um2
+     - 55,188 um2
+     - 27.1%
+     - between the score and map SRAMs
+   * - histogram, frame control, extractor, photon stage, register file and
+       port, readout, stack FIFO
+     - 88,092 um2
+     - 280,933 um2
+     - 31.4%
+     - north of and beside the map SRAM
+
+The stores and lanes together hold 229,910 um2 of cells in 567,621 um2 of room
+(40.5%). In the derivative every unit stays on its side of the map SRAM, and the
+rows west of it grow, because the map SRAM moves one channel east, to the mouth
+of channel 3, and the score SRAM moves east with it.
+
+.. list-table:: Rows of the logic region by strip, west to east
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Strip
+     - Release 1.4
+     - Derivative
+     - Units planned there
+   * - west of the score SRAM
+     - 0.548 mm2
+     - 0.634 mm2
+     - front end fence, tile store, lanes
+   * - above and below the score SRAM
+     - 0.329 mm2
+     - 0.213 mm2
+     - lanes
+   * - between the score and map SRAMs
+     - 0.135 mm2
+     - 0.379 mm2
+     - selector, register block, template store
+   * - above and below the map SRAM
+     - 0.240 mm2
+     - 0.159 mm2
+     - extractor, histogram, frame control
+   * - east of the map SRAM
+     - 1.297 mm2
+     - 0.400 mm2
+     - stack FIFO edge, spares, decap
+   * - west of the map SRAM in all
+     - 1.012 mm2
+     - 1.227 mm2
+     -
+
+The first two strips hold the tile store and lanes, 390,814 um2 of room at
+release 1.4's density, in 0.722 mm2 of rows once the front end's fence is taken
+out (0.752 mm2 in release 1.4). The template store moves from north of the map
+SRAM into the gap beside the lanes, whose 0.379 mm2 also hold the selector and
+the register block (258,000 um2 of room together). The gap is 520 um wide, so
+the score SRAM stands at x = 900.7 um. The front end's fence keeps its 250 x
+500 um. No store region is planned: the placement must hold the stores where
+the budget puts them, which the floorplan check tests (at least 95% of the
+template store's flops between the score and map SRAMs) and the first trial
+measures (density of the stores and lanes in 50 um bins at global placement).
+
+Macros and pins
+~~~~~~~~~~~~~~~
+
+.. list-table:: Macro places in the derivative (lower left corner)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Macros
+     - x
+     - y
+   * - accumulator columns 0 to 3
+     - 94.76, 857.44, 1,620.58, 2,383.72 um
+     - 818.72 um (south row, MX), 1,487.84 um (north row, R0)
+   * - score SRAM (R0)
+     - 900.68 um
+     - 184.96 um
+   * - map SRAM (R0), centred under channel 3
+     - 2,104.04 um
+     - 193.12 um
+
+The pins keep their edges: the pixel stream on the west at the front end's
+height, the pass-through bus on the west and east at the central channel's
+height, and all else on the south edge. The pass-through stages stand at a third
+and two thirds of the core's width, as before.
+
+The core_clk pin is placed on the south edge between x = 1,560 and 1,600 um,
+under the middle of the field (1,581 um), which puts the field's two far
+corners at the same distance from it. In release 1.4 the placer put it at
+1,590 um, under the selector's gap.
+
+Clock tree
+~~~~~~~~~~
+
+The tree builder balances every branch to its farthest sink, and the latest
+sinks of release 1.4 are template-store flops behind a trunk of about 4.6 ns.
+We derive the derivative's targets from the distances before the tree is built
+(Manhattan, from the core_clk pin), at about 0.6 ns per mm of trunk (a
+clkbuf_16 stage takes 0.45 to 0.55 ns per 800 um at ss).
+
+.. list-table:: Distances from the core_clk pin and core_clk targets at ss
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Release 1.4
+     - Derivative
+   * - farthest macro clock pin (bank 3, north row, clk1)
+     - 3,654 um
+     - 3,351 um
+   * - template store's flops, mean and farthest
+     - 975 and 1,301 um
+     - about 660 um (centre of the gap) and 900 um
+   * - insertion
+     - 6.00 ns
+     - at most 5.8 ns (0.30 mm shorter to the farthest pin)
+   * - skew
+     - 1.24 ns
+     - at most 1.2 ns (the derates' share falls with the insertion)
+   * - tree cells
+     - 1,471
+     - at most 1,471 (the same sinks on a shorter trunk)
+
+make clocks reports the derivative's tree against these targets and prints
+release 1.4's figures beside them. The requirements' own tree targets (3.5 ns,
+0.5 ns, fewer than 1,297 cells) stay open for both outlines.
+
+Spares and decap
+~~~~~~~~~~~~~~~~
+
+The spares are placed by query from the units, the sum registers and the
+channels, so the derivative gets the same 28 groups (688 cells) by the same
+rules. The free row area is 2.73 mm2 against 3.81 mm2: cells 0.40 mm2, taps
+0.05 mm2 and macros 2.75 mm2 of a 5.94 mm2 core. The decap cells of 400 pF take
+about 0.1 mm2 of it, outside the sum-register windows, and the saturating
+change's room (2,000 free sites within 50 um of each sum register) is held by
+the floorplan check as before. The spare check and the fill report of each
+layout show both.
+
+Sign-off of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Derivative configurations
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Layout
+     - Configuration
+   * - base revision
+     - signoff/twine_lis_compact.toml (twine_lis_compact)
+   * - saturating revision, the ECO of release 1.3's patch on the derivative's
+       routed base
+     - signoff/twine_lis_compact_sat.toml (twine_lis_compact-sat)
+   * - metal revision 1, the metal change on that
+     - signoff/twine_lis_compact_sat_m1.toml (twine_lis_compact-sat-m1)
+
+Each reads the released design's layout parts and SDCs at 75 MHz, with the
+derivative's limits file and build folders. Every figure of the requirements
+holds, with workload power at most 75 mW. The saturating revision adds or moves
+at most 400 cells, and in metal revision 1 each clear and strobe path reads at
+least 1.57 ns at 13.333 ns. The port traces, the three equivalence jobs, the
+spare check, the GDS layer comparison, the floorplan check and the clock-path
+slew measurement run on the derivative's layouts as on the released ones.
+
+
 Sign-off
 --------
 
