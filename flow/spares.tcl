@@ -155,13 +155,26 @@ proc take {row_name left right} {
 proc overlaps {a0 a1 b0 b1} {
   expr {$a0 < $b1 && $b0 < $a1}
 }
+# A placed cell's span takes its placement padding too: a spare that abutted one of the metal
+# revision's tie cells failed the detailed placer's padding check (compact trial c1).
+proc padding_of {inst} {
+  set site 460
+  if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
+    return $site
+  }
+  if {[string match u_bank*.sum_value* [$inst getName]]} {
+    return [expr {4 * $site}]
+  }
+  return 0
+}
 foreach inst [$block getInsts] {
   if {$spare_stage eq "first" ? ![$inst isFixed] : [$inst getPlacementStatus] eq "NONE"} continue
   set box [$inst getBBox]
+  set pad [padding_of $inst]
   foreach row $rows {
     lassign $row left bottom right top site orient name
     if {[overlaps $bottom $top [$box yMin] [$box yMax]]} {
-      take $name [$box xMin] [$box xMax]
+      take $name [expr {[$box xMin] - $pad}] [expr {[$box xMax] + $pad}]
     }
   }
 }
