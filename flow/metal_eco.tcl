@@ -697,6 +697,15 @@ for {set round 1} {1} {incr round} {
     }
     close $in
   }
+  if {$round > 3 && [dict exists $used [string map {\\ {}} $inst_name]]} {
+    # A spare whose pin no neighbour's release opens is passed over by the next try: in compact
+    # trial cm2 a register-file nor2_1 stayed shut in after three rounds.
+    set channel [open $build/metal_eco.passed_over.txt a]
+    puts $channel [string map {\\ {}} $inst_name]
+    close $channel
+    puts "metal: spares to pass over in the next try: [string map {\\ {}} $inst_name]"
+    error $result
+  }
   if {$round > 3 || ![string match "*DRT-0073*" $result] || $inst_name eq ""} {
     error $result
   }
