@@ -45,7 +45,7 @@ def sections(path):
         if words[0] == "END" and len(words) > 1 and words[1] == section:
             section = None
             continue
-        if words[0] in ("DIEAREA", "UNITS"):
+        if words[0] in ("DIEAREA", "UNITS", "ROW") and section is None:
             yield words[0], line
             continue
         if section is None:
@@ -61,7 +61,7 @@ def main():
         fail("usage: channel_routes.py DEF SRAM_LEF...")
     sizes = macro_sizes(sys.argv[2:])
     units = None
-    corners = None
+    rows = []
     macros = {}
     masters = {}
     routes = {}
@@ -69,8 +69,10 @@ def main():
     for section, text in sections(sys.argv[1]):
         if section == "UNITS":
             units = float(text.split()[3])
-        elif section == "DIEAREA":
-            corners = [float(value) for value in re.findall(r"-?\d+", text)]
+        elif section == "ROW":
+            words = text.split()
+            left, count, step = float(words[3]), int(words[7]), float(words[11])
+            rows.append((left, left + count * step))
         elif section == "COMPONENTS":
             words = text.split()
             masters[words[1]] = words[2]
@@ -95,7 +97,7 @@ def main():
                     continue
                 segments.append((words[0], float(x0) / units, float(y0) / units, float(y1) / units))
             routes[name] = segments
-    if units is None or corners is None or not any(routes.values()):
+    if units is None or not rows or not any(routes.values()):
         fail("no units or no routed nets in the DEF")
 
     field = {}
@@ -105,8 +107,9 @@ def main():
             field[(int(match[1]), match[2])] = (x, y, x + width, y + height)
     if len(field) != 8:
         fail(f"found {len(field)} accumulator macros, not 8")
-    left_edge = corners[0] / units
-    right_edge = corners[2] / units
+    # The outer channels run from the core's edge, where the rows end.
+    left_edge = min(row[0] for row in rows) / units
+    right_edge = max(row[1] for row in rows) / units
     channels = []
     for channel in range(5):
         left = field[(channel - 1, "n")][2] if channel > 0 else left_edge
