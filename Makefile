@@ -1,5 +1,11 @@
 DESIGN := twine_lis
-BUILD ?= build/$(DESIGN)
+
+# OUTLINE
+# The released outline and the compact derivative lay out one netlist with one flow; each takes
+# its die and floorplan figures from its own file of variables, and builds in its own folders.
+OUTLINE ?= $(DESIGN)
+include flow/outlines/$(OUTLINE).mk
+BUILD ?= build/$(OUTLINE)
 KIT ?= build/kit
 
 # CORE CLOCK
@@ -77,6 +83,7 @@ $(KIT)/%.lef: $(SRAM_DIR)/lef/%.lef
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
 
+ifeq ($(OUTLINE),$(DESIGN))
 $(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) $(SRAM_LIBS) $(SRAM_LEFS)
 	@mkdir -p $(BUILD)/logs
 	rm -rf $(BUILD)/1_synth.stages
@@ -84,6 +91,15 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) $(SRAM_LIBS) $(SRAM_L
 	  > $(BUILD)/logs/1_synth.log 2>&1 \
 	  || { tail -20 $(BUILD)/logs/1_synth.log; exit 1; }
 	@$(SYNTH_SUMMARY) $(BUILD)/logs/1_synth.log || true
+else
+# A derivative outline takes the released outline's netlist as it is, with its proof hints.
+$(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) $(SRAM_LIBS) $(SRAM_LEFS)
+	$(MAKE) OUTLINE=$(DESIGN) BUILD=build/$(DESIGN) synth
+	@mkdir -p $(BUILD)/logs
+	rm -rf $(BUILD)/1_synth.stages
+	cp -r build/$(DESIGN)/1_synth.stages build/$(DESIGN)/1_synth.v.registers $(BUILD)/
+	cp build/$(DESIGN)/1_synth.v $@
+endif
 
 # LAYOUT
 # Each step starts from the database of the step before it and leaves its own, with a DEF beside it.
@@ -144,7 +160,7 @@ check-floorplan: $(PLACE_DB) flow/check_floorplan.tcl
 # Constraints and taps judged on the DEF of the last CI step, before any routing.
 EARLY_DEF ?= $(GLOBAL_DB:.odb=.def)
 early: $(GLOBAL_DB)
-	signoff run signoff/$(DESIGN).toml --early $(EARLY_DEF)
+	signoff run signoff/$(OUTLINE).toml --early $(EARLY_DEF)
 
 # PICTURE
 # The placed layout and its estimated congestion, drawn by the open tool from the DEF.
@@ -233,14 +249,18 @@ clean:
 SIGNOFF_JOBS ?= 8
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-signoff ci-early
-ci: ci-signoff ci-flow equiv check-floorplan ci-early
+.PHONY: ci ci-signoff ci-early ci-compact
+ci: ci-signoff ci-flow equiv check-floorplan ci-early ci-compact
 
 ci-signoff:
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --only $(CI_CHECKS) --out build/signoff/ci
 
 ci-early: $(GLOBAL_DB)
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --early $(EARLY_DEF) --out build/signoff/early
+	signoff run signoff/$(OUTLINE).toml -j $(SIGNOFF_JOBS) --early $(EARLY_DEF) --out build/signoff/early_$(OUTLINE)
+
+# The compact derivative's placement against its own floorplan targets, and its early run.
+ci-compact:
+	env -u BUILD $(MAKE) OUTLINE=$(DESIGN)_compact check-floorplan ci-early
 
 # DOCUMENT PICTURE
 # The small picture of the routed layout in the README, drawn from the final DEF.
@@ -255,9 +275,10 @@ doc/twine_lis_layout.png: $(FINAL_DB) flow/picture.tcl
 # base's final database, and metal revision 1 by its metal change on the saturating revision's. A
 # release run of the sign-off command on each at 75 MHz and at the 85 MHz grade, then the
 # project's own checks and proofs, the equivalence of every final netlist with its RTL, the layer
-# comparison of the metal revision, and the clock trees. The clock-tree runs go on past a failure, so that every layout is reported.
-# The metal revision's own checks and sign-off come last, after everything of the other two. It
-# runs outside CI.
+# comparison of the metal revision, and the clock trees. The clock-tree runs go on past a failure,
+# so that every layout is reported. The metal revision's own checks and sign-off come after
+# everything of the other two, and the compact derivative's three layouts last. It runs outside
+# CI.
 .PHONY: signoff
 signoff:
 	$(MAKE) gds
@@ -274,11 +295,35 @@ signoff:
 	$(MAKE) m1-checks
 	signoff run signoff/$(M1_DESIGN).toml -j $(SIGNOFF_JOBS) --release
 	signoff run signoff/$(DESIGN)_85_sat_m1.toml -j $(SIGNOFF_JOBS) --release
+	env -u BUILD $(MAKE) OUTLINE=$(DESIGN)_compact derivative-signoff
+
+# DERIVATIVE
+# An outline's three layouts, their release runs at 75 MHz and the project's checks on them, as
+# for the released outline; make signoff runs it for the compact derivative. The build folders
+# follow the outline, so BUILD must not come from the caller.
+.PHONY: derivative-signoff
+derivative-signoff:
+	$(MAKE) gds
+	$(MAKE) sat-gds sat-source
+	$(MAKE) m1-gds m1-source m1-synth
+	signoff run signoff/$(OUTLINE).toml -j $(SIGNOFF_JOBS) --release
+	signoff run signoff/$(SAT_DESIGN).toml -j $(SIGNOFF_JOBS) --release
+	$(MAKE) check-floorplan checks sat-checks
+	$(MAKE) equiv-final sat-equiv-final m1-equiv-final
+	$(MAKE) gds-compare GDS_COMPARE_DIR=$(M1_BUILD)/gds_compare
+	$(MAKE) -k clocks sat-clocks m1-clocks
+	$(MAKE) m1-checks
+	signoff run signoff/$(M1_DESIGN).toml -j $(SIGNOFF_JOBS) --release
 
 # HAND-OFF
-# The views of both revisions, each read back by another tool.
+# The views of every layout of both outlines, each read back by another tool.
 .PHONY: handoff
 handoff:
+	$(MAKE) outline-handoff
+	env -u BUILD $(MAKE) OUTLINE=$(DESIGN)_compact outline-handoff
+
+.PHONY: outline-handoff
+outline-handoff:
 	$(MAKE) views views-check
 	$(MAKE) views views-check BUILD=$(SAT_BUILD)
 	$(MAKE) views views-check BUILD=$(M1_BUILD)

@@ -2,10 +2,10 @@
 # The ECO of the saturating accumulators, built beside the frozen base revision. The patched RTL
 # and bench are copies under the revision's own folder, and the layout starts from the base's
 # final database.
-SAT_DESIGN := twine_lis_sat
+SAT_DESIGN := $(OUTLINE)_sat
 SAT_BUILD := build/$(SAT_DESIGN)
 SAT_SRC := $(SAT_BUILD)/src
-SAT_BASE ?= build/$(DESIGN)
+SAT_BASE ?= build/$(OUTLINE)
 SAT_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
 SAT_RTL_FILES := $(addprefix $(SAT_SRC)/,$(RTL_FILES))
 SAT_SYNTH_NETLIST := $(SAT_BUILD)/1_synth.v
@@ -42,12 +42,22 @@ $(SAT_BUILD)/design.json: design.json $(SAT_SRC)/patched
 # The same script and settings as the base revision, on the patched RTL.
 sat-synth: $(SAT_SYNTH_NETLIST)
 
+ifeq ($(OUTLINE),$(DESIGN))
 $(SAT_SYNTH_NETLIST): $(SAT_RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) $(SRAM_LIBS) $(SRAM_LEFS)
 	@mkdir -p $(SAT_BUILD)/logs
 	rm -rf $(SAT_BUILD)/1_synth.stages
 	BUILD=$(SAT_BUILD) RTL_FILES="$(SAT_RTL_FILES)" SYNTH_NETLIST=$@ SYNTH_STAGES=$(SAT_BUILD)/1_synth.stages \
 	  CORE_CLK_PERIOD=$(SYNTH_CORE_CLK_PERIOD) $(SYNTHESIZE) > $(SAT_BUILD)/logs/1_synth.log 2>&1 || { tail -20 $(SAT_BUILD)/logs/1_synth.log; exit 1; }
 	@$(SYNTH_SUMMARY) $(SAT_BUILD)/logs/1_synth.log || true
+else
+# A derivative outline takes the released outline's netlist of the patched RTL.
+$(SAT_SYNTH_NETLIST): $(SAT_RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) $(SRAM_LIBS) $(SRAM_LEFS)
+	$(MAKE) OUTLINE=$(DESIGN) BUILD=build/$(DESIGN) sat-synth
+	@mkdir -p $(SAT_BUILD)/logs
+	rm -rf $(SAT_BUILD)/1_synth.stages
+	cp -r build/$(DESIGN)_sat/1_synth.stages build/$(DESIGN)_sat/1_synth.v.registers $(SAT_BUILD)/
+	cp build/$(DESIGN)_sat/1_synth.v $@
+endif
 
 # ECO ON THE ROUTED DATABASE
 # The patch goes into the base's final database, and the stage writes the chain list with the new
@@ -82,7 +92,7 @@ sat-signoff: $(SAT_GDS) $(SAT_BUILD)/design.json
 # The saturation flags become write-one-to-clear, on top of the saturating revision's patches.
 # The change is meant for spare cells in the metal layers, so only its sources and synthesis stand
 # here.
-M1_DESIGN := twine_lis_sat_m1
+M1_DESIGN := $(OUTLINE)_sat_m1
 M1_BUILD := build/$(M1_DESIGN)
 M1_SRC := $(M1_BUILD)/src
 M1_PATCHES := eco/rtl.patch eco/tb.patch eco/m1_rtl.patch $(wildcard eco/m1_tb.patch)
@@ -118,12 +128,21 @@ $(M1_BUILD)/design.json: design.json $(M1_SRC)/patched
 # SYNTHESIS
 m1-synth: $(M1_SYNTH_NETLIST)
 
+ifeq ($(OUTLINE),$(DESIGN))
 $(M1_SYNTH_NETLIST): $(M1_RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) $(SRAM_LIBS) $(SRAM_LEFS)
 	@mkdir -p $(M1_BUILD)/logs
 	rm -rf $(M1_BUILD)/1_synth.stages
 	BUILD=$(M1_BUILD) RTL_FILES="$(M1_RTL_FILES)" SYNTH_NETLIST=$@ SYNTH_STAGES=$(M1_BUILD)/1_synth.stages \
 	  CORE_CLK_PERIOD=$(SYNTH_CORE_CLK_PERIOD) $(SYNTHESIZE) > $(M1_BUILD)/logs/1_synth.log 2>&1 || { tail -20 $(M1_BUILD)/logs/1_synth.log; exit 1; }
 	@$(SYNTH_SUMMARY) $(M1_BUILD)/logs/1_synth.log || true
+else
+$(M1_SYNTH_NETLIST): $(M1_RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) $(SRAM_LIBS) $(SRAM_LEFS)
+	$(MAKE) OUTLINE=$(DESIGN) BUILD=build/$(DESIGN) m1-synth
+	@mkdir -p $(M1_BUILD)/logs
+	rm -rf $(M1_BUILD)/1_synth.stages
+	cp -r build/$(DESIGN)_sat_m1/1_synth.stages build/$(DESIGN)_sat_m1/1_synth.v.registers $(M1_BUILD)/
+	cp build/$(DESIGN)_sat_m1/1_synth.v $@
+endif
 
 # METAL CHANGE ON THE ROUTED DATABASE
 # The saturating revision's final database takes the change in its metal layers alone. The stage

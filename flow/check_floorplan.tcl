@@ -25,7 +25,8 @@ proc um {value} {
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set ratio [expr {double([$die dx]) / [$die dy]}]
-check [expr {abs($ratio - 1.6) < 0.002}] [format "die is %.4f:1, not 1.6:1" $ratio]
+set aspect $::env(FLOORPLAN_ASPECT)
+check [expr {abs($ratio - $aspect) < 0.002}] [format "die is %.4f:1, not %s:1" $ratio $aspect]
 foreach {side gap} [list west [um [expr {[$core xMin] - [$die xMin]}]] east [um [expr {[$die xMax] - [$core xMax]}]] \
     south [um [expr {[$core yMin] - [$die yMin]}]] north [um [expr {[$die yMax] - [$core yMax]}]]] {
   check [expr {$gap >= 28 && $gap <= 40}] [format "ring margin on the %s is %.1f um, not about 30" $side $gap]
@@ -39,11 +40,14 @@ foreach inst [$block getInsts] {
   set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {100 * $used / ([um [$core dx]] * [um [$core dy]])}]
-check [expr {$utilization >= 42 && $utilization <= 48}] [format "utilization is %.1f%%, not near 45%%" $utilization]
+lassign $::env(FLOORPLAN_UTILIZATION) least most
+check [expr {$utilization >= $least && $utilization <= $most}] \
+  [format "utilization is %.1f%%, not within %s to %s%%" $utilization $least $most]
 
 # MACROS
 # Accumulators in two rows of four, bank b in column b, north row R0 and south row MX, with the
-# central channel between them and vertical channels between the columns. The other SRAMs R0.
+# central channel between them and vertical channels between the columns, each within 10 um of
+# its planned width. The other SRAMs R0.
 set accumulators {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -67,13 +71,21 @@ for {set bank 0} {$bank < [dict size $accumulators]} {incr bank} {
   if {$bank > 0} {
     set west [[dict get $accumulators [expr {$bank - 1}] n] getBBox]
     set gap [um [expr {[$north xMin] - [$west xMax]}]]
-    check [expr {$gap >= 70 && $gap <= 90}] [format "channel west of bank %d is %.1f um, not about 80" $bank $gap]
+    set planned [lindex $::env(FIELD_CHANNELS) $bank-1]
+    check [expr {abs($gap - $planned) <= 10}] [format "channel west of bank %d is %.1f um, not about %s" $bank $gap $planned]
+  }
+}
+if {[dict size $accumulators] == 4} {
+  foreach gap [list [um [expr {[[[dict get $accumulators 0 n] getBBox] xMin] - [$core xMin]}]] \
+      [um [expr {[$core xMax] - [[[dict get $accumulators 3 n] getBBox] xMax]}]]] {
+    check [expr {$gap >= $::env(FIELD_EDGE_CHANNEL)}] \
+      [format "an outer channel is %.1f um, under %s" $gap $::env(FIELD_EDGE_CHANNEL)]
   }
 }
 
 # LOGIC REGION
-# The map SRAM is centred under the vertical channel between columns 1 and 2, and the score SRAM
-# stands west of it with room for the selector between them. Both lie below the south channel.
+# The map SRAM is centred under its inner vertical channel, and the score SRAM stands west of it
+# with room for the selector between them. Both lie below the south channel.
 set map_sram [$block findInst u_frontend.u_map_sram.u_macro]
 set score_sram [$block findInst u_correlator.u_score_sram.u_macro]
 if {$map_sram eq "NULL" || $score_sram eq "NULL" || [dict size $accumulators] != 4} {
@@ -81,10 +93,12 @@ if {$map_sram eq "NULL" || $score_sram eq "NULL" || [dict size $accumulators] !=
 } else {
   set map_box [$map_sram getBBox]
   set score_box [$score_sram getBBox]
-  set channel_middle [um [expr {([[[dict get $accumulators 1 s] getBBox] xMax] + [[[dict get $accumulators 2 s] getBBox] xMin]) / 2}]]
+  set east_bank $::env(MAP_CHANNEL)
+  set channel_middle [um [expr {([[[dict get $accumulators [expr {$east_bank - 1}] s] getBBox] xMax] \
+    + [[[dict get $accumulators $east_bank s] getBBox] xMin]) / 2}]]
   set map_middle [um [expr {([$map_box xMin] + [$map_box xMax]) / 2}]]
   check [expr {abs($map_middle - $channel_middle) <= 10}] \
-    [format "map SRAM is centred at x = %.1f um, not under the middle channel at %.1f um" $map_middle $channel_middle]
+    [format "map SRAM is centred at x = %.1f um, not under channel %d at %.1f um" $map_middle $east_bank $channel_middle]
   set gap [um [expr {[$map_box xMin] - [$score_box xMax]}]]
   check [expr {$gap >= 100}] [format "score SRAM ends %.1f um west of the map SRAM, not 100 um or more" $gap]
   set south_row [um [[[dict get $accumulators 0 s] getBBox] yMin]]
@@ -172,18 +186,26 @@ for {set bank 0} {$bank < 4} {incr bank} {
 }
 
 # TEMPLATE STORE
-# The template store's flops stand north of the map SRAM. Round the SRAM's south-west corner its
-# gated words took clock branches of up to 987 um and held core_clk's latest sink (release 1.2).
+# The template store's flops stand together on the side of the map SRAM that the outline plans:
+# north of it, or west of it in the selector's gap. Round the SRAM's south-west corner its gated
+# words took clock branches of up to 987 um and held core_clk's latest sink (release 1.2).
 set map_box [[$block findInst u_frontend.u_map_sram.u_macro] getBBox]
+set score_box [[$block findInst u_correlator.u_score_sram.u_macro] getBBox]
+set store_side $::env(STORE_SIDE)
 set store_flops 0
-set north 0
+set placed 0
 foreach inst [$block getInsts] {
   if {![string match u_template_store.* [$inst getName]] || [$inst findITerm Q] eq "NULL"} continue
   incr store_flops
-  incr north [expr {[lindex [$inst getLocation] 1] >= [$map_box yMax]}]
+  lassign [$inst getLocation] x y
+  if {$store_side eq "north"} {
+    incr placed [expr {$y >= [$map_box yMax]}]
+  } elseif {$store_side eq "west"} {
+    incr placed [expr {$x >= [$score_box xMax] && $x < [$map_box xMin]}]
+  }
 }
-check [expr {$store_flops > 0 && $north >= 0.95 * $store_flops}] \
-  "$north of $store_flops template-store flops lie north of the map SRAM, not 95%"
+check [expr {$store_flops > 0 && $placed >= 0.95 * $store_flops}] \
+  "$placed of $store_flops template-store flops lie $store_side of the map SRAM, not 95%"
 
 # KEEP-OUTS
 # No cell within the halo of a macro, and the read-data channels keep their soft blockages.

@@ -1,10 +1,11 @@
 # TREE TARGETS
+# Each outline sets its core_clk targets (insertion and skew in ns, tree cells exclusive), the
+# prefix of their keys in signoff/pending, and a tree to print beside its own.
 set tree_clock core_clk
 set tree_mode func
 set tree_corner ss_100C_1v60
-set max_insertion 3.5          ;# ns
-set max_skew 0.5               ;# ns
-set cell_limit 1297            ;# tree cells, exclusive
+lassign $::env(TREE_TARGETS) max_insertion max_skew cell_limit
+set key_prefix $::env(TREE_TARGET_KEYS)
 set register_corner tt_025C_1v80
 set max_register_slew 0.150    ;# ns, every clock in both modes
 
@@ -25,7 +26,7 @@ set open_targets [dict create]
 if {[file exists signoff/pending]} {
   set channel [open signoff/pending]
   foreach line [split [read $channel] "\n"] {
-    if {[regexp {^(clock_[a-z_]+)\s+(.*)$} $line -> key reason]} {
+    if {[regexp {^([a-z_]*clock_[a-z_]+)\s+(.*)$} $line -> key reason]} {
       dict set open_targets $key $reason
     }
   }
@@ -50,11 +51,14 @@ set scene [list $tree_mode $tree_corner]
 if {[dict exists $scenes $scene clocks $tree_clock]} {
   set tree [dict get $scenes $scene clocks $tree_clock]
   judge [expr {[dict get $tree high] <= $max_insertion}] [format "%s insertion %.3f ns in %s at %s, target %.3f ns at most" \
-    $tree_clock [dict get $tree high] $tree_mode $tree_corner $max_insertion] clock_insertion
+    $tree_clock [dict get $tree high] $tree_mode $tree_corner $max_insertion] ${key_prefix}clock_insertion
   judge [expr {[dict get $tree skew] <= $max_skew}] [format "%s skew %.3f ns in %s at %s, target %.3f ns at most" \
-    $tree_clock [dict get $tree skew] $tree_mode $tree_corner $max_skew] clock_skew
+    $tree_clock [dict get $tree skew] $tree_mode $tree_corner $max_skew] ${key_prefix}clock_skew
   judge [expr {[dict get $tree cells] < $cell_limit}] [format "%s tree cells %d, target fewer than %d" \
-    $tree_clock [dict get $tree cells] $cell_limit] clock_cells
+    $tree_clock [dict get $tree cells] $cell_limit] ${key_prefix}clock_cells
+  if {$::env(TREE_BESIDE) ne ""} {
+    puts "CLOCKS BESIDE: $::env(TREE_BESIDE)"
+  }
 } else {
   foreach figure {insertion skew "tree cells"} {
     judge 0 "$tree_clock $figure not measured in $tree_mode at $tree_corner"

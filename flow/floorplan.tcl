@@ -24,12 +24,10 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# The outline was fixed at RTL freeze, when 45% utilization of cells, taps and macros gave this
-# 1.6:1 die, and later netlists keep it. The core is the die less the ring margin, about 30 um on
-# each side. Its corner lies on the site grid (0.46 um) and the met1 tracks (0.34 um), so that
+# The die comes from the outline's figures. The core is the die less the ring margin, about 30 um
+# on each side. Its corner lies on the site grid (0.46 um) and the met1 tracks (0.34 um), so that
 # cells sit on their tracks, and it holds whole rows (2.72 um).
-set die_width 3430.48
-set die_height 2144.05
+lassign $::env(DIE_AREA) die_width die_height
 set site_width 0.46
 set row_height 2.72
 set margin_x [expr {66 * $site_width}]
@@ -82,9 +80,10 @@ set macro_height [expr {double([$accumulator_master getHeight]) / $units}]
 set north_channel 40
 set central_channel 250
 set south_channel 60
-set vertical_channel 80
-set field_width [expr {4 * $macro_width + 3 * $vertical_channel}]
-if {$field_width + 2 * $vertical_channel > $core_right - $core_left} {
+set channels $::env(FIELD_CHANNELS)
+set edge_channel $::env(FIELD_EDGE_CHANNEL)
+set field_width [expr {4 * $macro_width + [tcl::mathop::+ {*}$channels]}]
+if {[llength $channels] != 3 || $field_width + 2 * $edge_channel > $core_right - $core_left} {
   error "floorplan: the core is too narrow for the field of accumulators"
 }
 set field_left [snap [expr {($core_left + $core_right - $field_width) / 2}] $site_width $core_left]
@@ -92,20 +91,25 @@ set north_y [snap [expr {$core_top - $north_channel - $macro_height}] $row_heigh
 set south_y [snap [expr {$north_y - $central_channel - $macro_height}] $row_height $core_bottom]
 set central_bottom [expr {$south_y + $macro_height}]
 set logic_top [expr {$south_y - $south_channel}]
+set column_lefts [list $field_left]
+foreach channel $channels {
+  lappend column_lefts [expr {[lindex $column_lefts end] + $macro_width + $channel}]
+}
 for {set bank 0} {$bank < 4} {incr bank} {
-  set x [snap [expr {$field_left + $bank * ($macro_width + $vertical_channel)}] $site_width $core_left]
+  set x [snap [lindex $column_lefts $bank] $site_width $core_left]
   place_macro -macro_name [dict get $accumulators $bank n] -location [list $x $north_y] -orientation R0 -exact
   place_macro -macro_name [dict get $accumulators $bank s] -location [list $x $south_y] -orientation MX -exact
 }
 
 # The logic region follows the data flow from the pixel pins on the west: front end, tile and
 # template stores with the lanes, the score SRAM with the selector, and the map SRAM centred under
-# the middle vertical channel (between columns 1 and 2). The map SRAM's read port faces north, so
-# the extractor sits at the mouth of that channel and its photons go straight up to the photon
-# stage. The selector and the register block fill the gap between the two SRAMs.
-set middle_channel [expr {$field_left + 2 * $macro_width + 1.5 * $vertical_channel}]
+# one of the inner vertical channels. The map SRAM's read port faces north, so the extractor sits
+# at the mouth of that channel and its photons go straight up to the photon stage. The selector
+# and the register block fill the gap between the two SRAMs.
+set map_channel $::env(MAP_CHANNEL)
+set middle_channel [expr {[lindex $column_lefts $map_channel] - 0.5 * [lindex $channels $map_channel-1]}]
 set logic_middle [expr {($core_bottom + $logic_top) / 2}]
-set selector_gap 150
+set selector_gap $::env(SELECTOR_GAP)
 set map_sram ""
 set score_sram ""
 foreach name [dict keys $others] {
@@ -182,15 +186,8 @@ set field_right [expr {$field_left + $field_width}]
 soft_blockage $core_left [expr {$north_y + $macro_height}] $core_right $core_top
 soft_blockage $core_left $logic_top $core_right $south_y
 for {set channel 0} {$channel <= 4} {incr channel} {
-  set right [expr {$field_left + $channel * ($macro_width + $vertical_channel)}]
-  set left [expr {$right - $vertical_channel}]
-  if {$channel == 0} {
-    set left $core_left
-  }
-  if {$channel == 4} {
-    set left $field_right
-    set right $core_right
-  }
+  set left [expr {$channel == 0 ? $core_left : [lindex $column_lefts $channel-1] + $macro_width}]
+  set right [expr {$channel == 4 ? $core_right : [lindex $column_lefts $channel]}]
   soft_blockage $left $south_y $right $central_bottom
   soft_blockage $left $north_y $right [expr {$north_y + $macro_height}]
 }
@@ -206,7 +203,9 @@ set pass_in_pins [get_ports {fs_in[*] fs_clk fs_rst_n}]
 set pass_out_pins [get_ports {fs_out[*]}]
 set south_pins {}
 foreach port [get_ports *] {
-  if {![string match pix_* [get_name $port]] && ![string match fs_* [get_name $port]]} {
+  set name [get_name $port]
+  if {![string match pix_* $name] && ![string match fs_* $name]
+      && !($name eq "core_clk" && $::env(CORE_CLK_PIN) ne "")} {
     lappend south_pins $port
   }
 }
@@ -217,14 +216,17 @@ set_io_pin_constraint -pin_names $pass_in_pins \
 set_io_pin_constraint -pin_names $pass_out_pins \
   -region [format "right:%.2f-%.2f" [expr {$central_bottom + 20}] [expr {$north_y - 20}]]
 set_io_pin_constraint -pin_names $south_pins -region bottom:*
+# An outline may set the core_clk pin's span on the south edge, from the distances of its sinks.
+if {$::env(CORE_CLK_PIN) ne ""} {
+  set_io_pin_constraint -pin_names [get_ports core_clk] -region [format "bottom:%.2f-%.2f" {*}$::env(CORE_CLK_PIN)]
+}
 place_pins -hor_layers met3 -ver_layers met2 -corner_avoidance 40 -min_distance 2 -min_distance_in_tracks
 
 # FRONT END REGION
 # The front end's registers are held within 250 um of the west edge, level with the pixel pins,
 # and its logic follows them. Left free, the placer drew the front end 1.5 mm east toward the
 # map SRAM.
-set frontend_width 250
-set frontend_height 500
+lassign $::env(FRONTEND_REGION) frontend_width frontend_height
 set region [odb::dbRegion_create $block u_frontend]
 odb::dbBox_create $region [expr {round($core_left * $units)}] \
   [expr {round(($logic_middle - $frontend_height / 2) * $units)}] \

@@ -4,8 +4,8 @@
 # starts a rebuild of a revision; make final and make gds (or the revision's own rules) build them.
 VIEWS = $(BUILD)/views
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-# One functional SDC for each speed grade, written at its core_clk period, and one for shift.
-VIEW_SETS := func_75mhz func_85mhz shift
+# The outline names its SDCs (VIEW_SETS): a functional one for each speed grade that it is signed
+# off at, written at its core_clk period, and one for shift.
 view_mode = $(firstword $(subst _, ,$(1)))
 view_period = $(if $(filter func_75mhz,$(1)),13.333,11.765)
 VIEW_DB = $(FINAL_DB:.odb=.def)
