@@ -337,3 +337,4 @@ include tests/gds_compare.mk
 include flow/pictures.mk
 include flow/trace.mk
 include flow/budget.mk
+include flow/mtbf.mk
