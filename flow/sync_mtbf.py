@@ -50,8 +50,9 @@ def log10_sum(terms):
     return top + math.log10(sum(10.0 ** (term - top) for term in terms))
 
 
+# Long figures as the power of ten that they reach at least.
 def years(log_value):
-    return f"1e{log_value:.0f}" if abs(log_value) >= 4 else f"{10.0 ** log_value:.3g}"
+    return f"1e{math.floor(log_value)}" if abs(log_value) >= 4 else f"{10.0 ** log_value:.3g}"
 
 
 # MTBF
