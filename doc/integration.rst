@@ -232,6 +232,230 @@ models are the same at both grades. The source's functional SDC takes the
 period from the variable CORE_CLK_PERIOD and stops without it; the hand-off
 SDCs have it written out. fs_clk stays at 100 MHz and reg_clk at 25 MHz.
 
+Synchronizer MTBF
+-----------------
+
+The block has five two-flop synchronizers, each in its receiving domain: the
+request level into core_clk (u_regfile.u_req_sync), the acknowledge level into
+reg_clk (u_regport.u_ack_sync) and the release of each reset
+(u_core_reset_sync, u_fs_reset_sync, u_reg_reset_sync). In all three layouts
+every first stage is a sky130_fd_sc_hd__sdfrtp_1. A reset synchronizer's first
+stage has its D tied high, so the event that it samples is the rise of
+RESET_B. The assertion is asynchronous and is never sampled.
+
+We take ``MTBF = exp(t_r / tau) / (T0 f_clk f_data)``. For a handshake level the
+failure rates of its rising and falling edges are added, each edge taking half
+of the toggles.
+
+* t_r is the setup slack from the first stage to the second stage in the
+  receiving clock's period. It is read by OpenSTA from the final DEF with the
+  extraction of the sign-off run at ss_100C_1v60, the ss Liberty and the
+  functional SDC at the grade's period, with propagated clocks, the 5% derates
+  and the setup uncertainty, as sign-off times that mode. The clock-to-Q of a
+  settled first stage is part of the path. fs_clk (10 ns) and reg_clk (40 ns)
+  are the same at both grades, so only the core_clk figures move.
+* tau and T0 come from ngspice 45 on the PDK's transistor netlist of the cell
+  and its ss models at 1.60 V and 100 C. The clock and the moving input (D, or
+  RESET_B) have the slews that the timer gives at the first stage's pins (clock
+  114 to 140 ps, input 38 to 254 ps, 20% to 80%), and Q drives the extracted
+  load of its net (4.3 to 6.1 fF), each the largest of the three layouts. The input
+  edge is moved against the clock by bisection to within 1e-18 s of the offset
+  at which the flop stops taking the new value. On both sides of that offset we
+  take the time at which Q last enters the band within 10% of the supply of its
+  final rail, and fit settling time = a - tau ln(offset) over offsets of 1e-16
+  to 1e-14 s. A side counts when its settling keeps growing toward the offset.
+  T0 is the sum of exp((a - t_cq) / tau) over the sides that count, with t_cq
+  the 50% clock-to-Q of a flop whose input came 1 ns early, so that
+  T0 exp(-t_r / tau) is the range of offsets whose Q has not settled t_r after a
+  normal Q.
+* f_clk is the receiving clock. f_data is counted in the testbench's workload
+  run on the RTL at the grade's period. It makes 1,838 register accesses in
+  928.24 us at 75 MHz and 1,784 in 819.40 us at 85 MHz, one every 505 and 459 ns.
+  Each access raises and lowers the request level once and the acknowledge
+  level once, so each level toggles 3.96 and 4.35 million times a second. Each
+  reset pin is released once in the run, which we count as 1,077 and 1,220
+  releases a second, far more often than a camera resets.
+
+.. list-table:: First-stage flop at ss, 1.60 V, 100 C (make mtbf)
+   :header-rows: 1
+   :widths: 30 13 12 12 15 18
+
+   * - Synchronizer, event
+     - tau
+     - T0
+     - t_cq at 50%
+     - Offset
+     - Side that counts
+   * - u_req_sync, request rises
+     - 137.9 ps
+     - 19.4 ps
+     - 409.6 ps
+     - -99.05 ps
+     - captured
+   * - u_req_sync, request falls
+     - 137.2 ps
+     - 34.3 ps
+     - 425.2 ps
+     - -266.12 ps
+     - captured
+   * - u_ack_sync, acknowledge rises
+     - 137.7 ps
+     - 20.9 ps
+     - 415.2 ps
+     - -182.66 ps
+     - captured
+   * - u_ack_sync, acknowledge falls
+     - 136.6 ps
+     - 36.9 ps
+     - 429.0 ps
+     - -307.91 ps
+     - captured
+   * - u_core_reset_sync, release
+     - 148.6 ps
+     - 41.0 ps
+     - 435.9 ps
+     - +328.75 ps
+     - missed
+   * - u_fs_reset_sync, release
+     - 147.1 ps
+     - 47.5 ps
+     - 422.7 ps
+     - +326.74 ps
+     - missed
+   * - u_reg_reset_sync, release
+     - 142.6 ps
+     - 56.9 ps
+     - 427.1 ps
+     - +292.95 ps
+     - missed
+
+The offset is that of the input's 50% point against the clock's. On a data
+edge only the captured side counts, since Q stays within 10% of its old rail
+while the flop resolves back to it. On a reset release Q rises past the band
+while the flop is still undecided, so the missed side counts, and on the
+captured side Q is already high and its settling stops growing. The two halves
+of each fit agree on tau within 0.5% on the data edges and within 6% on the
+releases, where tau shortens toward the offset while RESET_B is still rising,
+so the fitted tau errs long.
+
+.. list-table:: Synchronizer MTBF on the release 1.4 layouts (make mtbf)
+   :header-rows: 1
+   :widths: 20 8 10 11 23 12 16
+
+   * - Synchronizer
+     - Grade
+     - f_clk
+     - f_data
+     - t_r (base, saturating, metal revision 1)
+     - MTBF
+     - MTBF, tau stretched
+   * - u_req_sync
+     - 75 MHz
+     - 75 MHz
+     - 3.96 M/s
+     - 11.551, 11.550, 11.550 ns
+     - 10\ :sup:`25` years
+     - 10\ :sup:`9` years
+   * - u_ack_sync
+     - 75 MHz
+     - 25 MHz
+     - 3.96 M/s
+     - 37.408 ns in each
+     - 10\ :sup:`107` years
+     - 10\ :sup:`56` years
+   * - u_core_reset_sync
+     - 75 MHz
+     - 75 MHz
+     - 1,077 /s
+     - 11.519 ns in each
+     - 10\ :sup:`25` years
+     - 10\ :sup:`11` years
+   * - u_fs_reset_sync
+     - 75 MHz
+     - 100 MHz
+     - 1,077 /s
+     - 8.303 ns in each
+     - 10\ :sup:`16` years
+     - 10\ :sup:`5` years
+   * - u_reg_reset_sync
+     - 75 MHz
+     - 25 MHz
+     - 1,077 /s
+     - 37.394 ns in each
+     - 10\ :sup:`106` years
+     - 10\ :sup:`57` years
+   * - u_req_sync
+     - 85 MHz
+     - 85 MHz
+     - 4.35 M/s
+     - 9.983, 9.982, 9.982 ns
+     - 10\ :sup:`20` years
+     - 10\ :sup:`6` years
+   * - u_ack_sync
+     - 85 MHz
+     - 25 MHz
+     - 4.35 M/s
+     - 37.408 ns in each
+     - 10\ :sup:`107` years
+     - 10\ :sup:`55` years
+   * - u_core_reset_sync
+     - 85 MHz
+     - 85 MHz
+     - 1,220 /s
+     - 9.951 ns in each
+     - 10\ :sup:`20` years
+     - 10\ :sup:`8` years
+   * - u_fs_reset_sync
+     - 85 MHz
+     - 100 MHz
+     - 1,220 /s
+     - 8.303 ns in each
+     - 10\ :sup:`16` years
+     - 10\ :sup:`5` years
+   * - u_reg_reset_sync
+     - 85 MHz
+     - 25 MHz
+     - 1,220 /s
+     - 37.394 ns in each
+     - 10\ :sup:`106` years
+     - 10\ :sup:`57` years
+
+An MTBF is given as the power of ten that it reaches at least, and it reaches
+the same power in all three layouts, whose t_r differ by 0.4 ps at most. The
+shortest is the fs_clk reset synchronizer's, at 10\ :sup:`16` years at both
+grades.
+
+The figures were made by ``make mtbf`` (about four minutes, four runs at a
+time) on the layouts of trials e65, s67 and m67 and the extractions of their
+release sign-off runs at 75 and 85 MHz (run record r16), with the layout
+variables MTBF_BASE, MTBF_SAT and MTBF_M1 and the run variables MTBF_BASE_75
+to MTBF_M1_85 pointed at those folders. By default the target reads the build
+folders and sign-off runs that ``make signoff`` leaves. Its report is
+``build/mtbf/report.txt``, beside the timer's path reports and the decks, logs
+and points of each fit. It fails when a layout, an extraction, the models or a
+workload run is missing, when ngspice reports an error or an output cannot be
+read, and when a fit is not one exponential. ``make mtbf-case`` shows it
+failing without the model library, on a model library that ngspice cannot read
+and without a sign-off run's extraction.
+
+These were not covered:
+
+* The PDK's netlist of the cell has no layout parasitics. Its settled
+  clock-to-Q (410 to 436 ps) is shorter than the timer's (728 to 755 ps with the
+  5% derate), so tau is probably short by a similar factor. The last column
+  stretches tau by that ratio, 1.73 to 1.78 by synchronizer, as an allowance,
+  and the shortest MTBF is then 10\ :sup:`5` years.
+* Only ss at 1.60 V and 100 C was simulated, with no mismatch and no supply
+  noise, and both sides of the metastable offset were taken as the nominal
+  netlist gives them.
+* The release rate of each reset is that of the bench, one release in each
+  run. The register rate is the workload's, and a host that keeps the port
+  busier lowers the handshake figures in proportion.
+* The bundled data of the handshake (bus_we, bus_addr, bus_wdata and the read
+  data) is not synchronized and has no MTBF of its own; its timing is bounded by
+  the SDC (Twine-LIS specification, Timing targets and crossings).
+* Shift mode bypasses the reset synchronizers and was not considered.
+
 Pass-through bus
 ----------------
 
