@@ -23,7 +23,11 @@ while closing release 1.3 (run record r15). Release 1.4 adds an 85 MHz speed
 grade of the same three layouts. R11-1 to R11-4 are the findings of the review
 of its plan, R12-1 to R12-11 those of a reviewer who was given only the
 requirements and the specification's section Speed grades, and R13-1 to R13-8
-record the faults found while closing it (run record r16).
+record the faults found while closing it (run record r16). Release 1.5 adds a
+compact derivative of the block. R14-1 to R14-6 are the findings of the review
+of its plan, R15-1 to R15-11 those of a reviewer who was given only the
+requirements and the specification's section Compact derivative, and R16-1
+onwards record the faults found while closing it (run record r17).
 
 The runs named below are runs of the top-level testbench: the workload run,
 the hazard run, the resets run, and edge-case runs. The accumulator pipeline
@@ -1053,8 +1057,10 @@ cycles) and one against a read and a write of the same word on one edge.
      - A trial synthesis failed the detailed placement's padding check where a
        spare group landed beside a padded cell (trials e41 and e58).
      - minor
-     - Not traced; the release flow does not meet it.
-     - None.
+     - Not traced on those trials. The same failure on compact trial c1 came
+       from spares placed against padded tie cells, and spare placement now
+       counts the padding (R16-1).
+     - Trial c2; release 1.4's base unchanged.
    * - R13-7
      - The saturating ECO stopped on a base whose register read path cone had
        no counterpart for one of its pins (trial s44), and on one with 1,100
@@ -1069,3 +1075,157 @@ cycles) and one against a read and a write of the same word on one edge.
      - minor
      - Trial folders are reported with make's -o on their databases.
      - None.
+   * - R14-1
+     - A first plan at 1.8:1 and 80% kept the map SRAM under the middle
+       channel in a 566 um logic region, which left 0.48 mm2 of rows west of
+       it against 1.02 mm2 in release 1.4; the stores' and lanes' registers
+       alone would have filled 38% of their rows against 14%.
+     - serious
+     - The rows are budgeted unit by unit and strip by strip from release
+       1.4's placed area and density, the map SRAM moves to channel 3 and the
+       die is 85% (specification, Compact derivative, Row budget): 1.227 mm2
+       of rows west of the map SRAM against 1.012 mm2.
+     - make unit-budget at global placement, run record r17: stores and lanes
+       562,527 um2 of room at 41.3% in trial c2 against 576,723 um2 at 40.0%
+       (c1: 608,850 um2 at 37.7%), peak bins 56% against 54 to 57%; c2 misses
+       the bound by 2.5% of room and 1.3 points.
+   * - R14-2
+     - Every region tried for the stores on record failed in global or
+       detailed routing or in the ECO (run records r07 and r16), two of them
+       after a clean global route.
+     - serious
+     - No store region. One trial of the planned floorplan went through
+       detailed routing, the saturating ECO and the metal change before the
+       outline was fixed.
+     - Trial c2, cs2 and cm2 (run record r17): no routing fault after the
+       last pass, 342 ECO cells, METAL CHANGE PASS.
+   * - R14-3
+     - At 1.6:1 and 80% the core is 3,008 um wide, short of the 3,132 um field,
+       and the floorplan check held 42 to 48% utilization.
+     - serious
+     - 85% of the released die, the outer channels narrowed to 64.4 and
+       65.3 um from their measured routes, and the check's aspect and
+       utilization bounds read from the outline's variables (51 to 57%).
+     - make check-floorplan on the derivative in CI (ci-compact) and in the
+       release; die-area goal of the derivative's release runs.
+   * - R14-4
+     - Nine sign-off runs and six layouts in series take about 4.2 h, and a
+       release run that once shared the machine lost a gate-level simulation
+       to the time limit.
+     - minor
+     - In series unless one derivative run's time and peak memory show room
+       for two streams; the whole within five hours.
+     - Release run's wall time and the gate-level simulation times in its
+       excerpts.
+   * - R14-5
+     - The saturating ECO took 391 of 400 cells in release 1.4 and has ranged
+       from 342 to 402 on bases of this RTL; the derivative is denser.
+     - minor
+     - The count is measured on the derivative's first routed trial.
+     - Trial cs2: 342 cells (335 added, 7 moved); goals check of
+       twine_lis_compact-sat.
+   * - R14-6
+     - The latest core_clk sinks are template-store flops behind a trunk of
+       about 4.6 ns, not the north row's read clock pins.
+     - minor
+     - The core_clk pin's place and the derivative's tree targets come from
+       the distances to the field and the store (specification, Compact
+       derivative, Clock tree).
+     - make clocks on trials c2 and c3 and on the release layouts.
+   * - R15-1
+     - The section said that every figure of the requirements holds while the
+       starting utilization rises from 45% to 54%.
+     - serious
+     - The section names the starting utilization as the one figure that the
+       derivative departs from. The 75 mW power goal is the specification's.
+     - None needed beyond the floorplan check's bounds.
+   * - R15-2
+     - The map SRAM moves 763 um east of the field's middle, which lengthens
+       the readout's stall fan-out to bank 0, the photons' path to the banks
+       and the front end's path to the map SRAM, and the RTL adds no stage.
+     - serious
+     - None in the plan; sign-off's slack on the derivative decides.
+     - Sign-off's slack check on trial c2 (+1.574 ns at 75 MHz in every
+       group, run record r17).
+   * - R15-3
+     - The channel widths counted only the vertical wires at the middle of
+       each row, and channel 3 now carries the photons.
+     - serious
+     - The inner channels keep 80 um; the outer channels carry 16 nets.
+     - make channel-routes on trial c2: channel 3 carries 55 nets on the south
+       row against 35, with wires taking 32.2 of 80 um; no gcell edge without
+       a free track in global routing and no routing fault (run record r17).
+   * - R15-4
+     - The release column of the channel table measured the outer channels
+       from the die's edge (228.6 and 229.8 um), not the core's.
+     - minor
+     - make channel-routes measures from the rows' ends: 198.3 and 199.2 um.
+     - make channel-routes on trial e65.
+   * - R15-5
+     - The insertion target rests on 0.6 ns per mm of trunk, while the
+       template store's 4.6 ns trunk over 1.3 mm shows that balancing, not
+       wire, sets the latest arrival.
+     - serious
+     - The targets stand as derived before the tree was built.
+     - make clocks on trial c2: 5.829 ns and 1.201 ns, against 5.8 and 1.2 ns
+       (5.82 ns as the distances gave); latest sinks the tile store's gated
+       rows. Trial c3, with the pin at the sinks' mean, read 6.038 ns.
+   * - R15-6
+     - Release 1.0's tree targets were called the requirements', which set
+       none.
+     - serious
+     - The section says that they are the specification's release 1.0 targets,
+       open in signoff/pending for the released outline, and that the
+       derivative's targets are its own.
+     - make clocks against each outline's targets.
+   * - R15-7
+     - Release 1.4's core_clk pin (1,590 um) stood under the map SRAM, not the
+       selector's gap, and the new pin window lies partly under the score
+       SRAM's east end.
+     - minor
+     - Corrected in the section. The window stays under the middle of the
+       field.
+     - make clocks on trial c2.
+   * - R15-8
+     - The density column did not equal each unit's cell area over its room,
+       and the photon stage and readout stood in no strip.
+     - minor
+     - The section defines density as every unit's cell area in the unit's
+       bins and places both units.
+     - make unit-budget on trials e65, c1 and c2.
+   * - R15-9
+     - The saturating ECO's room and the metal change's reach were asserted,
+       not shown.
+     - minor
+     - Measured on the first trial.
+     - make check-floorplan on trial c2 (23,169 to 34,036 free sites within
+       50 um of each sum register); trials cs2 (342 cells) and cm2 (METAL
+       CHANGE PASS).
+   * - R15-10
+     - Power and IR drop on the smaller grid were not estimated.
+     - minor
+     - Measured on the first trial.
+     - Sign-off's power and IR checks on trial c2: 71.08 mW, 0.23% (4.22 mV).
+   * - R15-11
+     - The derivative's scan-shift and four-state simulations, hold at ff and
+       CI coverage were not listed.
+     - minor
+     - make checks runs the scan shift and the four-state simulation on the
+       derivative's layouts too; sign-off times hold at ff; CI runs the
+       derivative's floorplan check and early run.
+     - make signoff (derivative-signoff) and make ci (ci-compact).
+   * - R16-1
+     - The derivative's first detailed placement stopped on the placer's
+       padding check: three spares stood against the metal revision's tie
+       cells (trial c1).
+     - minor
+     - Spare placement counts each placed cell's padding as taken room.
+     - Trial c2 and release 1.4's base, equal line for line to trial e65.
+   * - R16-2
+     - The metal change on the derivative stopped when a register-file spare's
+       output had no access point after three rounds of releasing its
+       neighbours (trial cm2).
+     - minor
+     - The stage writes such a spare down to be passed over, and the make
+       rule's next try takes another.
+     - Trial cm2's second try: METAL CHANGE PASS with 56 spares.

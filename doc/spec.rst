@@ -2197,7 +2197,9 @@ The compact derivative (twine_lis_compact) is the same block for chips with less
 room: the RTL, its synthesis and netlist, the clocks, modes, constraints,
 corners, pin edges, routing layers, grid, macros, spare plan and decap goal are
 those of the released design, and so are its saturating revision and metal
-revision 1. Only the outline and what follows from it change. The released
+revision 1. Only the outline and what follows from it change, and the one
+figure of the requirements that the derivative departs from is the starting
+utilization of 45%, which the smaller outline raises to about 54%. The released
 design stays as it is. Both outlines are laid out by one flow, and each takes
 its die, field, logic region, clock pin and tree targets from its own set of
 outline variables, which the floorplan check reads too. The derivative is
@@ -2267,7 +2269,7 @@ pitch (0.46 um on met2, 0.92 um on met4), whichever layer needs more.
      - Width the wires take, busier row
      - Width in the derivative
    * - 0 (west edge)
-     - 228.6 um
+     - 198.3 um
      - 15 / 17
      - 8 / 12
      - 13.8 um
@@ -2291,7 +2293,7 @@ pitch (0.46 um on met2, 0.92 um on met4), whichever layer needs more.
      - 26.7 um
      - 80.0 um
    * - 4 (east edge)
-     - 229.8 um
+     - 199.2 um
      - 17 / 17
      - 9 / 9
      - 14.7 um
@@ -2310,8 +2312,9 @@ Row budget
 We budget the rows of the logic region along the data flow, from release 1.4's
 placed cell area and density by unit (make unit-budget on trial e65 at detailed
 placement). A unit's room is the row area of the 50 um bins in which it holds
-more cell area than any other unit, and its density is the cell area in those
-bins over that room.
+more cell area than any other unit, and its density is the cell area of every
+unit in those bins over that room, so that it is the density that the unit's
+cells stand in.
 
 .. list-table:: Release 1.4's units in the logic region
    :header-rows: 1
@@ -2348,7 +2351,8 @@ bins over that room.
      - 27.1%
      - between the score and map SRAMs
    * - histogram, frame control, extractor, photon stage, register file and
-       port, readout, stack FIFO
+       port, readout, stack FIFO (in release 1.4 all but the readout north of and
+       beside the map SRAM, the readout along the south edge)
      - 88,092 um2
      - 280,933 um2
      - 31.4%
@@ -2382,11 +2386,11 @@ of channel 3, and the score SRAM moves east with it.
    * - above and below the map SRAM
      - 0.240 mm2
      - 0.159 mm2
-     - extractor, histogram, frame control
+     - extractor, photon stage feed, histogram, frame control
    * - east of the map SRAM
      - 1.297 mm2
      - 0.400 mm2
-     - stack FIFO edge, spares, decap
+     - stack FIFO edge, readout's south end, spares, decap
    * - west of the map SRAM in all
      - 1.012 mm2
      - 1.227 mm2
@@ -2429,9 +2433,9 @@ height, and all else on the south edge. The pass-through stages stand at a third
 and two thirds of the core's width, as before.
 
 The core_clk pin is placed on the south edge between x = 1,560 and 1,600 um,
-under the middle of the field (1,581 um), which puts the field's two far
-corners at the same distance from it. In release 1.4 the placer put it at
-1,590 um, under the selector's gap.
+under the middle of the field (1,581 um) and the score SRAM's east end, which
+puts the field's two far corners at the same distance from it. In release 1.4
+the placer put it at 1,590 um, under the map SRAM.
 
 Clock tree
 ~~~~~~~~~~
@@ -2466,8 +2470,10 @@ clkbuf_16 stage takes 0.45 to 0.55 ns per 800 um at ss).
      - at most 1,471 (the same sinks on a shorter trunk)
 
 make clocks reports the derivative's tree against these targets and prints
-release 1.4's figures beside them. The requirements' own tree targets (3.5 ns,
-0.5 ns, fewer than 1,297 cells) stay open for both outlines.
+release 1.4's figures beside them. The derivative's targets are its own, set
+from release 1.4's tree. Release 1.0's tree targets (3.5 ns, 0.5 ns, fewer than
+1,297 cells), which the requirements do not set, stay open for the released
+outline in signoff/pending.
 
 Spares and decap
 ~~~~~~~~~~~~~~~~
