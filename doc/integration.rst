@@ -4,11 +4,19 @@ Twine-LIS integration notes
 Twine-LIS is a flat hard block of 3430.48 x 2144.05 um on sky130_fd_sc_hd with
 ten SRAM macros. From release 1.4 every layout is signed off at two speed
 grades of core_clk: 75 MHz (13.333 ns), the requirements', and 85 MHz
-(11.765 ns). A part runs at either; see Speed grades below. It is delivered in two revisions from one layout: the base
-revision, whose accumulators wrap, and the saturating revision, made from the
-base's routed database by one functional ECO. The two have the same outline,
+(11.765 ns). A part runs at either; see Speed grades below. It is delivered in
+three layouts: the base revision, whose accumulators wrap, the saturating
+revision, made from the base's routed database by one functional ECO, and
+metal revision 1 of the saturating revision. The three have the same outline,
 pins, pin order, macros, pass-through stages and clock tree, so the chip can
-take either without a change at the top.
+take any of them without a change at the top.
+
+From release 1.5 the block also comes as a compact derivative,
+twine_lis_compact, of 3162.72 x 1976.70 um (85% of the area) for chips with
+less room. It has the same netlist, function, pins by edge, macros and
+revisions, with its own three layouts, and it is signed off at 75 MHz only.
+Its pins lie at other places along the same edges (Pins below), so a chip
+takes one outline or the other.
 
 These notes cover what the chip needs to place, connect, time, power and test
 the block. The port behaviour is given in Twine-LIS interface and the design in
@@ -17,10 +25,13 @@ Twine-LIS specification.
 Views
 -----
 
-``make handoff`` writes the hand-off views of both revisions from their final
-databases, under ``build/twine_lis/views/`` and ``build/twine_lis_sat/views/``,
-and reads each view back in a tool other than the one that wrote it (run record
-r10). They are built, not committed.
+``make handoff`` writes the hand-off views of every layout from its final
+database, under ``build/LAYOUT/views/`` (twine_lis, twine_lis_sat and
+twine_lis_sat_m1, and twine_lis_compact, twine_lis_compact_sat and
+twine_lis_compact_sat_m1 for the derivative), and reads each view back in a
+tool other than the one that wrote it (run record r10). They are built, not
+committed. The derivative's views have the same names, its LEF has its own
+outline, and it has no SDC at 85 MHz.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -50,83 +61,99 @@ Pins
 ----
 
 Every signal pin is on met2 (south edge) or met3 (west and east edges), at the
-die edge. Both revisions have exactly these pins and positions (in um from the
-die's lower left corner). Budgets count from the mean clock arrival at the block's port
-registers, and every output is driven from a register.
+die edge. All three layouts of an outline have exactly these pins and
+positions, in um from the die's lower left corner (make pin-table on the final
+DEF of release 1.4's base, trial e65, and of the compact derivative's base,
+trial c2). Budgets
+count from the mean clock arrival at the block's port registers, and every
+output is driven from a register.
 
 .. list-table:: Pins by edge
    :header-rows: 1
-   :widths: 22 8 10 22 16 22
+   :widths: 24 8 8 17 17 12 14
 
    * - Pins
      - Edge
      - Layer
-     - Position (um)
+     - Position, released outline
+     - Position, compact derivative
      - Clock
      - Budget in and out
    * - pix_valid, pix_sof, pix_data[15:0], pix_ready
      - west
      - met3
-     - y 522 to 578
+     - y 553 to 578
+     - y 469 to 493
      - core_clk
      - 5.3 ns
    * - fs_clk, fs_rst_n, fs_in[67:0]
      - west
      - met3
-     - y 1467 to 1561
+     - y 1460 to 1554
+     - y 1298 to 1392
      - fs_clk
      - 4.5 ns
    * - fs_out[67:0]
      - east
      - met3
-     - y 1468 to 1560
+     - y 1460 to 1551
+     - y 1300 to 1391
      - fs_clk
      - 4.5 ns
    * - stk_valid, stk_last, stk_data[31:0], stk_ready
      - south
      - met2
-     - x 1417 to 2464
+     - x 1377 to 2247
+     - x 1353 to 2522
      - core_clk
      - 6.0 ns
    * - reg_req, reg_we, reg_addr[9:0], reg_wdata[31:0], reg_ack, reg_rdata[31:0]
      - south
      - met2
-     - x 1357 to 1460
+     - x 1344 to 1601
+     - x 1591 to 1798
      - reg_clk
      - 18 ns
    * - core_clk, core_rst_n
      - south
      - met2
-     - x 1553, 1671
+     - x 1590, 1193
+     - x 1590, 1365
      - core_clk
      - reset: one period
    * - reg_clk, reg_rst_n
      - south
      - met2
-     - x 1406, 1421
+     - x 1409, 1345
+     - x 1653, 1598
      - reg_clk
      - reset: one period
    * - test_mode, scan_en, scan_out[5:0]
      - south
      - met2
-     - x 1507 to 1757
+     - x 946 to 2047
+     - x 1413 to 1713
      - core_clk
      - 40% of the period
    * - scan_in[5:0]
      - south
      - met2
      - x 40 to 45
+     - x 40 to 3122
      - core_clk
      - 40% of the period
    * - vccd1, vssd1
      - all
      - met4, met5
      - ring and straps to the die edge
+     - the same
      -
      -
 
-The core_clk pin stands where it did in release 1.0, at x 1553 on the south
-edge, and the root of its tree is placed beside it at (1567, 35) um.
+The pin placer sets the places within each edge's span, so they follow the
+placement. Up to release 1.4 this table gave release 1.0's places (core_clk at
+x 1553); the figures above are release 1.4's own. In the compact derivative the
+core_clk pin is held between x 1560 and 1600 under the middle of the field.
 
 The inputs are timed with a sky130_fd_sc_hd__buf_4 as driver and the outputs
 with 20 fF of load. A chip that drives harder or loads more must time the port
