@@ -761,10 +761,57 @@ proc drc_faults {report} {
   close $in
   list [lsort -unique $nets] $boxes
 }
+
+# The spares of the change within 2 um of any of the boxes.
+proc spares_near {boxes} {
+  global units used
+  set reach [expr {2 * $units}]
+  set near {}
+  foreach fault $boxes {
+    lassign $fault x0 y0 x1 y1
+    dict for {name inst} $used {
+      set box [$inst getBBox]
+      if {[$box xMin] < $x1 + $reach && [$box xMax] > $x0 - $reach
+          && [$box yMin] < $y1 + $reach && [$box yMax] > $y0 - $reach && $name ni $near} {
+        lappend near $name
+      }
+    }
+  }
+  return $near
+}
+
+# The spares of that kind in that group abut the same tied neighbours: in trial m44 three tries
+# took three nand2_1 of the register port's group in turn, and each kept its shorts. So the next
+# try passes over the whole kind in that group; buffers and diodes, which the clears' hops count
+# on by group, are passed over one by one.
+proc pass_over {names} {
+  global build spare_names
+  set whole {}
+  foreach name $names {
+    if {[regexp {^spare_(.+_\d+)_(.+)_\d+$} $name -> group kind] && $kind ni {buf_8 diode_2}
+        && [dict exists $spare_names $group,$kind]} {
+      lappend whole {*}[dict get $spare_names $group,$kind]
+    } else {
+      lappend whole $name
+    }
+  }
+  set passed [lsort -unique $whole]
+  if {[llength $passed] > 0} {
+    set channel [open $build/metal_eco.passed_over.txt a]
+    puts $channel [join $passed "\n"]
+    close $channel
+    puts "metal: spares to pass over in the next try: $passed"
+  }
+}
+
 set released {}
+set first_fault_spares {}
 for {set round 1} {$round <= 3} {incr round} {
   lassign [drc_faults $build/reports/metal_eco.drc.rpt] names boxes
   if {[llength $names] == 0} break
+  if {$round == 1} {
+    set first_fault_spares [spares_near $boxes]
+  }
   set reach [expr {5 * ($round - 1) * $units}]
   foreach inst [$block getInsts] {
     set box [$inst getBBox]
@@ -801,43 +848,12 @@ for {set round 1} {$round <= 3} {incr round} {
 # output. The spares of the change within 2 um of each fault are written down, and the make rule
 # runs the stage again from the start, passing them over.
 proc pass_over_faults {} {
-  global build units used spare_names
+  global build
   set faults_left [drc_faults $build/reports/metal_eco.drc.rpt]
   if {[llength [lindex $faults_left 0]] == 0} {
     return 0
   }
-  set reach [expr {2 * $units}]
-  set passed {}
-  foreach fault [lindex $faults_left 1] {
-    lassign $fault x0 y0 x1 y1
-    dict for {name inst} $used {
-      set box [$inst getBBox]
-      if {[$box xMin] < $x1 + $reach && [$box xMax] > $x0 - $reach
-          && [$box yMin] < $y1 + $reach && [$box yMax] > $y0 - $reach && $name ni $passed} {
-        lappend passed $name
-      }
-    }
-  }
-  # The spares of that kind in that group abut the same tied neighbours: in trial m44 three tries
-  # took three nand2_1 of the register port's group in turn, and each kept its shorts. So the next
-  # try passes over the whole kind in that group; buffers and diodes, which the clears' hops count
-  # on by group, are passed over one by one.
-  set whole {}
-  foreach name $passed {
-    if {[regexp {^spare_(.+_\d+)_(.+)_\d+$} $name -> group kind] && $kind ni {buf_8 diode_2}
-        && [dict exists $spare_names $group,$kind]} {
-      lappend whole {*}[dict get $spare_names $group,$kind]
-    } else {
-      lappend whole $name
-    }
-  }
-  set passed [lsort -unique $whole]
-  if {[llength $passed] > 0} {
-    set channel [open $build/metal_eco.passed_over.txt a]
-    puts $channel [join $passed "\n"]
-    close $channel
-    puts "metal: spares to pass over in the next try: $passed"
-  }
+  pass_over [spares_near [lindex $faults_left 1]]
   return 1
 }
 if {[pass_over_faults]} {
@@ -926,6 +942,21 @@ if {[llength $faults] > 0} {
 # The new paths at ss and ff on extracted wires.
 read_extracted_parasitics metal_eco
 reread_constraints
+
+# SLEW AND LOAD
+# The change can neither size nor buffer, and a net routed again round a fault can come back too
+# long for its driver: in compact trial cm2 the design-rule rounds routed 196 neighbours again,
+# among them the score SRAM's port-1 address nets, which then read 0.95 ns of slew at sign-off.
+# A slew or load violation fails the stage, and the spares inside the first round's faults are
+# passed over by the next try.
+with_output_to_variable limits {report_check_types -max_slew -max_capacitance -violators}
+set limit_count [regexp -all {VIOLATED} $limits]
+if {$limit_count > 0} {
+  puts "METAL CHANGE FAIL"
+  puts [string trim $limits]
+  pass_over $first_fault_spares
+  error "metal: $limit_count slew and load violations after the change"
+}
 set report $build/reports/metal_eco.timing.rpt
 set flags [lmap bank {0 1 2 3} { register_named "^u_bank$bank\\.saturated" }]
 foreach corner {ss_100C_1v60 ff_n40C_1v95} {
