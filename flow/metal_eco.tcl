@@ -386,12 +386,14 @@ foreach inst [$block getInsts] {
     dict lappend spare_names $group,$kind [$inst getName]
   }
 }
+# Spares that an earlier try passed over are not free: counted as free, a hop through control_0
+# found no buffer there once its only free buf_8 had been passed over (compact trial cm7).
 proc free_spares {kind group} {
-  global spare_names used
+  global spare_names used passed_over
   set count 0
   if {[dict exists $spare_names $group,$kind]} {
     foreach name [dict get $spare_names $group,$kind] {
-      if {![dict exists $used $name]} {
+      if {![dict exists $used $name] && $name ni $passed_over} {
         incr count
       }
     }
@@ -784,11 +786,11 @@ proc spares_near {boxes} {
 # took three nand2_1 of the register port's group in turn, and each kept its shorts. So the next
 # try passes over the whole kind in that group; buffers and diodes, which the clears' hops count
 # on by group, are passed over one by one.
-proc pass_over {names} {
+proc pass_over {names {whole_kinds 1}} {
   global build spare_names
   set whole {}
   foreach name $names {
-    if {[regexp {^spare_(.+_\d+)_(.+)_\d+$} $name -> group kind] && $kind ni {buf_8 diode_2}
+    if {$whole_kinds && [regexp {^spare_(.+_\d+)_(.+)_\d+$} $name -> group kind] && $kind ni {buf_8 diode_2}
         && [dict exists $spare_names $group,$kind]} {
       lappend whole {*}[dict get $spare_names $group,$kind]
     } else {
@@ -907,6 +909,67 @@ for {set round 1} {$round <= 3} {incr round} {
   }
 }
 
+# SLEW AND LOAD
+# The change can neither size nor buffer, and a net routed again round a fault can come back too
+# long for its driver: in compact trial cm2 the design-rule rounds routed 196 neighbours again,
+# among them the score SRAM's port-1 address nets, which then read 0.95 ns of slew at sign-off.
+# A neighbour that the rounds left over a slew or load limit is routed once more on its own, now
+# that the faults round it are gone (compact trial cm10: 0.55 ns on one such net). A violation
+# left on a net that the change routed fails the stage, and the next try passes over the spares
+# on those nets and inside the first design-rule round's faults, one by one: passed over by whole
+# kinds, they took the strobe's gates out of the read-back group, and the gates that stood in for
+# them lay 100 to 250 um apart in three groups (compact trial cm9).
+proc broken_limits {} {
+  global block touched access_released released used
+  set routed_now [concat [dict keys $touched] $access_released $released]
+  with_output_to_variable limits {report_check_types -max_slew -max_capacitance -violators}
+  set lines {}
+  set nets {}
+  set spares {}
+  foreach line [split $limits "\n"] {
+    if {![regexp {^(\S+)/(\S+)\s.*\(VIOLATED\)} $line -> inst_name pin]} continue
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+    if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL" || [[$inst findITerm $pin] getNet] eq "NULL"} continue
+    set net [[$inst findITerm $pin] getNet]
+    if {[$net getName] ni $routed_now} continue
+    lappend lines $line
+    set on_spare 0
+    foreach iterm [$net getITerms] {
+      set name [[$iterm getInst] getName]
+      if {[dict exists $used $name]} {
+        lappend spares $name
+        set on_spare 1
+      }
+    }
+    if {!$on_spare && [lsearch -exact $nets $net] < 0} {
+      lappend nets $net
+    }
+  }
+  list $lines $nets [lsort -unique $spares]
+}
+read_extracted_parasitics metal_eco
+reread_constraints
+lassign [broken_limits] broken neighbours broken_spares
+if {[llength $neighbours] > 0} {
+  foreach net $neighbours {
+    cut_net $net
+  }
+  puts "metal: [llength $neighbours] neighbours over a slew or load limit routed once more: [lmap net $neighbours { $net getName }]"
+  route_nets $neighbours 0
+  if {[pass_over_faults]} {
+    error "metal: routing the neighbours once more left design rule violations"
+  }
+  read_extracted_parasitics metal_eco
+  reread_constraints
+  lassign [broken_limits] broken neighbours broken_spares
+}
+if {[llength $broken] > 0} {
+  puts "METAL CHANGE FAIL"
+  puts [join $broken "\n"]
+  pass_over [lsort -unique [concat $broken_spares $first_fault_spares]] 0
+  error "metal: [llength $broken] slew and load violations on nets that the change routed"
+}
+
 set out [open $build/reports/metal_eco.touched.txt w]
 puts $out [join [lsort [concat [dict keys $touched] $removed_nets]] "\n"]
 close $out
@@ -943,20 +1006,6 @@ if {[llength $faults] > 0} {
 read_extracted_parasitics metal_eco
 reread_constraints
 
-# SLEW AND LOAD
-# The change can neither size nor buffer, and a net routed again round a fault can come back too
-# long for its driver: in compact trial cm2 the design-rule rounds routed 196 neighbours again,
-# among them the score SRAM's port-1 address nets, which then read 0.95 ns of slew at sign-off.
-# A slew or load violation fails the stage, and the spares inside the first round's faults are
-# passed over by the next try.
-with_output_to_variable limits {report_check_types -max_slew -max_capacitance -violators}
-set limit_count [regexp -all {VIOLATED} $limits]
-if {$limit_count > 0} {
-  puts "METAL CHANGE FAIL"
-  puts [string trim $limits]
-  pass_over $first_fault_spares
-  error "metal: $limit_count slew and load violations after the change"
-}
 set report $build/reports/metal_eco.timing.rpt
 set flags [lmap bank {0 1 2 3} { register_named "^u_bank$bank\\.saturated" }]
 foreach corner {ss_100C_1v60 ff_n40C_1v95} {
