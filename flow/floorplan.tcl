@@ -205,7 +205,8 @@ set south_pins {}
 foreach port [get_ports *] {
   set name [get_name $port]
   if {![string match pix_* $name] && ![string match fs_* $name]
-      && !($name eq "core_clk" && $::env(CORE_CLK_PIN) ne "")} {
+      && !($name eq "core_clk" && $::env(CORE_CLK_PIN) ne "")
+      && !([string match reg_* $name] && $::env(REGISTER_PINS) ne "")} {
     lappend south_pins $port
   }
 }
@@ -216,9 +217,13 @@ set_io_pin_constraint -pin_names $pass_in_pins \
 set_io_pin_constraint -pin_names $pass_out_pins \
   -region [format "right:%.2f-%.2f" [expr {$central_bottom + 20}] [expr {$north_y - 20}]]
 set_io_pin_constraint -pin_names $south_pins -region bottom:*
-# An outline may set the core_clk pin's span on the south edge, from the distances of its sinks.
+# An outline may set the core_clk pin's span on the south edge, from the distances of its sinks,
+# and the register port's.
 if {$::env(CORE_CLK_PIN) ne ""} {
   set_io_pin_constraint -pin_names [get_ports core_clk] -region [format "bottom:%.2f-%.2f" {*}$::env(CORE_CLK_PIN)]
+}
+if {$::env(REGISTER_PINS) ne ""} {
+  set_io_pin_constraint -pin_names [get_ports reg_*] -region [format "bottom:%.2f-%.2f" {*}$::env(REGISTER_PINS)]
 }
 place_pins -hor_layers met3 -ver_layers met2 -corner_avoidance 40 -min_distance 2 -min_distance_in_tracks
 

@@ -121,10 +121,30 @@ foreach window $sum_windows {
 }
 close $out
 
+# An outline can keep every spare a distance from the score and map SRAMs (SPARE_MACRO_HALO,
+# um), whose pin edges the logic crowds. In the compact outline the register file's groups stood
+# beside the score SRAM's port-1 address pins, at its south-east corner, and metal revision 1
+# could route neither its new nets nor those pins' nets there within the slew limit (trials cm2
+# to cm5).
+set halo [expr {round($::env(SPARE_MACRO_HALO) * $units)}]
+if {$halo > 0} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK" && ![string match "u_bank*" [$inst getName]]} {
+      set box [$inst getBBox]
+      lappend keep_out [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+}
+
 # The channel between the score and map SRAMs holds the register file, the selector and frame
 # control, and their wires to both SRAMs crowd it; spares placed there at the first global
-# placement tripled its overflow at global route, so they stand outside it. The groups of the
-# detailed placement take only sites that the logic left free, and may stand there.
+# placement tripled its overflow at global route, so they stand outside it. A gap of 200 um or
+# more between the two is rows of logic, not a channel, and its spares stand among that logic:
+# kept out of the compact outline's 520 um gap, the register file's groups stood at the score
+# SRAM's corner beside its port-1 address pins, and metal revision 1 routed those nets round
+# them into 0.95 ns of slew (trial cm2). The groups of the detailed placement take only sites
+# that the logic left free, and may stand there.
 set logic_macros {}
 if {$spare_stage eq "first"} {
 foreach inst [$block getInsts] {
@@ -134,6 +154,7 @@ foreach inst [$block getInsts] {
 }
 set logic_macros [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $logic_macros]
 foreach west [lrange $logic_macros 0 end-1] east [lrange $logic_macros 1 end] {
+  if {[$east xMin] - [$west xMax] >= 200 * $units} continue
   lappend keep_out [list [$west xMax] [expr {min([$west yMin], [$east yMin])}] \
     [$east xMin] [expr {max([$west yMax], [$east yMax])}]]
 }

@@ -19,6 +19,7 @@ export MAP_CHANNEL := 2
 export SELECTOR_GAP := 150
 export FRONTEND_REGION := 250 500
 export STORE_SIDE := north
+export REGISTER_PINS :=
 export CORE_CLK_PIN :=
 
 # CLOCK TREE
@@ -27,6 +28,10 @@ export CORE_CLK_PIN :=
 export TREE_TARGETS := 3.5 0.5 1297
 export TREE_TARGET_KEYS :=
 export TREE_BESIDE :=
+
+# SPARES
+# No keep-out of the spares round the score and map SRAMs beyond the rows' own 5 um.
+export SPARE_MACRO_HALO := 0
 
 # HAND-OFF
 # SDCs of the views: the functional mode at each speed grade signed off, and shift.

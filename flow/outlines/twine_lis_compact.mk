@@ -17,6 +17,11 @@ export SELECTOR_GAP := 520
 export FRONTEND_REGION := 250 500
 export STORE_SIDE := west
 
+# The register port's pins stand under the east half of the gap, so that the register port and
+# file spread east of the score SRAM's south-east corner, where the read data, the port-1 address
+# and the register decode met.
+export REGISTER_PINS := 1850 2050
+
 # CLOCK TREE
 # The core_clk pin stands under the middle of the field, which balances its two far corners. The
 # targets follow from the released tree and the shorter distances (specification, Compact
@@ -25,6 +30,10 @@ export CORE_CLK_PIN := 1560 1600
 export TREE_TARGETS := 5.8 1.2 1472
 export TREE_TARGET_KEYS := compact_
 export TREE_BESIDE := release 1.4's base at ss, 6.00 ns insertion, 1.24 ns skew, 1,471 tree cells
+
+# SPARES
+# The spares keep 30 um from the score and map SRAMs, whose pin edges the denser logic crowds.
+export SPARE_MACRO_HALO := 30
 
 # HAND-OFF
 # SDCs of the views: the functional mode at each speed grade signed off, and shift.
