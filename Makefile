@@ -277,8 +277,8 @@ doc/twine_lis_layout.png: $(FINAL_DB) flow/picture.tcl
 # project's own checks and proofs, the equivalence of every final netlist with its RTL, the layer
 # comparison of the metal revision, and the clock trees. The clock-tree runs go on past a failure,
 # so that every layout is reported. The metal revision's own checks and sign-off come after
-# everything of the other two, and the compact derivative's three layouts last. It runs outside
-# CI.
+# everything of the other two, then the synchronizers' MTBF on the three layouts and the budget
+# measures' case, and the compact derivative's three layouts last. It runs outside CI.
 .PHONY: signoff
 signoff:
 	$(MAKE) gds
@@ -295,6 +295,7 @@ signoff:
 	$(MAKE) m1-checks
 	signoff run signoff/$(M1_DESIGN).toml -j $(SIGNOFF_JOBS) --release
 	signoff run signoff/$(DESIGN)_85_sat_m1.toml -j $(SIGNOFF_JOBS) --release
+	$(MAKE) mtbf budget-case
 	env -u BUILD $(MAKE) OUTLINE=$(DESIGN)_compact derivative-signoff
 
 # DERIVATIVE
