@@ -300,6 +300,51 @@ proc hold_data_slew_to {limit} {
     set_max_transition $limit [current_design]
   }
 }
+
+# From the second round on, the decap cells within 5 um of the pins of each data net over the
+# limit go before the repair, so that its new and larger cells find sites beside the net. In
+# trial e44 the frame-control rows were full of decap, and rounds 1 to 3 put such cells up to
+# 190 um from their nets: one net behind an a21oi_1 took buffers in three rounds, and its driver
+# went 144 um away as an a21oi_2. That net ended with six buffers in series and the net into its
+# driver with four, at -2.17 ns of setup. In the first round this would take 1,308 of e44's
+# 10,628 decap cells (206 of 9,488 in e65), so that round is left as it was; the later rounds
+# took 416 and 25. Decap does not count in the static drop that sign-off checks.
+proc free_decap_near_violations {} {
+  set block [ord::get_db_block]
+  set reach [expr {5 * [$block getDbUnitsPerMicron]}]
+  with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+  set areas {}
+  set nets {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> inst_name pin]} continue
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} continue
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL" || [$net getName] in $nets} continue
+    lappend nets [$net getName]
+    if {[string match "clknet*" [$net getName]] || [string match "clock_split*" [$net getName]]} continue
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      lappend areas [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    }
+  }
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match "sky130_fd_sc_hd__decap_*" [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    foreach area $areas {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+        odb::dbInst_destroy $inst
+        incr removed
+        break
+      }
+    }
+  }
+  puts "eco: $removed decap cells beside [llength $nets] nets over the limit go"
+}
+
 # Clock nets keep their own limit of 0.45 ns here: judged at 0.43 ns, these rounds split clock
 # nets that met it. Up to five rounds run while the count falls (trial e40 ended three rounds
 # with 27 pins over 0.43 ns, five of them over the limit).
@@ -316,6 +361,9 @@ proc last_slew_rounds {first} {
     set last_count $count
     set masters [masters_now]
     global_route -start_incremental
+    if {$round > 1} {
+      free_decap_near_violations
+    }
     repair_design -slew_margin 0 -cap_margin 10
     reread_constraints
     incr clock_changes [upsize_clock_drivers 0]
