@@ -193,7 +193,7 @@ $(ROUTE_DB): $(CTS_DB) flow/route.tcl flow/decap.tcl $(LAYOUT_INPUTS)
 	@mkdir -p $(BUILD)/reports
 	$(call layout_step,flow/route.tcl,5_1_route)
 
-$(ECO_DB): $(ROUTE_DB) flow/eco.tcl $(LAYOUT_INPUTS)
+$(ECO_DB): $(ROUTE_DB) flow/eco.tcl flow/check_setup.tcl $(LAYOUT_INPUTS)
 	$(call layout_step,flow/eco.tcl,5_2_eco)
 
 $(FINAL_DB): $(ECO_DB) flow/finish.tcl $(LAYOUT_INPUTS)

@@ -165,6 +165,13 @@ proc keep_change_margins {} {
   set_clock_uncertainty -setup [expr {0.40 + 0.20}] [get_pins u_regfile.rdata_hold*/CLK]
 }
 
+# The SDC sets no uncertainty on pins, so a check that judges it as written takes these off.
+proc drop_change_margins {} {
+  set_mode func
+  unset_clock_uncertainty -setup \
+    [get_pins {u_bank*.sum_value*/CLK u_bank*.u_acc_*.u_macro/clk0 u_regfile.rdata_hold*/CLK}]
+}
+
 # STAGES
 # Behind the clock tree the port budgets count from the tree's mean arrival, which the SDC reads
 # once clock_tree_built is set.
