@@ -288,7 +288,7 @@ signoff:
 	signoff run signoff/$(DESIGN)_85.toml -j $(SIGNOFF_JOBS) --release
 	signoff run signoff/$(SAT_DESIGN).toml -j $(SIGNOFF_JOBS) --release
 	signoff run signoff/$(DESIGN)_85_sat.toml -j $(SIGNOFF_JOBS) --release
-	$(MAKE) checks check-cases sat-checks proof proof-case counter-wrap spare-check-case
+	$(MAKE) checks check-cases sat-checks proof proof-case counter-wrap spare-check-case eco-setup-case
 	$(MAKE) equiv-final sat-equiv-final m1-equiv-final equiv-final-case
 	$(MAKE) gds-compare gds-compare-case
 	$(MAKE) -k clocks-case clocks sat-clocks m1-clocks

@@ -189,6 +189,18 @@ spare-check-case: $(BUILD)/6_final.odb tests/cases/move_spare.tcl flow/check_spa
 	  || { tail -5 $(CASE_DIR)/spare_check.log; exit 1; }
 	@grep -E '^SPARE CHECK|^moved|^CASE PASS' $(CASE_DIR)/spare_check.log
 
+# SETUP CHECK CASE
+# The ECO stage's setup check on that stage's database and extraction, with core_clk at 6 ns,
+# which no layout of this design meets.
+SETUP_CASE_PERIOD ?= 6.0
+
+.PHONY: eco-setup-case
+eco-setup-case: $(ECO_DB) tests/cases/short_period_setup.tcl flow/check_setup.tcl
+	@mkdir -p $(CASE_DIR)
+	CASE_PERIOD=$(SETUP_CASE_PERIOD) $(PLACE_AND_ROUTE) tests/cases/short_period_setup.tcl \
+	  > $(CASE_DIR)/setup_check.log 2>&1 || { tail -5 $(CASE_DIR)/setup_check.log; exit 1; }
+	@grep -E '^SETUP CHECK|^CASE PASS' $(CASE_DIR)/setup_check.log
+
 # METAL REVISION 1
 # The same checks on the metal revision: its scan chains, which the change leaves as they were,
 # its RTL after each reset, and its clock trees and routing layers. Its port traces on the
