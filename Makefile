@@ -9,13 +9,12 @@ BUILD ?= build/$(OUTLINE)
 KIT ?= build/kit
 
 # CORE CLOCK
-# The layout flow closes every layout at the 85 MHz speed grade, and sign-off judges each at 75 MHz
-# and at 85 MHz; the functional SDC takes the period from this variable. Synthesis builds for the
-# requirements' 75 MHz, which gives release 1.3's netlist: built for 85 MHz, with or without the
-# layout's figures, its wider netlist drew the template store south round the map SRAM's corner in
-# placement (trials e40 to e64, run record r16), and the layout flow closes 85 MHz on the netlist
-# of 75 MHz (trial e65).
-CORE_CLK_PERIOD ?= 11.765
+# The layout flow closes each outline's layouts at the fastest grade that they are signed off at
+# (CORE_CLK_PERIOD in the outline's figures); the functional SDC takes the period from this
+# variable. Synthesis builds for the requirements' 75 MHz, which gives release 1.3's netlist:
+# built for 85 MHz, with or without the layout's figures, its wider netlist drew the template
+# store south round the map SRAM's corner in placement (trials e40 to e64, run record r16), and
+# the layout flow closes 85 MHz on the netlist of 75 MHz (trial e65).
 SYNTH_CORE_CLK_PERIOD := 13.333
 
 # SOURCES

@@ -5,6 +5,10 @@ export DIE_AREA := 3430.48 2144.05
 export FLOORPLAN_ASPECT := 1.6
 export FLOORPLAN_UTILIZATION := 42 48
 
+# GRADE
+# Signed off at 75 and 85 MHz, the layouts are closed at 85 MHz.
+CORE_CLK_PERIOD := 11.765
+
 # FIELD
 # Inner vertical channels, west to east, and the least width of the two outer ones (um). The field
 # is centred, so the outer channels take what the core leaves.
