@@ -1050,9 +1050,15 @@ cycles) and one against a read and a write of the same word on one edge.
        sign-off (trial e44). The last rounds are not followed by a setup
        repair.
      - minor
-     - The margins stay where the paths have what they need. The weakness of
-       the last rounds stays open.
-     - None beyond sign-off's slack check.
+     - Traced in release 1.5 on a rebuilt e44: the frame-control rows were
+       full of decap, so each round put its new and larger cells up to 190 um
+       from their nets, and the next round buffered those nets again. From the
+       second round on, the decap within 5 um of each violating net's pins goes
+       before the repair, and the stage stops on a setup miss at its own
+       extraction (run record r17).
+     - e44 rebuilt: -2.169 ns at the stage and -1.703 ns at sign-off become
+       +0.341 and +0.443 ns; make eco-setup-case shows the stage's setup check
+       failing at a 6 ns core_clk.
    * - R13-6
      - A trial synthesis failed the detailed placement's padding check where a
        spare group landed beside a padded cell (trials e41 and e58).
@@ -1229,3 +1235,32 @@ cycles) and one against a read and a write of the same word on one edge.
      - The stage writes such a spare down to be passed over, and the make
        rule's next try takes another.
      - Trial cm2's second try: METAL CHANGE PASS with 56 spares.
+   * - R16-3
+     - The metal change printed METAL CHANGE PASS on compact trial cm2 while
+       its design-rule rounds had routed the score SRAM's port-1 address nets
+       into 0.95 ns of slew, which only sign-off's electrical check saw.
+     - serious
+     - The stage checks slew and load on every net that it routed, routes a
+       neighbour over a limit once more, and otherwise fails and passes the
+       spares on those nets over, one by one; spares passed over no longer
+       count as free for the clears' hops.
+     - Trials cm3 to cm11; release 1.4's metal revision 1 unchanged (m67).
+   * - R16-4
+     - In the compact outline the register file's spare groups stood against
+       the score SRAM's south-east corner beside its port-1 address pins, where
+       the register port, read data and decode met, and metal revision 1 broke
+       the slew limit at every try (trials cm3 to cm10).
+     - serious
+     - Spares keep 30 um from the score and map SRAMs, a gap of 200 um or more
+       is not a channel for the spares, and the register port's pins stand
+       under the east half of the gap.
+     - Trial c7: 74 gcell edges over the adjusted capacity against 148 (c2);
+       its metal change passed at its second try (cm11).
+   * - R16-5
+     - With the ECO stage's setup check, the compact base closed at 11.765 ns
+       read -0.057 ns on a correlator lane at the stage (trial c7), a period
+       at which the derivative is not signed off.
+     - minor
+     - The derivative's layouts are closed at 75 MHz, its one grade
+       (CORE_CLK_PERIOD in the outline's figures).
+     - The derivative's trials and release runs at 75 MHz.

@@ -1463,6 +1463,10 @@ inserted 774 fewer slew buffers, and its setup repair 2,192 buffers instead of
 pin is over its limit, and its last rounds hold data pins to 0.43 ns, 14%
 under the limit: sign-off's extraction loaded a 294 um net 13% more than the
 flow's, and read 0.506 ns of slew where the flow read 0.450 ns (trial e36).
+From the second of those rounds on, the decap within 5 um of each violating
+net's pins goes first, so that the new and larger cells stand beside the net,
+and the stage stops if setup misses at its own extraction, since no setup
+repair follows the rounds (run record r17).
 
 Scan and test
 -------------
@@ -2201,9 +2205,10 @@ revision 1. Only the outline and what follows from it change, and the one
 figure of the requirements that the derivative departs from is the starting
 utilization of 45%, which the smaller outline raises to about 54%. The released
 design stays as it is. Both outlines are laid out by one flow, and each takes
-its die, field, logic region, clock pin and tree targets from its own set of
-outline variables, which the floorplan check reads too. The derivative is
-signed off at 75 MHz only.
+its die, field, logic region, pins, spare keep-out, tree targets and closing
+period from its own set of outline variables, which the floorplan check reads
+too. The derivative is signed off at 75 MHz only, so its layouts are closed at
+13.333 ns, where the released ones are closed at the 85 MHz grade.
 
 Outline
 ~~~~~~~
@@ -2432,6 +2437,13 @@ height, the pass-through bus on the west and east at the central channel's
 height, and all else on the south edge. The pass-through stages stand at a third
 and two thirds of the core's width, as before.
 
+The register port's pins (reg_*) are held on the south edge between x = 1,850
+and 2,050 um, under the east half of the gap. Left to the pin placer they
+stood under the score SRAM's south-east corner, where the register port, the
+read data register, the decode and the score SRAM's port-1 address pins then
+met; the first trials' metal change could not route its register decode there
+within the slew limit (run record r17).
+
 The core_clk pin is placed on the south edge between x = 1,560 and 1,600 um,
 under the middle of the field (1,581 um) and the score SRAM's east end, which
 puts the field's two far corners at the same distance from it. In release 1.4
@@ -2480,7 +2492,9 @@ Spares and decap
 
 The spares are placed by query from the units, the sum registers and the
 channels, so the derivative gets the same 28 groups (688 cells) by the same
-rules. The free row area is 2.73 mm2 against 3.81 mm2: cells 0.40 mm2, taps
+rules, with two additions for its denser logic region: every spare keeps 30 um
+from the score and map SRAMs, and the 520 um gap between them holds spares
+among its logic, where the released 150 um channel keeps them out. The free row area is 2.73 mm2 against 3.81 mm2: cells 0.40 mm2, taps
 0.05 mm2 and macros 2.75 mm2 of a 5.94 mm2 core. The decap cells of 400 pF take
 about 0.1 mm2 of it, outside the sum-register windows, and the saturating
 change's room (2,000 free sites within 50 um of each sum register) is held by

@@ -101,3 +101,119 @@ power 71.08 mW, IR drop 0.23% (4.22 mV), die area 6,251,749 um2.
 With no overflow, no routing fault, an ECO of 342 cells and a metal change
 that passes, the outline is fixed as planned in the floorplan's outline
 variables.
+
+Clock tree of the derivative
+----------------------------
+
+The specification set the derivative's core_clk targets before the tree was
+built: at most 5.8 ns of insertion (5.82 ns as the distances gave, rounded
+down), 1.2 ns of skew and 1,471 tree cells at ss. Three places of the core_clk
+pin were tried, each a full layout of the planned floorplan (make clocks):
+
+=====  ==========================================  =========  ========  =====
+Trial  core_clk pin                                Insertion  Skew      Cells
+=====  ==========================================  =========  ========  =====
+c1     where the pin placer puts it by wire        5.920 ns   1.267 ns  1,476
+       length (x 1,611.6), as in release 1.4
+c2     under the middle of the field, x 1,560 to   5.829 ns   1.201 ns  1,470
+       1,600 (placed at 1,590.5)
+c3     under the mean place of the core_clk        6.038 ns   1.295 ns  1,423
+       sinks, x 1,380 to 1,420
+=====  ==========================================  =========  ========  =====
+
+Release 1.4's base reads 5.995 ns, 1.242 ns and 1,471 cells on the same report.
+c2 keeps the planned pin and meets the cell target; insertion and skew miss by
+29 ps and 1 ps, and stand in signoff/pending (compact_clock_insertion,
+compact_clock_skew). make trace-tree on c2 shows what sets them: the latest
+sinks are two gated leaves, a row of the tile store (5.829 ns) and the
+readout's pass register (5.823 ns), each behind a clock gate that feeds a
+branch of three levels (0.91 ns from gate to leaf); every other sink arrives by
+5.115 ns. In c3 the west pin made the field's west column later instead (bank
+1's write gate behind a 5.3 ns trunk, 6.038 ns).
+
+Metal revision 1 on the first trial
+-----------------------------------
+
+The sign-off run of cm2 (twine_lis_compact-sat-m1) failed the electrical check
+as well as the record: 19 pins over the slew limit at ss, worst
+u_correlator.u_score_sram.u_macro/addr1[0] at 0.946 ns against 0.5 ns. cm2 had
+taken three tries: the first stopped on the shut-in nor2_1, the second left
+design-rule faults round the register-file group regfile_1 and passed its
+nor2_1 spares over, and the third passed its own checks after its design-rule
+rounds had routed 196 neighbouring nets again, among them the score SRAM's
+port-1 address nets. The regfile_1 group stands at the score SRAM's south-east
+corner, beside those pins. The metal stage checked cells and antennas but not
+slew and load, and it can neither size nor buffer. It now fails on any slew or
+load violation in its own timer after the change, and passes over the spares
+inside its first design-rule round's faults in the next try.
+
+With the new check, the metal change on cs2 (trial cm3) failed at its third
+try with 20 violations, and its fourth found no buf_8 left in the register
+file's group. The spares' places were then traced:
+
+* The first placement kept every spare out of the space between the score and
+  map SRAMs, a rule made for release 1.4's 150 um channel. In the derivative
+  that space is the 520 um selector's gap with the template store and the
+  register block in it, so the register file's groups stood at its corners,
+  regfile_1 against the score SRAM's south-east corner. A gap of 200 um or more
+  now counts as rows of logic, and its spares stand among that logic.
+* Trial c4 (base), cs4 (332 cells added, 30 moved) and cm4 to cm5: regfile_1
+  now stood inside the gap, but still 6 um from the score SRAM's east edge,
+  beside its port-1 address pins (x 1,589, y 212). The metal change failed on
+  slew at each try (13 to 28 violations, the write-status net at 0.94 to
+  1.64 ns between two groups 57 um apart), until no nand2_1 was left in the
+  three groups near the decode. The metal check then counted only nets that
+  the change routed, since some of the 0.53 ns readings were already there
+  before it.
+* Trial c5 widened the gap by 100 um (score SRAM 100 um west). Its global
+  route had 380 gcell edges over the adjusted capacity against c2's 148, and
+  regfile_1 again stood at the score SRAM's edge, so it was stopped at the
+  ECO stage.
+* The compact outline now keeps every spare 30 um from the score and map SRAMs
+  (SPARE_MACRO_HALO; none in the released outline, whose layouts stay as they
+  are).
+
+The ECO stage's last slew rounds (review row R13-5)
+---------------------------------------------------
+
+Trial e44 of release 1.4 (commit 520574f, the 85 MHz synthesis with the
+larger change margins) was built again through the ECO stage. Its stage left
+-2.169 ns on u_regfile.cfg_run to u_frame_ctrl.sel_dropped at its own
+extraction (-1.703 ns at sign-off) and printed no failure. The frame-control
+rows were full of decap (66% cells and 38% decap and taps in 50 um round
+(1320, 800) um), so each repair round put its new and larger cells on the
+nearest free sites, up to 190 um from their nets. One net behind an a21oi_1,
+15 um long at routing, read 0.46, 0.49 and 0.62 ns before rounds 1 to 3 and
+took buffers in each; round 3 moved its driver 144 um as an a21oi_2. Six
+buffers ended in series on that net and four on the net into its driver.
+
+From the second of the last rounds on, the decap cells within 5 um of the pins
+of each net over the limit now go before the repair (in the first round this
+would take 1,308 of e44's 10,628 decap cells). After the rounds the stage
+judges setup in both modes at its own extraction, with the SDC as sign-off
+reads it, and stops on a miss (SETUP CHECK FAIL). make eco-setup-case runs the
+same check at a 6 ns core_clk and passes only when it fails.
+
+======================================  ============  ============  ============  ============
+Item                                    e44 before    e44 after     e65 before    e65 after
+======================================  ============  ============  ============  ============
+setup at the stage's extraction         -2.169 ns     +0.341 ns     +0.429 ns     +0.429 ns
+setup at sign-off, 85 MHz               -1.703 ns     +0.443 ns     +0.529 ns     (release run)
+buffers of the last rounds 2 to 5       51            28            9             9
+decap cells                             10,628        10,212        9,488         9,463
+======================================  ============  ============  ============  ============
+
+Other ways were tried on e44 and dropped: sizing the driver in place of a
+buffer (-0.295 ns, the larger cells still moved far), putting moved cells
+back (+0.347 ns, five buffers left in series), a buffers-only repair
+(-5.387 ns), a setup repair after the rounds (-0.017 ns and 26 pins over the
+limit), and freeing decap in the first round as well (release 1.4's rounds
+changed). Two round buffers remain in series on e44's net, and runs of four
+ECO buffers on histogram paths with 6 ns to spare were not traced.
+
+On release 1.4's base the last rounds run as before (1,153, 57, 3, 0
+violations), and 25 decap cells (1.0 pF of the 400 pF) go and fill takes their
+sites; every logic cell, net and wire of the final DEF is unchanged. So the
+released three layouts no longer equal trials e65, s67 and m67 line for line:
+trials e66, s68 and m68 are built by the changed flow and signed off again in
+the release run at both grades.
