@@ -934,10 +934,12 @@ proc broken_limits {} {
     if {[$net getName] ni $routed_now} continue
     lappend lines $line
     set on_spare 0
+    set driver [$net getFirstOutput]
+    set tapped [expr {$driver ne "NULL" && ![dict exists $used [[$driver getInst] getName]]}]
     foreach iterm [$net getITerms] {
       set name [[$iterm getInst] getName]
       if {[dict exists $used $name]} {
-        lappend spares $name
+        lappend spares [list $name $tapped]
         set on_spare 1
       }
     }
@@ -946,6 +948,26 @@ proc broken_limits {} {
     }
   }
   list $lines $nets [lsort -unique $spares]
+}
+
+# A spare that taps a net of the base whose slew the tap broke goes with its whole kind in its
+# group, so that the next try takes that gate from another group, nearer the tap: passed over one
+# by one, three a21o_1 of the read-back group in turn tapped the register file's pending write
+# 200 um away (compact trial cm12). The others go one by one.
+proc pass_over_broken {broken_spares} {
+  global first_fault_spares
+  set whole {}
+  set single $first_fault_spares
+  foreach entry $broken_spares {
+    lassign $entry name tapped
+    if {$tapped} {
+      lappend whole $name
+    } else {
+      lappend single $name
+    }
+  }
+  pass_over [lsort -unique $whole] 1
+  pass_over [lsort -unique $single] 0
 }
 read_extracted_parasitics metal_eco
 reread_constraints
@@ -966,7 +988,7 @@ if {[llength $neighbours] > 0} {
 if {[llength $broken] > 0} {
   puts "METAL CHANGE FAIL"
   puts [join $broken "\n"]
-  pass_over [lsort -unique [concat $broken_spares $first_fault_spares]] 0
+  pass_over_broken $broken_spares
   error "metal: [llength $broken] slew and load violations on nets that the change routed"
 }
 
