@@ -1261,6 +1261,10 @@ cycles) and one against a read and a write of the same word on one edge.
        read -0.057 ns on a correlator lane at the stage (trial c7), a period
        at which the derivative is not signed off.
      - minor
-     - The derivative's layouts are closed at 75 MHz, its one grade
-       (CORE_CLK_PERIOD in the outline's figures).
-     - The derivative's trials and release runs at 75 MHz.
+     - The check judges the fastest grade that the outline is signed off at
+       (SIGNOFF_CORE_CLK_PERIOD in the outline's figures). Closed at 75 MHz
+       instead (trial c8), the derivative's metal revision 1 broke the slew
+       limit at every try on taps of weak copies (cm12 to cm14), so its
+       layouts are closed at 85 MHz like the released ones.
+     - The ECO stage's setup check on the derivative's trials; their release
+       runs at 75 MHz.

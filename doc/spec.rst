@@ -2207,8 +2207,9 @@ utilization of 45%, which the smaller outline raises to about 54%. The released
 design stays as it is. Both outlines are laid out by one flow, and each takes
 its die, field, logic region, pins, spare keep-out, tree targets and closing
 period from its own set of outline variables, which the floorplan check reads
-too. The derivative is signed off at 75 MHz only, so its layouts are closed at
-13.333 ns, where the released ones are closed at the 85 MHz grade.
+too. The derivative is signed off at 75 MHz only. Its layouts are closed at
+the released ones' 85 MHz all the same, which leaves its metal revision
+stronger drivers to tap, and the ECO stage's setup check judges it at 75 MHz.
 
 Outline
 ~~~~~~~

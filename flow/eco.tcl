@@ -399,9 +399,13 @@ report_check_types -max_slew -max_capacitance -violators > $build/reports/5_2_ec
 # No setup repair follows the last rounds, so the stage stops on a miss that they leave. It reads
 # the SDC as sign-off does, without the change margins: release 1.4's base (trial e65) reads
 # +0.429 ns that way and -0.203 ns with them, on an accumulator SRAM's write data that they cover.
+# It judges the fastest grade that the outline is signed off at, which can be slower than the
+# period that the layout is closed at (the compact derivative is closed at 85 MHz and signed off
+# at 75 MHz).
 source flow/check_setup.tcl
 unset change_margins
 drop_change_margins
+set ::env(CORE_CLK_PERIOD) $::env(SIGNOFF_CORE_CLK_PERIOD)
 reread_constraints
 check_setup
 

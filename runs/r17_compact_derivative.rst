@@ -217,3 +217,23 @@ sites; every logic cell, net and wire of the final DEF is unchanged. So the
 released three layouts no longer equal trials e65, s67 and m67 line for line:
 trials e66, s68 and m68 are built by the changed flow and signed off again in
 the release run at both grades.
+
+Closing period of the derivative
+--------------------------------
+
+With the ECO stage's setup check, trial c7 (the register pins under the gap,
+closed at 11.765 ns) read -0.057 ns on a correlator lane at the stage's
+extraction, at a period that the derivative is not signed off at. Trial c8
+closed the derivative at 13.333 ns instead: its stage read +0.603 ns, its
+global route had 61 gcell edges over the adjusted capacity, and its saturating
+ECO took 363 cells (cs8: 360 added, 3 moved). Its tree read 6.329 ns, 1.364 ns
+and 1,437 cells at ss. But metal revision 1 on cs8 broke the slew limit at
+every try (cm12 and cm13, and cm14 with copies weighted by their drivers'
+strength, which also made release 1.4's metal change need a second try and was
+dropped): the strobe's write-access gate tapped the register file's pending
+write on a buf_1 copy (0.81 to 1.06 ns), and passing its gates over emptied
+the three decode groups of a21o_1 or left the clears no way through the
+groups. The derivative is therefore closed at 11.765 ns like the released
+layouts, and the ECO stage's check judges the fastest grade that an outline is
+signed off at (13.333 ns for the derivative, 11.765 ns for the released
+outline).

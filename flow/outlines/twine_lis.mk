@@ -6,8 +6,10 @@ export FLOORPLAN_ASPECT := 1.6
 export FLOORPLAN_UTILIZATION := 42 48
 
 # GRADE
-# Signed off at 75 and 85 MHz, the layouts are closed at 85 MHz.
+# Signed off at 75 and 85 MHz, the layouts are closed at 85 MHz, and the ECO stage's setup check
+# judges 85 MHz.
 CORE_CLK_PERIOD := 11.765
+export SIGNOFF_CORE_CLK_PERIOD := 11.765
 
 # FIELD
 # Inner vertical channels, west to east, and the least width of the two outer ones (um). The field

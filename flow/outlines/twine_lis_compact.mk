@@ -6,10 +6,12 @@ export FLOORPLAN_ASPECT := 1.6
 export FLOORPLAN_UTILIZATION := 51 57
 
 # GRADE
-# Signed off at 75 MHz alone, the derivative's layouts are closed at 75 MHz. At 11.765 ns the base
-# ECO stage's setup check read -0.057 ns on a correlator lane of trial c7, which the derivative's
-# sign-off does not judge.
-CORE_CLK_PERIOD := 13.333
+# The derivative is signed off at 75 MHz alone but closed at the released layouts' 85 MHz. Closed
+# at 75 MHz (trial c8), metal revision 1 broke the slew limit at every try, first on a tap of the
+# register file's pending write on a buf_1 copy (trials cm12 to cm14); closed at 85 MHz, the same
+# floorplan's metal change passed (cm11). The ECO stage's setup check judges 75 MHz.
+CORE_CLK_PERIOD := 11.765
+export SIGNOFF_CORE_CLK_PERIOD := 13.333
 
 # FIELD
 export FIELD_CHANNELS := 80 80 80
