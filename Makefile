@@ -263,9 +263,9 @@ ci-compact:
 
 # DOCUMENT PICTURE
 # The small picture of the routed layout in the README, drawn from the final DEF.
-doc/twine_lis_layout.png: $(FINAL_DB) flow/picture.tcl
+doc/$(OUTLINE)_layout.png: $(FINAL_DB) flow/picture.tcl
 	PICTURE_DEF=$(FINAL_DB:.odb=.def) PICTURE=$@ PICTURE_WIDTH=640 QT_QPA_PLATFORM=offscreen \
-	  CLOCK_PICTURE=doc/twine_lis_clock_tree.png \
+	  CLOCK_PICTURE=doc/$(OUTLINE)_clock_tree.png \
 	  openroad -no_init -exit flow/picture.tcl > $(BUILD)/logs/doc_picture.log 2>&1 \
 	  || { tail -5 $(BUILD)/logs/doc_picture.log; exit 1; }
 

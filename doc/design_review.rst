@@ -1104,7 +1104,10 @@ cycles) and one against a read and a write of the same word on one edge.
        detailed routing, the saturating ECO and the metal change before the
        outline was fixed.
      - Trial c2, cs2 and cm2 (run record r17): no routing fault after the
-       last pass, 342 ECO cells, METAL CHANGE PASS.
+       last pass, 342 ECO cells, METAL CHANGE PASS, but sign-off's electrical
+       check then failed on cm2 (R16-3). On the fixed floorplan, trials c9,
+       cs9 (356 cells) and cm15 (METAL CHANGE PASS, 54 spares), each with a
+       whole sign-off run passing.
    * - R14-3
      - At 1.6:1 and 80% the core is 3,008 um wide, short of the 3,132 um field,
        and the floorplan check held 42 to 48% utilization.

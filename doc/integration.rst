@@ -64,7 +64,7 @@ Every signal pin is on met2 (south edge) or met3 (west and east edges), at the
 die edge. All three layouts of an outline have exactly these pins and
 positions, in um from the die's lower left corner (make pin-table on the final
 DEF of release 1.4's base, trial e65, and of the compact derivative's base,
-trial c2). Budgets
+trial c9). Budgets
 count from the mean clock arrival at the block's port registers, and every
 output is driven from a register.
 
@@ -90,49 +90,49 @@ output is driven from a register.
      - west
      - met3
      - y 1460 to 1554
-     - y 1298 to 1392
+     - y 1297 to 1391
      - fs_clk
      - 4.5 ns
    * - fs_out[67:0]
      - east
      - met3
      - y 1460 to 1551
-     - y 1300 to 1391
+     - y 1298 to 1390
      - fs_clk
      - 4.5 ns
    * - stk_valid, stk_last, stk_data[31:0], stk_ready
      - south
      - met2
      - x 1377 to 2247
-     - x 1353 to 2522
+     - x 1378 to 2499
      - core_clk
      - 6.0 ns
    * - reg_req, reg_we, reg_addr[9:0], reg_wdata[31:0], reg_ack, reg_rdata[31:0]
      - south
      - met2
      - x 1344 to 1601
-     - x 1591 to 1798
+     - x 1851 to 1923
      - reg_clk
      - 18 ns
    * - core_clk, core_rst_n
      - south
      - met2
      - x 1590, 1193
-     - x 1590, 1365
+     - x 1600, 1601
      - core_clk
      - reset: one period
    * - reg_clk, reg_rst_n
      - south
      - met2
      - x 1409, 1345
-     - x 1653, 1598
+     - x 1910, 1882
      - reg_clk
      - reset: one period
    * - test_mode, scan_en, scan_out[5:0]
      - south
      - met2
      - x 946 to 2047
-     - x 1413 to 1713
+     - x 1430 to 1754
      - core_clk
      - 40% of the period
    * - scan_in[5:0]
@@ -153,7 +153,8 @@ output is driven from a register.
 The pin placer sets the places within each edge's span, so they follow the
 placement. Up to release 1.4 this table gave release 1.0's places (core_clk at
 x 1553); the figures above are release 1.4's own. In the compact derivative the
-core_clk pin is held between x 1560 and 1600 under the middle of the field.
+core_clk pin is held between x 1560 and 1600 under the middle of the field, and
+the register port's pins between x 1850 and 2050.
 
 The inputs are timed with a sky130_fd_sc_hd__buf_4 as driver and the outputs
 with 20 fF of load. A chip that drives harder or loads more must time the port

@@ -237,3 +237,112 @@ groups. The derivative is therefore closed at 11.765 ns like the released
 layouts, and the ECO stage's check judges the fastest grade that an outline is
 signed off at (13.333 ns for the derivative, 11.765 ns for the released
 outline).
+
+Trials
+------
+
+=====  ====================================================  ================================
+Trial  Change                                                Result
+=====  ====================================================  ================================
+c1     planned outline, core_clk pin by the pin placer       padding check (spares against
+                                                             tie cells); after the fix, tree
+                                                             5.920 ns, 1.267 ns
+c2     core_clk pin under the middle of the field            148 edges over the adjusted
+                                                             capacity, sign-off all but the
+                                                             record (+1.574 ns, 71.08 mW)
+cs2    saturating ECO on c2                                  342 cells, sign-off all but the
+                                                             record (+1.580 ns)
+cm2    metal change on cs2                                   pass at the third try, then
+                                                             electrical fail at sign-off
+                                                             (0.946 ns on score addr1)
+c3     core_clk pin under the sinks' mean                    tree 6.038 ns, 1.295 ns
+cm3    metal change with its slew check on cs2               fail on slew at every try
+c4     spares among the logic of a gap of 200 um or more     regfile_1 6 um from the score
+                                                             SRAM; cs4 362 cells
+cm4-5  metal change on cs4                                   fail on slew, no nand2_1 left
+c5     selector's gap 620 um                                 380 edges over; stopped
+c6     spares 30 um from the logic SRAMs                     188 edges over; cm7 and cm8 fail
+                                                             (shut-in buffer, slew)
+c7     register pins under the gap                           74 edges over; cs7 361 cells;
+                                                             cm9 and cm10 fail, cm11 passes
+                                                             (54 spares)
+c8     c7 with the ECO stage's fix, closed at 13.333 ns      stage +0.603 ns; cs8 363 cells;
+                                                             cm12 to cm14 fail on slew
+c9     c7 with the ECO stage's fix, closed at 11.765 ns,     stage +1.511 ns; tree 5.912 ns,
+       checked at 13.333 ns                                  1.540 ns, 1,353 cells; cs9 356
+                                                             cells; cm15 passes at its second
+                                                             try (54 spares)
+=====  ====================================================  ================================
+
+c9, cs9 and cm15 are the flow as committed at THREADS=4, so the release run
+should rebuild them line for line, as it rebuilt release 1.4's trials; that
+is checked when it runs.
+
+Sign-off of the derivative's layouts
+------------------------------------
+
+Whole runs of the sign-off command with ``--record`` on trials c9, cs9 and
+cm15 (not release runs; each wrote the configuration's rows of
+runs/signoff.csv, which the record check of later runs holds):
+
+========================  ===========  ======  ==========  ========  ========  =========
+Configuration             Verdict      Checks  Setup ss    Hold      Power     IR drop
+========================  ===========  ======  ==========  ========  ========  =========
+twine_lis_compact         SIGNOFF PASS 29      +1.653 ns   +0.090    70.71 mW  0.23%
+twine_lis_compact-sat     SIGNOFF PASS 30      +1.655 ns   +0.089    70.81 mW  0.23%
+twine_lis_compact-sat-m1  SIGNOFF PASS 30      +1.644 ns   +0.091    70.81 mW  0.23%
+========================  ===========  ======  ==========  ========  ========  =========
+
+They took 24, 25 and 31 minutes at ``-j 6``, ``-j 6`` and ``-j 5``, partly side
+by side. Metal revision 1's clear and strobe paths read at least 2.488 ns at
+11.765 ns in its own timer (metal_eco.nets.txt of cm15: the strobe and the
+clear of bank 0), so at least 4.06 ns at 13.333 ns against the 1.57 ns asked.
+
+What was not run: make handoff, the port traces, equivalence jobs, GDS layer
+comparison and clock reports of make signoff's derivative part on these
+trials (the sign-off runs' own equivalence, bench and gate-level simulation
+passed), and the release run.
+
+Cost against release 1.4's base
+-------------------------------
+
+Release 1.4's figures are from its release run of twine_lis (75 MHz), the
+derivative's from the run of trial c9 above. Cells by kind come from
+flow/cell_kinds.py on the final DEFs (e66 for release 1.4's base, which differs
+from the release layout by the 25 decap cells that the ECO stage's fix frees),
+power by group from flow/power_groups.py on each run's power table.
+
+======================================  ==============  ==============
+Item                                    Release 1.4     Derivative
+======================================  ==============  ==============
+die area                                7,355,121 um2   6,251,749 um2
+core area                               7,020,421 um2   5,939,536 um2
+utilization (sign-off's figure)         46.8%           54.9%
+cell area                               464,203 um2     458,280 um2
+registers                               7,353           7,353
+clock network cells                     1,508           1,377
+repair buffers, hold                    76              115
+repair buffers, slew                    3,332           3,854
+repair buffers, other                   8,301           8,174
+decap cells                             9,463           9,495
+wire length                             3,158,668 um    3,158,235 um
+vias                                    377,822         365,036
+workload power                          71.31 mW        70.71 mW
+  macros                                53.68 mW        53.68 mW
+  clock network                         6.94 mW         6.85 mW
+  registers                             4.53 mW         4.53 mW
+  spare cells                           0.12 mW         0.12 mW
+  logic                                 6.03 mW         5.53 mW
+core_clk at ss (make clocks)            5.995 ns,       5.912 ns,
+                                        1.242 ns,       1.540 ns,
+                                        1,471 cells     1,353 cells
+port-register skew (sign-off)           0.203 ns        0.212 ns
+IR drop                                 0.27%, 4.84 mV  0.23%, 4.21 mV
+setup at ss, 75 MHz                     +2.097 ns       +1.653 ns
+======================================  ==============  ==============
+
+The derivative costs nothing in cells, wire or power: its logic sits closer
+together, which shortens the logic's nets (0.5 mW less) and the trunk of its
+tree (131 fewer clock cells), while it takes 522 more slew buffers and 39 more
+hold cells. The skew of its tree is 0.30 ns larger, set by the gated leaves
+named in signoff/pending.

@@ -52,6 +52,11 @@ r16   metal revision 1      metal ECO     +0.382      0       +0.060      -     
 r16   release, base         GDS           +0.529      0       +0.065      0         0    464,203      r16_speed_grade
 r16   release, saturating   ECO, GDS      +0.380      0       +0.060      -         0    467,240      r16_speed_grade
 r16   release, metal rev 1  metal ECO     +0.382      0       +0.060      -         0    467,240      r16_speed_grade
+r17   compact, first trial  GDS           +1.574      0       +0.083      0         0    461,157      r17_compact_derivative
+r17   compact, saturating   ECO, GDS      +1.580      0       +0.082      -         0    463,418      r17_compact_derivative
+r17   compact, base c9      GDS           +1.653      0       +0.090      0         0    458,280      r17_compact_derivative
+r17   compact, sat. cs9     ECO, GDS      +1.655      0       +0.089      -         0    460,866      r17_compact_derivative
+r17   compact, m1 cm15      metal ECO     +1.644      0       +0.091      -         0    460,866      r17_compact_derivative
 ====  ====================  ============  ==========  ======  ==========  ========  ===  ===========  ================
 
 runs/signoff.csv is written by the sign-off command's ``--record`` option in the
@@ -62,6 +67,7 @@ The two r08 rows are the saturating revision, built by its ECO on the layout of
 r06 and on a private rebuild of the base with the floorplan of r07 and the
 constraints of that time.
 From r16 the slack of a layout is read at 85 MHz (11.765 ns), the grade that
-the flow closes; its 75 MHz figures are in the run record.
+the flow closes; its 75 MHz figures are in the run record. The compact
+derivative's rows (r17) are read at 75 MHz, its one grade.
 Shift-mode hold before the clock tree (r01, r02) read -0.142 and -0.124 ns on
 reset removal; both were met after the tree.

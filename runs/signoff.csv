@@ -93,3 +93,50 @@ twine_lis_85-sat-m1,setup_slack_ns,0.381508
 twine_lis_85-sat-m1,synth_cells,24581
 twine_lis_85-sat-m1,timed_endpoints,33751
 twine_lis_85-sat-m1,wire_length_um,3.20529e+06
+twine_lis_compact,bench_frame_cycles,4160
+twine_lis_compact,bench_photons_per_frame,2048
+twine_lis_compact,cell_area_um2,458280
+twine_lis_compact,core_area_um2,5.93954e+06
+twine_lis_compact,die_area_um2,6.25175e+06
+twine_lis_compact,excepted_endpoints,261
+twine_lis_compact,exceptions,18
+twine_lis_compact,hold_slack_ns,0.090018
+twine_lis_compact,max_delays_ns,63.333
+twine_lis_compact,period_ns,13.333
+twine_lis_compact,power_mw,70.7105
+twine_lis_compact,setup_slack_ns,1.65337
+twine_lis_compact,synth_cells,24600
+twine_lis_compact,timed_endpoints,33727
+twine_lis_compact,wire_length_um,3.15824e+06
+twine_lis_compact-sat,bench_frame_cycles,4160
+twine_lis_compact-sat,bench_photons_per_frame,2048
+twine_lis_compact-sat,cell_area_um2,460866
+twine_lis_compact-sat,core_area_um2,5.93954e+06
+twine_lis_compact-sat,die_area_um2,6.25175e+06
+twine_lis_compact-sat,eco_cells,356
+twine_lis_compact-sat,excepted_endpoints,261
+twine_lis_compact-sat,exceptions,18
+twine_lis_compact-sat,hold_slack_ns,0.088588
+twine_lis_compact-sat,max_delays_ns,63.333
+twine_lis_compact-sat,period_ns,13.333
+twine_lis_compact-sat,power_mw,70.8081
+twine_lis_compact-sat,setup_slack_ns,1.65454
+twine_lis_compact-sat,synth_cells,24620
+twine_lis_compact-sat,timed_endpoints,33751
+twine_lis_compact-sat,wire_length_um,3.19299e+06
+twine_lis_compact-sat-m1,bench_frame_cycles,4160
+twine_lis_compact-sat-m1,bench_photons_per_frame,2048
+twine_lis_compact-sat-m1,cell_area_um2,460866
+twine_lis_compact-sat-m1,core_area_um2,5.93954e+06
+twine_lis_compact-sat-m1,die_area_um2,6.25175e+06
+twine_lis_compact-sat-m1,excepted_endpoints,261
+twine_lis_compact-sat-m1,exceptions,18
+twine_lis_compact-sat-m1,hold_slack_ns,0.090566
+twine_lis_compact-sat-m1,max_delays_ns,63.333
+twine_lis_compact-sat-m1,metal_cells,0
+twine_lis_compact-sat-m1,period_ns,13.333
+twine_lis_compact-sat-m1,power_mw,70.8127
+twine_lis_compact-sat-m1,setup_slack_ns,1.64392
+twine_lis_compact-sat-m1,synth_cells,24581
+twine_lis_compact-sat-m1,timed_endpoints,33751
+twine_lis_compact-sat-m1,wire_length_um,3.2029e+06
