@@ -298,10 +298,15 @@ by side. Metal revision 1's clear and strobe paths read at least 2.488 ns at
 11.765 ns in its own timer (metal_eco.nets.txt of cm15: the strobe and the
 clear of bank 0), so at least 4.06 ns at 13.333 ns against the 1.57 ns asked.
 
-What was not run: make handoff, the port traces, equivalence jobs, GDS layer
-comparison and clock reports of make signoff's derivative part on these
-trials (the sign-off runs' own equivalence, bench and gate-level simulation
-passed), and the release run.
+make outline-handoff on the three trials (OUTLINE=twine_lis_compact) wrote
+the derivative's views, with an LEF of 3162.72 x 1976.7 um and SDCs at
+75 MHz and for shift only, and read each back: VIEWS CHECK PASS on c9, cs9
+and cm15, in 9.5 minutes.
+
+What was not run on these trials: the port traces, equivalence jobs, GDS
+layer comparison and clock reports of make signoff's derivative part (the
+sign-off runs' own equivalence, bench and gate-level simulation passed), and
+the release run.
 
 Cost against release 1.4's base
 -------------------------------
