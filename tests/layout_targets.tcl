@@ -44,6 +44,8 @@ foreach line [split $latency_report "\n"] {
 
 # CLOCK TREES
 # A clock has a tree when its port drives only buffers and inverters, and those reach registers.
+# An antenna diode on the port's net only loads it: in the compact outline the route from the
+# core_clk pin to the tree's first buffer takes one (trials c2 to c9).
 set block [ord::get_db_block]
 foreach clock [all_clocks] {
   set name [get_name $clock]
@@ -53,6 +55,7 @@ foreach clock [all_clocks] {
   foreach port [get_property $clock sources] {
     set net [[$block findBTerm [get_full_name $port]] getNet]
     foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} continue
       set cell [get_lib_cells -quiet */[[[$iterm getInst] getMaster] getName]]
       if {$cell eq "" || (![get_property $cell is_buffer] && ![get_property $cell is_inverter])} {
         incr direct
