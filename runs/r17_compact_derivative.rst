@@ -303,10 +303,25 @@ the derivative's views, with an LEF of 3162.72 x 1976.7 um and SDCs at
 75 MHz and for shift only, and read each back: VIEWS CHECK PASS on c9, cs9
 and cm15, in 9.5 minutes.
 
-What was not run on these trials: the port traces, equivalence jobs, GDS
-layer comparison and clock reports of make signoff's derivative part (the
-sign-off runs' own equivalence, bench and gate-level simulation passed), and
-the release run.
+The project's checks of make signoff's derivative part, run on the trials by
+hand with the trial folders named:
+
+* make checks, sat-checks and m1-checks: scan shift through the six chains,
+  the four-state reset run, the port traces of each final netlist against
+  release 1.0's RTL (TRACES PASS on c9, cs9 and cm15) and metal revision 1's
+  bench on its final netlist (BENCH PASS). The layout targets check first
+  failed on c9 and cs9: an antenna diode on the core_clk port's net, which the
+  route from the pin to the tree's first buffer takes in this outline, counted
+  as a load beside the tree. The check now passes diodes over, and passes on
+  c9, cs9, cm15 and e66.
+* The three equivalence jobs: EQUIVALENT on c9, cs9 and cm15.
+* The GDS layer comparison of cm15 against cs9: GDS COMPARE PASS, only mcon,
+  met1 to met4 and via to via3 differ.
+* make clocks on cs9 and cm15: the tree targets open as on c9 (5.926 and
+  5.946 ns, 1.546 and 1.550 ns), 1,353 cells, clock-path slew within the
+  limit at all 61,062 pins.
+
+What was not run: the release run.
 
 Cost against release 1.4's base
 -------------------------------
