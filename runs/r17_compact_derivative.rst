@@ -236,7 +236,10 @@ the three decode groups of a21o_1 or left the clears no way through the
 groups. The derivative is therefore closed at 11.765 ns like the released
 layouts, and the ECO stage's check judges the fastest grade that an outline is
 signed off at (13.333 ns for the derivative, 11.765 ns for the released
-outline).
+outline). On c9 the tree reads 5.912 ns, 1.540 ns and 1,353 cells at ss; make
+trace-tree names bank 2's north write gate as the latest sink, on its bank's
+sum-register leaf at the end of a trunk of 16 levels (5.40 ns), 0.22 ns behind
+the gated correlator and template-store leaves (5.69 ns).
 
 Trials
 ------
