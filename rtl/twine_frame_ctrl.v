@@ -17,6 +17,7 @@ module twine_frame_ctrl (
   input  wire        frame_written,
   input  wire        frame_request,
   input  wire        extra_pixel,
+  input  wire        intake_idle,
   output wire [1:0]  map_held,
   output wire        fe_idle,
 
@@ -250,7 +251,7 @@ module twine_frame_ctrl (
   assign map_held[1] = (req_holds & req_half) | (sel_holds & sel_half) |
                        (queue0_valid & queue0_half) | (queue1_valid & queue1_half);
 
-  assign fe_idle = ~frame_open & ~corr_req & ~sel_valid;
+  assign fe_idle = ~frame_open & intake_idle & ~corr_req & ~sel_valid;
 
   // COUNTERS
   // Events are registered first, so the counters lag them by one cycle and their

@@ -34,6 +34,7 @@ module twine_frontend (
   output wire        frame_start,
   output wire        frame_close,     // 4,096th pixel taken
   output wire        frame_drop,
+  output wire        intake_idle,     // no pixel between the port and the judge stage
   output wire        frame_written,   // last map word latched by the macro
   output wire        frame_request,   // last tile row written
   output wire        extra_pixel,
@@ -85,46 +86,39 @@ module twine_frontend (
   always @(posedge threshold_clk)
     photon_threshold <= cfg_photon_threshold;
 
-  // SKID BUFFER
-  // pix_ready is registered and does not look at this cycle's stall, so three
-  // pixels can still be on their way behind a stalled head. Four entries hold them.
-  reg [3:0] buffer_sof;
-  reg [3:0] buffer_photon;
-  reg [2:0] buffer_count;
+  // JUDGE STAGE
+  // A pixel is judged and counted two edges after the edge that takes it.
+  reg head_valid;
+  reg head_sof;
+  reg head_photon;
 
-  wire       head_valid = (buffer_count != 3'd0);
-  wire       head_sof = buffer_sof[0];
-  wire       head_photon = buffer_photon[0];
-  wire       stall;
-  wire       head_pop = head_valid & ~stall;
-  wire [2:0] push_index = buffer_count - {2'b00, head_pop};
-  wire [2:0] in_flight = buffer_count + {2'b00, capture_valid} + {2'b00, pix_ready};
-
-  integer i;
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      head_valid <= 1'b0;
+    else
+      head_valid <= capture_valid;
+  end
 
   always @(posedge clk) begin
-    for (i = 0; i < 3; i = i + 1) begin
-      if (capture_valid && push_index == i[2:0]) begin
-        buffer_sof[i] <= capture_sof;
-        buffer_photon[i] <= capture_photon;
-      end else if (head_pop) begin
-        buffer_sof[i] <= buffer_sof[i + 1];
-        buffer_photon[i] <= buffer_photon[i + 1];
-      end
-    end
-    if (capture_valid && push_index == 3'd3) begin
-      buffer_sof[3] <= capture_sof;
-      buffer_photon[3] <= capture_photon;
-    end
+    head_sof <= capture_sof;
+    head_photon <= capture_photon;
   end
+
+  assign intake_idle = ~capture_valid & ~head_valid;
+
+  // RUN AS TAKEN
+  // RUN reaches the judge stage two edges late, as the pixels do, so a pixel taken before
+  // the edge of a RUN write is judged under the old value.
+  reg run_taken;
+  reg run_judged;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      buffer_count <= 3'd0;
-      pix_ready <= 1'b0;
+      run_taken <= 1'b0;
+      run_judged <= 1'b0;
     end else begin
-      buffer_count <= push_index + {2'b00, capture_valid};
-      pix_ready <= (in_flight <= 3'd3);
+      run_taken <= cfg_run;
+      run_judged <= run_taken;
     end
   end
 
@@ -132,13 +126,13 @@ module twine_frontend (
   reg  [5:0] pos_x;
   reg  [5:0] pos_y;
 
-  wire head_start = head_valid & cfg_run & head_sof;
-  wire head_pixel = head_valid & cfg_run & ~head_sof & frame_open;
+  wire head_start = head_valid & head_sof;
+  wire head_pixel = head_valid & ~head_sof & frame_open;
   wire frame_last = (pos_x == 6'd63) && (pos_y == 6'd63);
 
-  assign extra_pixel = head_valid & cfg_run & ~head_sof & ~frame_open;
+  assign extra_pixel = head_valid & ~head_sof & ~frame_open;
   assign frame_start = head_start;
-  assign frame_drop = frame_open & (~cfg_run | head_start);
+  assign frame_drop = frame_open & (~run_judged | head_start);
 
   // TILE ROW POSITION
   reg  [5:0] tile_x_last;
@@ -147,7 +141,6 @@ module twine_frontend (
   wire [6:0] row_offset = {1'b0, pos_y} - {2'b00, tile_y};
   wire       row_in_tile = ~row_offset[6] & (row_offset[5:0] < 6'd40);
   wire       row_done = row_in_tile & (pos_x == tile_x_last);
-  wire       row_blocked = row_done & (row_offset >= corr_row_free);
 
   // MAP WORD
   reg        word_pending;
@@ -157,12 +150,9 @@ module twine_frontend (
   reg [31:0] map_wr_data;
 
   wire word_done = (pos_x[4:0] == 5'd31);
-  wire word_blocked = word_done & word_pending;
 
-  // STALL
-  assign stall = head_pixel & (word_blocked | row_blocked);
-
-  wire advance = head_pixel & ~stall;
+  // The hold at the port keeps every pixel that reaches this stage free to advance.
+  wire advance = head_pixel;
   wire word_load = advance & word_done;
   wire row_write = advance & row_done;
 
@@ -304,6 +294,45 @@ module twine_frontend (
   end
 
   assign frame_written = map_wr_en & word_last;
+
+  // PIXEL HOLD
+  // pix_ready is registered, so it is set for the pixel after those already taken, up to
+  // and including one taken on this edge. Its place in the open frame is the judge stage's
+  // position plus the pixels ahead of it. A pix_sof ahead starts a frame whose first pixels
+  // complete nothing, and a place past pixel 4095 is outside the frame. Row and word release
+  // only grow until a later pixel is taken, so a pixel let in is never stalled behind.
+  wire        ahead_sof = (head_valid & head_sof) | (capture_valid & capture_sof);
+  wire        next_in_frame = frame_open & ~ahead_sof;
+  wire [12:0] next_index = {1'b0, pos_y, pos_x} + {12'd0, head_valid} + {12'd0, capture_valid};
+  wire [12:0] after_index = next_index + 13'd1;
+  wire        word_busy = word_pending & ~write_released;
+
+  function hold_at;
+    input [12:0] index;
+    reg   [6:0]  offset;
+    reg          row_hold;
+    reg          word_hold;
+    begin
+      offset = {1'b0, index[11:6]} - {2'b00, tile_y};
+      row_hold = ~offset[6] & (offset[5:0] < 6'd40) & (index[5:0] == tile_x_last) &
+                 (offset >= corr_row_free);
+      word_hold = (index[4:0] == 5'd31) & word_busy;
+      hold_at = ~index[12] & (row_hold | word_hold);
+    end
+  endfunction
+
+  wire next_blocked = hold_at(next_index);
+  wire after_blocked = hold_at(after_index);
+
+  wire taken = pix_valid & pix_ready;
+  wire hold_next = next_in_frame & (taken ? ~pix_sof & after_blocked : next_blocked);
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      pix_ready <= 1'b0;
+    else
+      pix_ready <= ~(cfg_run & hold_next);
+  end
 
   // MAP SRAM
   twine_sram_map u_map_sram (

@@ -206,6 +206,7 @@ module twine_lis #(
   wire        frame_written;
   wire        frame_request;
   wire        extra_pixel;
+  wire        intake_idle;
   wire [1:0]  map_held;
   wire        ext_busy;
   wire        ext_half;
@@ -244,6 +245,7 @@ module twine_lis #(
     .frame_written          (frame_written),
     .frame_request          (frame_request),
     .extra_pixel            (extra_pixel),
+    .intake_idle            (intake_idle),
     .map_held               (map_held),
     .ext_busy               (ext_busy),
     .ext_half               (ext_half),
@@ -287,6 +289,7 @@ module twine_lis #(
     .frame_written          (frame_written),
     .frame_request          (frame_request),
     .extra_pixel            (extra_pixel),
+    .intake_idle            (intake_idle),
     .map_held               (map_held),
     .fe_idle                (fe_idle),
     .corr_req               (corr_req),

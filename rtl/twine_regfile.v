@@ -27,7 +27,7 @@ module twine_regfile (
   output reg         cmd_count_clear,
 
   // TEMPLATE AND HISTOGRAM ACCESS
-  output reg         tmpl_wr_en,
+  output wire        tmpl_wr_en,
   output wire [3:0]  tmpl_wr_row,
   output wire [1:0]  tmpl_wr_word,
   output wire [31:0] tmpl_wr_data,
@@ -202,14 +202,18 @@ module twine_regfile (
       cmd_clear <= 1'b0;
       cmd_hist_clear <= 1'b0;
       cmd_count_clear <= 1'b0;
-      tmpl_wr_en <= 1'b0;
     end else begin
       cmd_clear <= write_command & access_wdata[0] & ~clear_busy;
       cmd_hist_clear <= write_command & access_wdata[1];
       cmd_count_clear <= write_command & access_wdata[2];
-      tmpl_wr_en <= write_template & stopped;
     end
   end
+
+  // TEMPLATE WRITE
+  // The word gates open in the cycle of the access, so the word lands on the edge that
+  // raises ack_level. The template outlives a core reset, and a write landing one edge
+  // later would be lost to a reset between the two edges although reg_ack still rises.
+  assign tmpl_wr_en = write_template & stopped;
 
   // TEMPLATE ERROR
   reg template_error;
