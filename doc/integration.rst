@@ -210,8 +210,8 @@ does this:
 
 * core_rst_n returns the core to its power-up state apart from the memories,
   stops the pixel and stack streams (pix_ready and stk_valid are 0) and clears
-  the saturation flags of the saturating revision. The stack is undefined until
-  the host clears it.
+  the saturation flags of the saturating revision. What it leaves in the stack
+  is given in Twine-LIS interface (Stack stream).
 * reg_rst_n returns the port side of the register handshake to idle. An access
   that meets it completes at most once, as Twine-LIS interface says.
 * fs_rst_n clears the two pass-through stages, so fs_out is 0, and touches

@@ -215,7 +215,8 @@ pix_ready is 0 in these cases only:
   rises,
 * when the next pixel would complete a tile row that the correlator still
   needs (Twine-LIS specification, Tile reuse),
-* when the next pixel would complete a map word that is not yet free
+* when the next pixel would complete a map word while the previous complete
+  word still waits in the front end's write register for its word to be free
   (Twine-LIS specification, Map release).
 
 pix_ready is therefore 1 outside reset while RUN = 0. At the sustained rate of
@@ -241,7 +242,7 @@ stk_last, and no further pass starts. Setting READOUT_EN starts a pass at word
 Words are read at most one per effective readout interval (Twine-LIS
 specification, Readout), and stk_valid may be 0 between them. The host may
 hold stk_ready at 0 for any time. The block then stops reading when its 8-word
-FIFO is full and loses nothing.
+FIFO, behind the word on the port, is full and loses nothing.
 
 The readout returns each word as last written before its read. The four
 updates of a photon are written on one edge, so the testbench can check a pass
@@ -249,7 +250,9 @@ against a model that applies photons in issue order. Each word of a pass must
 equal the model's word after some number k of photons, and k never decreases
 from one word of a pass to the next. After a stack clear the model restarts
 from zero with the first photon issued after the clear. Before the first clear
-after power-up or a core reset, the stack is undefined.
+after power-up the words hold unknown values, to which photons add as after a
+clear. A core reset changes no word, but the stack may then hold part of a
+frame or clear that the reset cut off.
 
 
 Pass-through
@@ -303,7 +306,8 @@ no metastability, reg_ack rises at a + 3 or a + 4.
      - 4 edges after reg_ack fell
 
 With a host that answers at the next edge, one access takes about 10 to 13
-reg_clk cycles (400 to 520 ns).
+reg_clk cycles (400 to 520 ns) from the edge that takes a request to the edge
+that takes the next.
 
 A write updates its register, or issues its commands, in one core_clk cycle
 between the request and the acknowledge. A read returns the register's value in
@@ -505,11 +509,13 @@ Counters
 ~~~~~~~~
 
 The counters are 32 bits wide and wrap. They are cleared by a core reset and by
-CLEAR_COUNTERS. When the counters were last cleared with no frame in flight and
-every complete frame has been decided, FRAME_COUNT equals ACCEPT_COUNT plus
-REJECT_COUNT. A frame that is dropped is counted in SHORT_COUNT only, even when
-it is also stale. A photon whose whole footprint falls outside the grid is
-still counted in PHOTON_COUNT.
+CLEAR_COUNTERS. FRAME_COUNT, SHORT_COUNT and EXTRA_PIXEL_COUNT count an event
+within 8 core_clk cycles of the edge that takes its pixel, or of the edge that
+carries out the RUN write that drops a frame. When the counters were last
+cleared with no frame in flight and every complete frame has been decided,
+FRAME_COUNT equals ACCEPT_COUNT plus REJECT_COUNT. A frame that is dropped is
+counted in SHORT_COUNT only, even when it is also stale. A photon whose whole
+footprint falls outside the grid is still counted in PHOTON_COUNT.
 
 Readout passes
 ~~~~~~~~~~~~~~
@@ -590,11 +596,11 @@ Register access during a core reset
   not carried out again.
 * A request whose reg_ack has not risen when the reset begins has one of two
   outcomes. If the core carried it out shortly before the reset, reg_ack can
-  still rise within two reg_clk cycles after core_rst_n falls. Its read data is
-  then from before the reset, a register that it wrote is reset, and a
-  template write stays applied. Otherwise the request waits and is carried out
-  after the reset ends, against the reset values, and reg_ack follows as in
-  the handshake timing.
+  still rise within three reg_clk cycles (120 ns) after core_rst_n falls. Its
+  read data is then from before the reset, a register that it wrote is reset,
+  and a template write stays applied. Otherwise the request waits and is
+  carried out after the reset ends, against the reset values, and reg_ack
+  follows as in the handshake timing.
 * An access is never carried out again after its reg_ack has risen, and an
   acknowledge always belongs to the access in progress.
 
@@ -661,9 +667,9 @@ below. "Order free" means that either order can happen and both are correct.
      - No words are read during the clear, and the FIFO keeps draining. The
        pass then runs on to its stk_last. Its words read before the clear hold
        the old stack and the rest hold the new one, so the switch happens once
-       within the pass. The old words are at most the 8 that were in the FIFO
-       or in flight at the clear. STACK_PASS[31:16] names the next pass, the
-       first clean one.
+       within the pass. The old words are at most the 9 that were on the
+       port, in the FIFO or in flight at the clear. STACK_PASS[31:16] names
+       the next pass, the first clean one.
    * - stack clear while stk_ready is 0
      - The clear does not wait for the host. The pass waits with its FIFO
        full and goes on as above when the host takes words again.
@@ -730,8 +736,9 @@ below. "Order free" means that either order can happen and both are correct.
    * - READOUT_EN set during a clear
      - The first read comes after the clear.
    * - map word reused while the previous frame in that half is extracted
-     - The pixel that would complete the word waits until the extractor has
-       read it.
+     - The complete word waits in the front end's write register until the
+       extractor has read the old word. The pixel that would complete the
+       next word waits (pix_ready = 0) until that word is written.
    * - tile row reused while the previous tile is correlated
      - The pixel that would complete the row waits until no unfinished
        position reads it.
@@ -739,7 +746,7 @@ below. "Order free" means that either order can happen and both are correct.
      - Discarded. It changes no counter, histogram bin or LAST register and
        releases nothing.
    * - core reset during a clear
-     - The clear is abandoned, CLEAR_BUSY is 0 and the stack is undefined
-       until the next clear.
+     - The clear is abandoned and CLEAR_BUSY is 0. The words it has zeroed
+       stay zero and the others keep the old stack (Stack stream).
    * - register access during either reset
      - See Resets at the ports.

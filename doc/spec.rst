@@ -80,8 +80,9 @@ address and data pins, and the bundled address, data and read-data registers of
 the register handshake. Only the valid bits behind each macro's select pins are
 reset, so a write latched on the edge before a reset completes with a stable
 address and data. The template keeps its contents through a core reset and is
-undefined after power-up until it is written. The stack and the maps are
-undefined after power-up or a core reset until the host clears the stack.
+undefined after power-up until it is written. The maps are undefined after
+power-up. What the stack holds after power-up and across a core reset is given
+in Twine-LIS interface (Stack stream).
 
 .. list-table:: What each reset clears
    :header-rows: 1
@@ -182,7 +183,8 @@ Photon bits are packed into the map SRAM, which holds one frame in each of two
     bit      = x & 31
     address  = 128*h + w
 
-A word is written when its last pixel (x = 31 or 63) is accepted.
+A word is written once its last pixel (x = 31 or 63) is accepted and the word is
+free (Map release).
 
 The tile is the 40x40 block of photon bits whose corner is the frame's tile
 origin (TILE_X, TILE_Y, each 0 to 24)::
@@ -349,9 +351,10 @@ only when that word is free. Word w is free when either of these holds:
 * the extractor has read word w of the previous frame in that half, its read
   having been latched on an earlier edge.
 
-The pixel that would complete a word that is not yet free waits
-(pix_ready = 0). A slow extraction therefore stalls the pixel stream and never
-corrupts a map. A discarded decision releases nothing, since its half was
+A complete word that is not yet free waits in the front end's write register,
+and the pixel that would complete the next word waits (pix_ready = 0) until
+that word is written. A slow extraction therefore stalls the pixel stream and
+never corrupts a map. A discarded decision releases nothing, since its half was
 already released at the drop.
 
 Extractor and photon stage
