@@ -80,7 +80,8 @@
       "+test=framing",
       "+test=dense",
       "+test=readout",
-      "+test=reject +reg_period_ns=25"
+      "+test=reject +reg_period_ns=25",
+      "+test=hold_and_reset +period_ns=11.765"
     ]
   },
   "spec": "doc/spec.rst",

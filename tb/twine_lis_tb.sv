@@ -2096,6 +2096,435 @@ module twine_lis_tb;
     end_run();
   endtask
 
+  // TEST: TEMPLATE WRITE ACROSS A CORE RESET
+  // The core reset falls a few ns after one of the reg_clk edges that follow the edge taking a
+  // template write, so some writes are carried out just before it and acknowledged during it.
+  localparam int SWEEP_WRITES = 240;
+  localparam int SWEEP_EDGES = 3;
+
+  real last_core_rise = 0.0;
+  real ack_rise_time = 0.0;
+  int  acks_before = 0;
+  int  acks_across = 0;
+  int  acks_after = 0;
+  int  writes_lost = 0;
+
+  always @(posedge core_clk)
+    last_core_rise = $realtime;
+
+  always @(posedge reg_ack)
+    ack_rise_time = $realtime;
+
+  // A reset pin that moves in the same time step as a clock edge is a race in a simulator, so
+  // the fall is put at least 0.15 ns away from both core_clk edges.
+  task automatic leave_core_edge();
+    real phase;
+    phase = $realtime - last_core_rise;
+    if (phase < 0.1 || phase > core_period - 0.1 || (phase > core_period / 2.0 - 0.1 && phase < core_period / 2.0 + 0.1))
+      #0.25;
+  endtask
+
+  task automatic template_write_across_reset(input int index, input int idle, input int edges, input real offset);
+    bit [9:0]  address;
+    bit [31:0] old_word;
+    bit [31:0] new_word;
+    bit [31:0] value;
+    real       fall_time;
+    real       delay;
+    string     what;
+    address = ADDR_TEMPLATE + 10'(4 * (index % 16) + (index / 16) % 3);
+    old_word = next_random(random_state);
+    new_word = next_random(random_state);
+    if (new_word == old_word)
+      new_word = ~old_word;
+    reg_write(address, old_word);
+    reg_expect(address, old_word, "template word before the reset");
+
+    // Idle edges, so the first reg_clk edge after reg_req rises takes the request. Their number
+    // varies, which moves the phase of core_clk at that edge from one write to the next.
+    repeat (idle) @(posedge reg_clk);
+    fall_time = 0.0;
+    fork
+      reg_write(address, new_word);
+      begin
+        wait (reg_request_started);
+        @(posedge reg_clk);
+        repeat (edges) @(posedge reg_clk);
+        #(offset);
+        leave_core_edge();
+        core_rst_n = 0;
+        fall_time = $realtime;
+        after_core_reset();
+        #(real'(CORE_RESET_CYCLES) * core_period);
+        @(negedge core_clk);
+        core_rst_n = 1;
+      end
+    join
+
+    delay = (ack_rise_time - fall_time) / reg_period;
+    if (delay < 0.0)
+      acks_before++;
+    else if (delay <= 3.0)
+      acks_across++;
+    else
+      acks_after++;
+    what = $sformatf("template write with core_rst_n falling %0.2f ns after reg_clk edge a+%0d, reg_ack %0.2f reg_clk cycles after the fall",
+                     offset, edges, delay);
+    reg_read(address, value);
+    if (value != new_word) begin
+      writes_lost++;
+      if (writes_lost <= 4)
+        fail($sformatf("%s: template word %h reads %h, expected %h", what, address, value, new_word));
+    end
+    reg_expect(ADDR_STATUS, STATUS_STOPPED, {what, ": STATUS"});
+  endtask
+
+  // The first part of a run powers the block up, and a later part starts from a core reset,
+  // because power_on drops the other resets at an arbitrary phase of their clocks.
+  int parts_started = 0;
+
+  task automatic part_reset();
+    if (parts_started == 0)
+      power_on();
+    else
+      core_reset(CORE_RESET_CYCLES);
+    parts_started++;
+  endtask
+
+  task automatic part_setup(input int tile_x, input int tile_y);
+    part_reset();
+    set_frame_settings(32'h0800, 600, tile_x, tile_y, 7, 3);
+    load_template(template_cone);
+    clear_stack("setup");
+  endtask
+
+  task automatic template_reset_sweep();
+    part_reset();
+    reg_expect(ADDR_STATUS, STATUS_STOPPED, "STATUS before the template writes");
+    for (int i = 0; i < SWEEP_WRITES; i++)
+      template_write_across_reset(i, 6 + (i / 12) % 5, 1 + i % SWEEP_EDGES, 0.5 + 0.75 * real'((i / SWEEP_EDGES) % 4));
+    note($sformatf("core_clk %0.3f ns: %0d template writes acknowledged before the core reset, %0d within three reg_clk cycles after it fell, %0d after it",
+                   core_period, acks_before, acks_across, acks_after));
+    if (writes_lost > 0)
+      fail($sformatf("%0d of %0d template writes lost across a core reset", writes_lost, SWEEP_WRITES));
+    if (acks_across == 0)
+      fail("no template write was acknowledged within three reg_clk cycles after a core reset fell");
+  endtask
+
+  // PIXEL HOLD MONITOR
+  // Frames are followed by the pixels taken at the port. A hold may begin only before a pixel
+  // that completes a map word (x = 31 or 63) or a tile row of the open frame, and once a hold
+  // has ended pix_ready stays 1 until a pixel is taken. pix_ready is sampled on the falling edge
+  // and the transfer is judged on the rising edge that takes it.
+  bit  hold_watch = 0;
+  bit  ready_sampled = 0;
+  bit  ready_before = 0;
+  bit  holding = 0;
+  bit  hold_released = 0;       // a hold ended and no pixel has been taken since
+  bit  watch_open = 0;
+  int  watch_tag = -1;
+  int  watch_count = 0;
+  int  watch_tile_x = 0;
+  int  watch_tile_y = 0;
+  int  tag_tile_x [MAX_TAGS];
+  int  tag_tile_y [MAX_TAGS];
+  int  hold_first [MAX_TAGS];   // pixel before which the first hold of a frame began, -1 for none
+  real sof_taken_time [MAX_TAGS];
+  int  holds_at_word = 0;
+  int  holds_at_row = 0;
+
+  always @(negedge core_clk)
+    ready_sampled = pix_ready === 1'b1;
+
+  function automatic void hold_begins();
+    int index;
+    int x;
+    int y;
+    index = watch_open ? watch_count : 0;
+    x = index % MAP_SIDE;
+    y = index / MAP_SIDE;
+    if (hold_released)
+      fail($sformatf("pix_ready went 0, 1, 0 before pixel %0d of frame %0d with no pixel taken", index, watch_tag));
+    if (watch_open && (x == 31 || x == 63))
+      holds_at_word++;
+    else if (watch_open && x == watch_tile_x + 39 && y >= watch_tile_y && y < watch_tile_y + 40)
+      holds_at_row++;
+    else if (watch_open)
+      fail($sformatf("pix_ready fell before pixel %0d (x=%0d, y=%0d) of frame %0d, which completes no map word or tile row",
+                     index, x, y, watch_tag));
+    else
+      fail("pix_ready fell with no frame open");
+    if (watch_open && hold_first[watch_tag] < 0)
+      hold_first[watch_tag] = index;
+    holding = 1;
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (core_in_reset()) begin
+      watch_open = 0;
+      holding = 0;
+      hold_released = 0;
+    end else begin
+      if (hold_watch && !ready_sampled && ready_before)
+        hold_begins();
+      if (ready_sampled && holding) begin
+        holding = 0;
+        hold_released = 1;
+      end
+      if (ready_sampled && pix_valid === 1'b1) begin
+        hold_released = 0;
+        if (pix_sof === 1'b1) begin
+          watch_open = 1;
+          watch_count = 1;
+          watch_tag = stream_tag;
+          watch_tile_x = tag_tile_x[stream_tag];
+          watch_tile_y = tag_tile_y[stream_tag];
+          sof_taken_time[stream_tag] = $realtime;
+        end else if (watch_open) begin
+          watch_count++;
+          if (watch_count == FRAME_PIXELS) begin
+            watch_open = 0;
+            watch_count = 0;
+          end
+        end
+      end
+    end
+    ready_before = ready_sampled;
+  end
+
+  task automatic watch_start();
+    for (int tag = 0; tag < MAX_TAGS; tag++) begin
+      hold_first[tag] = -1;
+      sof_taken_time[tag] = -1.0;
+    end
+    holding = 0;
+    hold_released = 0;
+    hold_watch = 1;
+  endtask
+
+  // After RUN has been low, no frame is open and a hold that ended is forgotten.
+  task automatic watch_resume();
+    watch_open = 0;
+    holding = 0;
+    hold_released = 0;
+    hold_watch = 1;
+  endtask
+
+  task automatic queue_watched(input int fate, input int length, input int idle, input int gap_percent);
+    tag_tile_x[tags_queued] = shadow_tile_x;
+    tag_tile_y[tags_queued] = shadow_tile_y;
+    queue_frame(fate, length, idle, gap_percent);
+  endtask
+
+  task automatic expect_first_hold(input int tag, input int index, input string what);
+    if (hold_first[tag] != index)
+      fail($sformatf("%s: first hold of frame %0d before pixel %0d, expected before pixel %0d", what, tag,
+                     hold_first[tag], index));
+  endtask
+
+  // TEST: PIXEL HOLD POSITIONS
+  // Row 0 of the second tile completes at its pixel 39 while the first tile's correlation
+  // still reads row 0.
+  task automatic pixel_hold_rows();
+    int tag;
+    set_tile_origin(24, 24);
+    make_star_frame(0, 10, 30, 1'b1);
+    queue_watched(FATE_DECIDED, FRAME_PIXELS, 0, 0);
+    set_tile_origin(0, 0);
+    tag = tags_queued;
+    make_star_frame(0, 10, 30, 1'b1);
+    queue_watched(FATE_DECIDED, FRAME_PIXELS, FRAME_IDLE, 0);
+    wait_quiet("tile row hold");
+    expect_first_hold(tag, 39, "tile row 0 reused");
+  endtask
+
+  // A complete frame, a frame dropped after 1 or 700 pixels or by RUN falling, and a frame in
+  // the first one's half whose word 0 waits for that frame's decision, so its pixel 63 is held.
+  task automatic pixel_hold_words();
+    int tag;
+    set_tile_origin(12, 24);
+    for (int variant = 0; variant < 3; variant++) begin
+      make_star_frame(0, 10, 30, 1'b1);
+      queue_watched(FATE_DECIDED, FRAME_PIXELS, 0, 0);
+      make_star_frame(0, 10, 30, 1'b1);
+      if (variant < 2)
+        queue_watched(FATE_DROPPED, variant == 0 ? 1 : 700, 0, 0);
+      else begin
+        checker_stop();
+        tag = tags_queued;
+        queue_watched(FATE_DROPPED, 400, 150, 0);
+        wait_pixel(tag, 100);
+        hold_watch = 0;
+        set_control(1'b0, 1'b0);
+        wait_pixel(tag, 400);
+        set_control(1'b1, 1'b0);
+        watch_resume();
+      end
+      tag = tags_queued;
+      make_star_frame(0, 10, 30, 1'b1);
+      queue_watched(FATE_DECIDED, FRAME_PIXELS, FRAME_IDLE, 0);
+      checker_enabled = 1;
+      wait_quiet("word hold after a dropped frame");
+      expect_first_hold(tag, 63, variant < 2 ? "map word after an early pix_sof" : "map word after RUN fell");
+    end
+  endtask
+
+  // Dense frames back to back, so the extraction falls behind until the stream is held at map
+  // words from about the twelfth frame. The last two have idle cycles from the source.
+  task automatic pixel_hold_dense();
+    int tag;
+    int held;
+    set_frame_settings(32'h4000, 600, 0, 13, 8, 8);
+    clear_stack("before the dense frames");
+    set_control(1'b1, 1'b1);
+    holds_at_word = 0;
+    holds_at_row = 0;
+    tag = tags_queued;
+    for (int f = 0; f < 14; f++) begin
+      make_dense_frame();
+      queue_watched(FATE_DECIDED, FRAME_PIXELS, 0, f < 12 ? 0 : 5);
+    end
+    wait_quiet("dense frames");
+    held = 0;
+    for (int t = tag; t < tags_queued; t++)
+      if (hold_first[t] >= 0)
+        held++;
+    note($sformatf("dense frames: %0d holds at a map word and %0d at a tile row, in %0d of 14 frames",
+                   holds_at_word, holds_at_row, held));
+    if (holds_at_word == 0)
+      fail("dense frames: the stream was never held at a map word");
+  endtask
+
+  task automatic pixel_hold_parts(input string part);
+    part_setup(24, 24);
+    set_control(1'b1, 1'b0);
+    checker_enabled = 1;
+    watch_start();
+    if (part == "all" || part == "rows")
+      pixel_hold_rows();
+    if (part == "all" || part == "words")
+      pixel_hold_words();
+    if (part == "all" || part == "dense")
+      pixel_hold_dense();
+    hold_watch = 0;
+    checker_stop();
+    decision_poll();
+    check_counters("pixel hold");
+    check_histogram("pixel hold");
+    check_all_seen();
+    for (int i = reset_base; i < records; i++)
+      record_must_see[i] = 0;
+  endtask
+
+  // TEST: ORDER OF PIXELS TAKEN BEFORE A HOLD
+  // Frame A is complete and accepted, B has one pixel and C 64 in A's half, so C's word 0
+  // waits for A's decision and the stream is held before C's pixel 63. D's pix_sof is taken
+  // after that hold, and a register write 40 ns later must find D already started.
+  task automatic hold_order_form(input string form);
+    int tag_c;
+    int tag_d;
+    int record_a;
+    int record_d;
+    note($sformatf("form %s", form));
+    set_frame_settings(32'h0800, 1, 12, 24, 7, 3);
+    clear_stack({form, ": setup"});
+    set_control(1'b1, 1'b0);
+    watch_start();
+
+    record_a = records;
+    make_star_frame(0, 10, 30, 1'b1);
+    queue_watched(FATE_DECIDED, FRAME_PIXELS, 0, 0);
+    checker_stop();
+    make_star_frame(0, 10, 30, 1'b1);
+    queue_watched(FATE_DROPPED, 1, 0, 0);
+    tag_c = tags_queued;
+    make_star_frame(0, 10, 30, 1'b1);
+    queue_watched(FATE_DROPPED, 64, 0, 0);
+    tag_d = tags_queued;
+    record_d = records;
+    make_star_frame(0, 10, 30, 1'b1);
+    if (form == "run")
+      queue_watched(FATE_DROPPED, 300, FRAME_IDLE, 0);
+    else
+      queue_watched(FATE_DECIDED, FRAME_PIXELS, FRAME_IDLE, 0);
+
+    while (sof_taken_time[tag_d] < 0.0)
+      @(negedge core_clk);
+    #(40.0 - ($realtime - sof_taken_time[tag_d]));
+    expect_first_hold(tag_c, 63, {form, ": map word of a frame in the undecided half"});
+    if (form == "threshold") begin
+      reg_write(ADDR_ACCEPT_THRESHOLD, 32'h3fff);
+      shadow_accept_threshold = 16383;
+    end else if (form == "clear") begin
+      record_kind[record_d] = KIND_STALE;
+      expect_photons_low -= longint'(record_photons[record_a]) + longint'(record_photons[record_d]);
+      expect_photons_high -= longint'(record_photons[record_d]);
+      clear_stack({form, ": CLEAR_STACK after the pix_sof"});
+    end else begin
+      hold_watch = 0;
+      set_control(1'b0, 1'b0);
+      wait_stream_idle();
+      set_control(1'b1, 1'b0);
+    end
+    checker_enabled = 1;
+    wait_quiet(form);
+    hold_watch = 0;
+    if (form == "clear")
+      exact_pass(form);
+    checker_stop();
+    decision_poll();
+    check_counters(form);
+    check_histogram(form);
+    check_all_seen();
+    for (int i = reset_base; i < records; i++)
+      record_must_see[i] = 0;
+  endtask
+
+  task automatic hold_order_forms(input string form);
+    part_setup(12, 24);
+    if (form != "all")
+      hold_order_form(form);
+    else begin
+      hold_order_form("threshold");
+      core_reset(CORE_RESET_CYCLES);
+      hold_order_form("clear");
+      core_reset(CORE_RESET_CYCLES);
+      hold_order_form("run");
+    end
+  endtask
+
+  // TESTS: TEMPLATE RESET, PIXEL HOLDS AND HOLD ORDER
+  // +part picks one part of pixel_hold (rows, words or dense), and +form one form of hold_order
+  // (threshold, clear or run).
+  task automatic test_template_reset();
+    template_reset_sweep();
+    end_run();
+  endtask
+
+  task automatic test_pixel_hold();
+    string part;
+    if (!$value$plusargs("part=%s", part))
+      part = "all";
+    pixel_hold_parts(part);
+    end_run();
+  endtask
+
+  task automatic test_hold_order();
+    string form;
+    if (!$value$plusargs("form=%s", form))
+      form = "all";
+    hold_order_forms(form);
+    end_run();
+  endtask
+
+  // The three in one run, which sign-off runs at the speed grade's core_clk.
+  task automatic test_hold_and_reset();
+    template_reset_sweep();
+    pixel_hold_parts("all");
+    hold_order_forms("all");
+    end_run();
+  endtask
+
 `ifdef TWINE_PRESET_COUNTERS
   // TEST: COUNTER CARRY AND WRAP
   // No port brings a 32-bit counter near full scale in a short run, so this run deposits a
@@ -2287,6 +2716,8 @@ module twine_lis_tb;
     ring_template(template_ring);
 
     watchdog_cycles = 160000;
+    if (test_name == "hold_and_reset")
+      watchdog_cycles = 320000;
     fork
       begin
         repeat (watchdog_cycles) @(posedge core_clk);
@@ -2304,6 +2735,10 @@ module twine_lis_tb;
       "framing": test_framing();
       "dense": test_dense();
       "readout": test_readout();
+      "template_reset": test_template_reset();
+      "pixel_hold": test_pixel_hold();
+      "hold_order": test_hold_order();
+      "hold_and_reset": test_hold_and_reset();
 `ifdef TWINE_PRESET_COUNTERS
       "counters": test_counters();
 `endif
