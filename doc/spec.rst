@@ -1467,9 +1467,11 @@ pin is over its limit, and its last rounds hold data pins to 0.43 ns, 14%
 under the limit: sign-off's extraction loaded a 294 um net 13% more than the
 flow's, and read 0.506 ns of slew where the flow read 0.450 ns (trial e36).
 From the second of those rounds on, the decap within 5 um of each violating
-net's pins goes first, so that the new and larger cells stand beside the net,
-and the stage stops if setup misses at its own extraction, since no setup
-repair follows the rounds (run record r17).
+net's pins goes first, and in every round of the stage the decap within 5 um of
+each new or resized cell goes before the cell is legalized, so that the new and
+larger cells stand beside their nets (run records r17 and r18). The stage stops
+if setup misses at its own extraction, since no setup repair follows the
+rounds.
 
 Scan and test
 -------------

@@ -28,6 +28,43 @@ reread_constraints
 repair_timing -setup -setup_margin 0.2 -sequence size
 free_test_pins
 
+# DECAP BESIDE NEW CELLS
+# Decap fills the free sites of the rows, so a new or resized cell found no site near its nets and
+# was legalized up to 300 um away: in trial c10 of the compact derivative a photon-threshold net
+# from the register file took buffers in each slew round, each placed away from the last, and ended
+# with 25 in series and -1.198 ns of setup. The decap within 5 um of each such cell goes first.
+proc free_decap_in {areas} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match "sky130_fd_sc_hd__decap_*" [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    foreach area $areas {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+        odb::dbInst_destroy $inst
+        incr removed
+        break
+      }
+    }
+  }
+  return $removed
+}
+
+proc free_decap_near_cells {insts} {
+  set block [ord::get_db_block]
+  set reach [expr {5 * [$block getDbUnitsPerMicron]}]
+  set areas {}
+  foreach inst $insts {
+    if {[string match "sky130_fd_sc_hd__decap_*" [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    lappend areas [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+  }
+  set removed [free_decap_in $areas]
+  puts "eco: $removed decap cells beside [llength $areas] new or resized cells go"
+}
+
 # LEGALIZE AND REROUTE
 # Cells that are neither new nor resized are locked, so that only those move, and every net on a
 # new or resized cell loses its wires and is routed again.
@@ -46,6 +83,7 @@ proc legalize_and_route {masters} {
       lappend touched $inst
     }
   }
+  free_decap_near_cells $touched
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
   detailed_placement
   foreach inst $locked {
@@ -329,19 +367,7 @@ proc free_decap_near_violations {} {
         [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
     }
   }
-  set removed 0
-  foreach inst [$block getInsts] {
-    if {![string match "sky130_fd_sc_hd__decap_*" [[$inst getMaster] getName]]} continue
-    set box [$inst getBBox]
-    foreach area $areas {
-      lassign $area x0 y0 x1 y1
-      if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
-        odb::dbInst_destroy $inst
-        incr removed
-        break
-      }
-    }
-  }
+  set removed [free_decap_in $areas]
   puts "eco: $removed decap cells beside [llength $nets] nets over the limit go"
 }
 
