@@ -180,18 +180,36 @@ proc gate {kind groups name args} {
 # a tie, the copy further down, behind the buffer (a weak net of bank 3's flag took a tap at the
 # input of a buffer whose output was as near, in trial m11). A register's own output counts 300 um
 # further, since its driver is weak and its load is often
-# near the limit already.
+# near the limit already. Once the base's slews are read (tap_slew below), a copy that the tap
+# would take over 0.43 ns is left, unless every copy would: in compact trial cm16 a clear took the
+# write data from the copy that feeds the template store, which went from near its limit to
+# 0.65 ns, and each try then passed over the spares that tapped it until none was left.
+set slews_read 0
+
 proc nearest_copy {net point} {
+  global slews_read
   set best $net
   set best_distance 1e30
+  set fallback $net
+  set fallback_distance 1e30
   set nets [list $net]
   while {[llength $nets] > 0} {
     set nets [lassign $nets candidate]
     set driver [$candidate getFirstOutput]
     set penalty [expr {$driver ne "NULL" && [[$driver getInst] findITerm CLK] ne "NULL" ? 300 : 0}]
+    set drive 1
+    if {$driver ne "NULL"} {
+      regexp {_(\d+)$} [[[$driver getInst] getMaster] getName] -> drive
+    }
     foreach iterm [$candidate getITerms] {
       set inst [$iterm getInst]
-      set distance [expr {[distance [$inst getLocation] $point] + $penalty}]
+      set tap [distance [$inst getLocation] $point]
+      set distance [expr {$tap + $penalty}]
+      if {$distance <= $fallback_distance} {
+        set fallback $candidate
+        set fallback_distance $distance
+      }
+      if {$slews_read && [tap_slew $candidate $drive $tap] > 0.43} continue
       if {$distance <= $best_distance} {
         set best $candidate
         set best_distance $distance
@@ -200,6 +218,9 @@ proc nearest_copy {net point} {
         lappend nets [output_of $inst]
       }
     }
+  }
+  if {$best_distance == 1e30} {
+    return $fallback
   }
   return $best
 }
@@ -486,6 +507,7 @@ proc tap_slew {net drive tap} {
   }
   expr {$worst + 0.0011 * $tap * 2.0 / max($drive, 2)}
 }
+set slews_read 1
 
 # The four flag gates are taken first, so that the clears' hops do not use up the buffers of the
 # groups beside the flag copies; a group needs a free buffer only where the hold load lies more
