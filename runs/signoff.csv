@@ -19,7 +19,7 @@ twine_lis-sat,bench_photons_per_frame,2048
 twine_lis-sat,cell_area_um2,461630
 twine_lis-sat,core_area_um2,7.02042e+06
 twine_lis-sat,die_area_um2,7.35512e+06
-twine_lis-sat,eco_cells,391
+twine_lis-sat,eco_cells,356
 twine_lis-sat,excepted_endpoints,263
 twine_lis-sat,exceptions,18
 twine_lis-sat,hold_slack_ns,0.082462
@@ -66,7 +66,7 @@ twine_lis_85-sat,bench_photons_per_frame,2048
 twine_lis_85-sat,cell_area_um2,461630
 twine_lis_85-sat,core_area_um2,7.02042e+06
 twine_lis_85-sat,die_area_um2,7.35512e+06
-twine_lis_85-sat,eco_cells,391
+twine_lis_85-sat,eco_cells,356
 twine_lis_85-sat,excepted_endpoints,263
 twine_lis_85-sat,exceptions,18
 twine_lis_85-sat,hold_slack_ns,0.082462
@@ -113,7 +113,7 @@ twine_lis_compact-sat,bench_photons_per_frame,2048
 twine_lis_compact-sat,cell_area_um2,462246
 twine_lis_compact-sat,core_area_um2,5.93954e+06
 twine_lis_compact-sat,die_area_um2,6.25175e+06
-twine_lis_compact-sat,eco_cells,356
+twine_lis_compact-sat,eco_cells,360
 twine_lis_compact-sat,excepted_endpoints,269
 twine_lis_compact-sat,exceptions,18
 twine_lis_compact-sat,hold_slack_ns,0.080866
