@@ -176,6 +176,13 @@ The front end takes one pixel a cycle from the pixel stream. Pixel i of a frame
 pix_data is at least the frame's PHOTON_THRESHOLD, compared as unsigned 16-bit
 numbers.
 
+Each pixel is judged two edges after the edge that takes it, under the RUN
+value of that edge, which reaches the judge stage through two flops of its
+own. pix_ready is registered, so it is set for the pixel after those already
+taken, from the judge stage's position plus the pixels between it and the port.
+A pixel that is let in therefore never waits behind a hold, and STOPPED waits
+until no pixel is between the port and the judge stage.
+
 Photon bits are packed into the map SRAM, which holds one frame in each of two
 128-word halves. Pixel (x, y) of the frame in half h goes to::
 
