@@ -57,6 +57,15 @@ r17   compact, saturating   ECO, GDS      +1.580      0       +0.082      -     
 r17   compact, base c9      GDS           +1.653      0       +0.090      0         0    458,280      r17_compact_derivative
 r17   compact, sat. cs9     ECO, GDS      +1.655      0       +0.089      -         0    460,866      r17_compact_derivative
 r17   compact, m1 cm15      metal ECO     +1.644      0       +0.091      -         0    460,866      r17_compact_derivative
+r18   mended RTL, e67       ECO stage     +0.190      0       -           0         0    -            r18_rtl_mends
+r18   compact, c10          ECO stage     -1.198      -       -           0         0    -            r18_rtl_mends
+r18   decap beside cells    GDS           +0.231      0       +0.087      0         0    459,175      r18_rtl_mends
+r18   compact, c11          GDS           +1.516      0       +0.083      0         0    459,830      r18_rtl_mends
+r18   saturating ECO, s70   ECO, GDS      +0.186      0       +0.082      -         0    461,630      r18_rtl_mends
+r18   compact, cs10         ECO, GDS      +0.997      0       +0.081      -         0    462,246      r18_rtl_mends
+r18   compact, m1 cm16      metal ECO     -           -       -           -         -    -            r18_rtl_mends
+r18   tap check, m1 m71     metal ECO     +0.174      0       +0.078      -         0    461,630      r18_rtl_mends
+r18   compact, m1 cm17      metal ECO     +1.005      0       +0.079      -         0    462,246      r18_rtl_mends
 ====  ====================  ============  ==========  ======  ==========  ========  ===  ===========  ================
 
 runs/signoff.csv is written by the sign-off command's ``--record`` option in the
@@ -68,6 +77,9 @@ r06 and on a private rebuild of the base with the floorplan of r07 and the
 constraints of that time.
 From r16 the slack of a layout is read at 85 MHz (11.765 ns), the grade that
 the flow closes; its 75 MHz figures are in the run record. The compact
-derivative's rows (r17) are read at 75 MHz, its one grade.
+derivative's rows (r17, r18) are read at 75 MHz, its one grade. In r18 the
+ECO-stage rows give the stage's own setup check (e67 at 11.765 ns, c10 at
+13.333 ns), and the other rows sign-off's runs of the slack checks on the
+trials; the release run's figures are in the record.
 Shift-mode hold before the clock tree (r01, r02) read -0.142 and -0.124 ns on
 reset removal; both were met after the tree.
