@@ -63,8 +63,8 @@ Pins
 Every signal pin is on met2 (south edge) or met3 (west and east edges), at the
 die edge. All three layouts of an outline have exactly these pins and
 positions, in um from the die's lower left corner (make pin-table on the final
-DEF of release 1.4's base, trial e65, and of the compact derivative's base,
-trial c9). Budgets
+DEF of release 1.5's base, trial e68, and of the compact derivative's base,
+trial c11). Budgets
 count from the mean clock arrival at the block's port registers, and every
 output is driven from a register.
 
@@ -89,50 +89,50 @@ output is driven from a register.
    * - fs_clk, fs_rst_n, fs_in[67:0]
      - west
      - met3
-     - y 1460 to 1554
+     - y 1464 to 1558
      - y 1297 to 1391
      - fs_clk
      - 4.5 ns
    * - fs_out[67:0]
      - east
      - met3
-     - y 1460 to 1551
+     - y 1466 to 1557
      - y 1298 to 1390
      - fs_clk
      - 4.5 ns
    * - stk_valid, stk_last, stk_data[31:0], stk_ready
      - south
      - met2
-     - x 1377 to 2247
-     - x 1378 to 2499
+     - x 1371 to 1957
+     - x 1440 to 2434
      - core_clk
      - 6.0 ns
    * - reg_req, reg_we, reg_addr[9:0], reg_wdata[31:0], reg_ack, reg_rdata[31:0]
      - south
      - met2
-     - x 1344 to 1601
+     - x 1337 to 1556
      - x 1851 to 1923
      - reg_clk
      - 18 ns
    * - core_clk, core_rst_n
      - south
      - met2
-     - x 1590, 1193
-     - x 1600, 1601
+     - x 1577, 1237
+     - x 1600, 1598
      - core_clk
      - reset: one period
    * - reg_clk, reg_rst_n
      - south
      - met2
-     - x 1409, 1345
-     - x 1910, 1882
+     - x 1414, 1553
+     - x 1906, 1907
      - reg_clk
      - reset: one period
    * - test_mode, scan_en, scan_out[5:0]
      - south
      - met2
-     - x 946 to 2047
-     - x 1430 to 1754
+     - x 1575 to 1988
+     - x 1393 to 2616
      - core_clk
      - 40% of the period
    * - scan_in[5:0]
@@ -151,8 +151,9 @@ output is driven from a register.
      -
 
 The pin placer sets the places within each edge's span, so they follow the
-placement. Up to release 1.4 this table gave release 1.0's places (core_clk at
-x 1553); the figures above are release 1.4's own. In the compact derivative the
+placement. Before release 1.4 this table gave release 1.0's places (core_clk
+at x 1553), and release 1.4 gave its own (core_clk at x 1590). The figures
+above are release 1.5's own. In the compact derivative the
 core_clk pin is held between x 1560 and 1600 under the middle of the field, and
 the register port's pins between x 1850 and 2050.
 
@@ -170,33 +171,33 @@ below in their clock-to-output and setup figures.
 =========  ===============  ===============  ===============
 Clock      ss_100C_1v60     tt_025C_1v80     ff_n40C_1v95
 =========  ===============  ===============  ===============
-core_clk   4.752 to 5.995   2.600 to 3.286   1.710 to 2.170
-fs_clk     2.431 to 2.745   1.353 to 1.526   0.904 to 1.022
-reg_clk    0.644 to 0.730   0.366 to 0.414   0.251 to 0.283
+core_clk   5.144 to 6.475   2.816 to 3.536   1.867 to 2.339
+fs_clk     2.340 to 2.641   1.305 to 1.470   0.863 to 0.979
+reg_clk    0.658 to 0.740   0.371 to 0.419   0.254 to 0.288
 =========  ===============  ===============  ===============
 
 Insertion delays in ns, from the clock pin to the clock sinks, on the base
-revision's final layout of release 1.4 with the 5% derates (make clocks, run
-record r16). They are the same at both grades: the tree does not depend on the
-period. Note that core_clk's insertion is about 6.0 ns at ss, well above the
+revision's final layout of release 1.5 with the 5% derates (make clocks, run
+record r18). They are the same at both grades: the tree does not depend on the
+period. Note that core_clk's insertion is about 6.5 ns at ss, well above the
 3.5 ns that the specification aims at (Twine-LIS specification, Clocking and
 constraints); the chip must balance its neighbours against the figures above.
 The port budgets count from the tree's mean arrival, so the port registers'
-skew is what the port paths see: 0.188 ns at ss in functional mode (0.114 ns
-at tt, 0.065 ns at ff), and 0.203 ns in shift mode, where every register reset
+skew is what the port paths see: 0.299 ns at ss in functional mode (0.195 ns
+at tt, 0.136 ns at ff), and 0.338 ns in shift mode, where every register reset
 from core_rst_n counts (sign-off's clocks check, the same at both grades). The
 saturating revision keeps the same tree and adds four sinks to core_clk
 leaves.
 
-The core_clk tree of release 1.4 has 1,471 cells in 18 levels, and contains
-the block's 205 clock gates at LANES = 12 (run record r13). Of these, 135 were
-in release 1.0 (stores, lanes and histogram), 20 are on the SRAM ports and 50
-on rarely loaded registers. From release 1.4 each accumulator SRAM's write
+The core_clk tree of release 1.5 has 1,340 cells in 21 levels (make clocks,
+run record r18), and contains the block's 205 clock gates at LANES = 12 (run
+record r13). Of these, 135 were in release 1.0 (stores, lanes and histogram),
+20 are on the SRAM ports and 50 on rarely loaded registers. From release 1.4 each accumulator SRAM's write
 gate hangs on the leaf of its bank's sum registers.
 
-The block's hold slack at ff is +0.065 ns on the base, +0.060 ns on the
-saturating revision and +0.060 ns on metal revision 1 at sign-off, at both
-grades. The layout
+The block's hold slack at ff is +0.087 ns on the base, +0.082 ns on the
+saturating revision and +0.078 ns on metal revision 1 at sign-off, at both
+grades (release 1.5, run record r18). The layout
 flow repairs hold to 0.10 ns on its own extraction, which has read up to 0.045
 ns more hold slack than sign-off's (Twine-LIS specification, Repair margins),
 so a chip flow that extracts the block again with other rules should expect
@@ -506,22 +507,23 @@ core, and straps that run out to the die edge. The chip connects on met5 (and
 may on met4) over the whole area or at the ring. The met5 straps cross every
 SRAM and join its own met4 ring.
 
-On the sustained workload the base revision of release 1.4 draws 71.31 mW at
-tt at 75 MHz and 73.25 mW at 85 MHz, and the saturating revision and metal
-revision 1 71.43 and 71.44 mW, and 73.38 and 73.39 mW; the ten SRAMs take
-53.7 and 54.2 mW by their typical views (estimates, run record r16). Release
-1.3 drew 71.55 mW, release 1.2 71.5 mW (run record r14), release 1.1 70.6 mW
-(run record r13) and release 1.0 113.9 mW (run record r12). The
-specification's limits are 75 mW at 75 MHz and 78.3 mW at 85 MHz.
+On the sustained workload the base revision of release 1.5 draws 71.33 mW at
+tt at 75 MHz and 73.30 mW at 85 MHz, and the saturating revision and metal
+revision 1 71.41 mW each, and 73.38 and 73.39 mW; the ten SRAMs take
+53.7 and 54.1 mW by their typical views (estimates, run record r18). Release
+1.4 drew 71.31 mW (run record r16), release 1.3 71.55 mW, release 1.2 71.5 mW
+(run record r14), release 1.1 70.6 mW (run record r13) and release 1.0
+113.9 mW (run record r12). The specification's limits are 75 mW at 75 MHz and
+78.3 mW at 85 MHz.
 
-In release 1.4 the static drop inside the block, fed at its edge, is 4.84 mV
-(0.27%) on vccd1 and 4.68 mV (0.26%) on vssd1 at 75 MHz, and 4.93 mV (0.27%)
-and 4.77 mV (0.26%) at 85 MHz, with 5 mW counted for each SRAM (run record
-r16; 4.83 mV in release 1.3, 4.84 mV in release 1.2, 4.8 mV in release 1.1,
-7.8 mV in release 1.0). The 3% limit of the specification covers the chip's
+In release 1.5 the static drop inside the block, fed at its edge, is 4.83 mV
+(0.27%) on vccd1 and 4.68 mV (0.26%) on vssd1 at 75 MHz, and 4.92 mV (0.27%)
+and 4.78 mV (0.27%) at 85 MHz, with 5 mW counted for each SRAM (run record
+r18; 4.84 mV in release 1.4, 4.83 mV in release 1.3, 4.84 mV in release 1.2,
+4.8 mV in release 1.1, 7.8 mV in release 1.0). The 3% limit of the specification covers the chip's
 grid and the block's together, since the drops add, so with that drop the
 chip's grid may drop at most 2.72% up to the block's edge. The decap in the
-fill (400 pF) is not counted in the static drop.
+fill (392 pF) is not counted in the static drop.
 
 Keep-outs
 ---------
@@ -688,7 +690,7 @@ These capture paths are timed:
 * fs_clk shares no path with the other clocks apart from the scan chain.
 
 A capture pulse common to core_clk and reg_clk is thus untimed across them. The
-core_clk tree's insertion is about 4 to 5 ns longer than reg_clk's at ss
+core_clk tree's insertion is about 4.4 to 5.8 ns longer than reg_clk's at ss
 (Clocks and resets), so a value launched on reg_clk can reach a core_clk flop
 before the same pulse does. The tester must capture one of the two domains at
 a time, with fs_clk free to go with either, or mask the captures of the 77
@@ -698,7 +700,7 @@ flops that take data from the other clock:
   u_regfile.access_addr[9:0] and u_regfile.access_wdata[31:0],
 * on reg_clk, u_regport.u_ack_sync.first_stage and u_regport.reg_rdata[31:0].
 
-.. list-table:: Shift mode slack of release 1.3 (sign-off runs of run record r15)
+.. list-table:: Shift mode slack of release 1.5 (sign-off runs of run record r18)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -707,13 +709,13 @@ flops that take data from the other clock:
      - Saturating
      - Metal revision 1
    * - setup, ss_100C_1v60
-     - +17.336 ns
-     - +17.329 ns
-     - +17.322 ns
+     - +16.732 ns
+     - +16.702 ns
+     - +16.683 ns
    * - hold, ff_n40C_1v95
-     - +0.093 ns
-     - +0.091 ns
-     - +0.092 ns
+     - +0.087 ns
+     - +0.082 ns
+     - +0.078 ns
 
 Revisions
 ---------
@@ -745,7 +747,7 @@ Identification). All three have the same outline, pins, timing budgets and
 views, so the chip may take any one. Metal revision 1 differs from the
 saturating revision in its metal masks alone (Metal revision masks below).
 
-.. list-table:: Sign-off figures of release 1.4 (run record r16; release 1.3's, r15, in brackets)
+.. list-table:: Sign-off figures of release 1.5 (run record r18; release 1.4's, r16, in brackets)
    :header-rows: 1
    :widths: 31 23 23 23
 
@@ -754,43 +756,44 @@ saturating revision in its metal masks alone (Metal revision masks below).
      - Saturating
      - Metal revision 1
    * - setup slack, func at ss_100C_1v60, 85 MHz
-     - +0.529 ns (-0.893)
-     - +0.380 ns (-0.948)
-     - +0.382 ns (-0.951)
+     - +0.231 ns (+0.529)
+     - +0.186 ns (+0.380)
+     - +0.174 ns (+0.382)
    * - setup slack, func at ss_100C_1v60, 75 MHz
-     - +2.097 ns (+0.675)
-     - +1.948 ns (+0.620)
-     - +1.950 ns (+0.617)
+     - +1.799 ns (+2.097)
+     - +1.754 ns (+1.948)
+     - +1.742 ns (+1.950)
    * - hold slack at ff_n40C_1v95, both grades
-     - +0.065 ns (+0.093)
-     - +0.060 ns (+0.091)
-     - +0.060 ns (+0.092)
+     - +0.087 ns (+0.065)
+     - +0.082 ns (+0.060)
+     - +0.078 ns (+0.060)
    * - register clock-pin slew at tt
-     - 134.5 ps (135.4)
-     - 134.7 ps (135.4)
-     - 134.7 ps (135.4)
+     - 134.9 ps (134.5)
+     - 138.8 ps (134.7)
+     - not measured (134.7)
    * - port register skew, core_clk at ss
-     - 0.203 ns (0.177)
-     - 0.202 ns (0.347)
-     - 0.203 ns (0.350)
+     - 0.338 ns (0.203)
+     - 0.388 ns (0.202)
+     - not measured (0.203)
    * - workload power at 75 MHz (estimate)
-     - 71.31 mW (71.55)
-     - 71.43 mW (71.66)
-     - 71.44 mW (71.66)
+     - 71.33 mW (71.31)
+     - 71.41 mW (71.43)
+     - 71.41 mW (71.44)
    * - workload power at 85 MHz (estimate)
-     - 73.25 mW
-     - 73.38 mW
-     - 73.39 mW
+     - 73.30 mW (73.25)
+     - 73.38 mW (73.38)
+     - 73.39 mW (73.39)
    * - cells added and moved by the ECO
      -
-     - 339 and 52 (362 and 3; limit 400)
-     - none; 47 spare cells used (57)
+     - 345 and 11 (339 and 52; limit 400)
+     - none; 47 spare cells used (47)
 
-Release 1.3's setup at 85 MHz is its layouts timed at 11.765 ns, which they
-were not closed for. On the base at 85 MHz the worst setup path is a
-correlator lane's (+0.529 ns); on the two revisions it is bank 0's SRAM write
-data through the saturating clamp (+0.380 ns). The four flag flops are on
-scan chain 5 (see Test).
+On the base at 85 MHz the worst setup path is a correlator lane's, from the
+template store's read register (+0.231 ns). On the two revisions it is the
+path from the core_rst_n pin to saturate_18, the ECO's copy of the core reset's
+test-mode mux, which the constraints bound to one period (+0.186 ns, and in
+metal revision 1 +0.174 ns). The four flag flops are on scan chain 5 (see
+Test).
 
 Spare cells and metal changes
 -----------------------------
@@ -871,7 +874,7 @@ the die origin); the three layouts share it.
      - 945, 1708, 2473
      - 1412
 
-Decap cells (400 pF in 9,475 cells in the base) fill part of the free sites outside a
+Decap cells (392 pF in 9,344 cells in the base) fill part of the free sites outside a
 window of 40 um around each bank's sum registers, and filler cells the rest.
 
 Metal revision masks
@@ -890,5 +893,5 @@ The SRAM macros have typical views only. Every figure that depends on their
 timing or power is an estimate: paths into and out of the SRAMs at the slow and
 fast corners (derated by 10% from the typical view), the SRAM share of power,
 and the IR drop, which counts 5 mW for each SRAM. The slew at the SRAM address
-and mask pins (0.40 ns at most at ss) lies past the 0.04 ns at which their
+and mask pins (0.43 ns at most at ss) lies past the 0.04 ns at which their
 tables end, so timing through those pins extrapolates the view.
