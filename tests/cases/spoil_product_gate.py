@@ -71,6 +71,22 @@ if kind in ("mux2", "mux2i"):
     print(f"spoil: {instance} ({cell}) driving {net} of {register} with A0 and A1 swapped")
     sys.exit(0)
 
+# A gate with no swap (a full adder, say) is passed by its first driven input, so the spoiled
+# gate lies deeper in the same cone.
+passed = []
+while kind not in SWAPS and kind not in ("mux2", "mux2i") and len(passed) < 20:
+    passed.append(f"{instance} ({cell})")
+    inputs = [connections[pin] for pin in sorted(connections) if pin not in OUTPUTS]
+    driven = [pin_net for pin_net in inputs if pin_net in driver]
+    if not driven:
+        break
+    net = driven[0]
+    index, cell, instance, connections = driver[net]
+    kind = re.match(r"sky130_fd_sc_hd__(\w+?)_\d+$", cell).group(1)
+if passed:
+    print(f"spoil: passed {', '.join(passed)}, which have no swap")
+if kind in ("mux2", "mux2i"):
+    sys.exit(f"spoil: {instance} ({cell}) in the cone of {register} is a multiplexer behind a gate with no swap")
 if kind not in SWAPS:
     sys.exit(f"spoil: {instance} ({cell}) in the cone of {register} has no swap")
 
