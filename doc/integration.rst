@@ -449,6 +449,12 @@ so the fitted tau errs long.
      - 10\ :sup:`106` years
      - 10\ :sup:`57` years
 
+The table is of release 1.4's layouts. On release 1.5's, make mtbf stops on the
+circuit fit of u_reg_reset_sync's first stage, which is not one exponential
+(tau 87.3 ps near the metastable offset and 124.6 ps further out, run record
+r18), so their MTBF is not given; their resolution times are within 0.1 ns of
+release 1.4's (u_fs_reset_sync 8.303 ns, u_reg_reset_sync 37.421 ns).
+
 An MTBF is given as the power of ten that it reaches at least, and it reaches
 the same power in all three layouts, whose t_r differ by 0.4 ps at most. The
 shortest is the fs_clk reset synchronizer's, at 10\ :sup:`16` years at both
@@ -770,11 +776,11 @@ saturating revision in its metal masks alone (Metal revision masks below).
    * - register clock-pin slew at tt
      - 134.9 ps (134.5)
      - 138.8 ps (134.7)
-     - not measured (134.7)
+     - 138.8 ps (134.7)
    * - port register skew, core_clk at ss
      - 0.338 ns (0.203)
      - 0.388 ns (0.202)
-     - not measured (0.203)
+     - 0.395 ns (0.203)
    * - workload power at 75 MHz (estimate)
      - 71.33 mW (71.31)
      - 71.41 mW (71.43)

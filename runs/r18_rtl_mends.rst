@@ -152,6 +152,12 @@ Checks on the trials
 Neither miss was tried in this release: both were found after the release run
 had started from these layouts.
 
+make lanes on the mended RTL: the workload runs (also at TILE_Y 24 and with
+2,400 photons) and the hazard run pass at 4, 8 and 12 lanes with
+frame_cycles 4160, and so does the new run (hold_and_reset at 11.765 ns).
+make handoff on the six trials wrote their views and read each back: VIEWS
+CHECK PASS on all six.
+
 Record
 ------
 
@@ -166,9 +172,84 @@ constrained, frozen and goals) on the trials, before the release run.
 Sign-off
 --------
 
-To be written from the release run.
+One ``make signoff THREADS=4`` from a fresh clone of commit 2b39b2c under the
+project's parent folder, with ``build/`` linked to an empty cache folder,
+rebuilt the released outline's three layouts in 14 minutes, each equal byte
+for byte in its final DEF to its trial (e68, s70, m71; the metal change passed
+at its first try), and made the release runs of the sign-off command on the
+base and the saturating revision at both grades, each with the lock compared
+and the record held (excerpts in runs/excerpts/r18_release_*.txt):
+
+========================  ============  ======  ==========  ========  ========  =========
+Configuration             Verdict       Checks  Setup (ns)  Hold      Power     IR drop
+========================  ============  ======  ==========  ========  ========  =========
+twine_lis                 SIGNOFF PASS  30      +1.799      +0.087    71.33     0.27%
+twine_lis_85              SIGNOFF PASS  30      +0.231      +0.087    73.30     0.27%
+twine_lis-sat             SIGNOFF PASS  31      +1.754      +0.082    71.41     0.27%
+twine_lis_85-sat          SIGNOFF PASS  31      +0.186      +0.082    73.38     0.27%
+twine_lis-sat-m1          SIGNOFF PASS  31      +1.742      +0.078    71.41     0.27%
+twine_lis_85-sat-m1       SIGNOFF PASS  31      +0.174      +0.078    73.39     0.27%
+========================  ============  ======  ==========  ========  ========  =========
+
+The runs took 27 to 33 minutes each beside other work on the machine, and 20
+minutes alone (metal revision 1's).
+make signoff then stopped in check-cases with "xcheck passes a bad input": the
+reset check's bad input removed the reset of the skid-buffer count, which the
+mended front end no longer has, so its copy was the design itself. The case now
+removes the reset of the first decision-queue entry's valid bit (XCHECK FAIL,
+4,344 of 47,733 checks unknown). The clone was brought to that commit
+(1788ef4), whose other changes since 2b39b2c are documents, pending rows and
+the floorplan check, none of them an input of a layout or a release run, and
+the rest of make signoff's steps for the released outline were run in it by
+hand, in make signoff's order. Of those, equiv-final-case stopped too: the first
+gate of its register's cone is now a full adder, for which the spoil script had
+no swap; it now passes such gates (commit 245c1b2) and the steps went on from
+there. Results of the steps:
+
+* make checks, check-cases, sat-checks: SCAN, XCHECK, TRACES and TARGETS PASS
+  on both layouts; CASES PASS.
+* make proof and proof-case: PROOF PASS on both revisions, and the proof fails
+  on its broken forward (CASE PASS); make counter-wrap: COUNTERS PASS.
+* make spare-check-case and eco-setup-case: both cases pass (SPARE CHECK PASS,
+  688 spares unchanged, and the setup check failing at 6.0 ns).
+* make equiv-final on the three final netlists: EQUIVALENT; equiv-final-case:
+  NOT-EQUIVALENT on the spoiled netlist (CASE PASS).
+* make gds-compare: no layer differs outside mcon, met1 to met4 and via to
+  via3; GDS CASE PASS.
+* make clocks, sat-clocks and m1-clocks: the tree targets open as pending
+  (base 6.475 ns, 1.331 ns, 1,340 cells; saturating and metal revision 1
+  6.529 ns and 1.363 ns), register clock-pin slew 0.133 ns at tt and no
+  clock-path pin over its limit; clocks-case passes.
+* make m1-checks: SCAN, XCHECK, TRACES, TARGETS and metal revision 1's BENCH
+  PASS.
+* The release runs of metal revision 1 at 75 and 85 MHz: SIGNOFF PASS, 31
+  checks each.
+* make mtbf failed: the circuit fit of u_reg_reset_sync's first stage
+  (reset release) on these layouts reads tau 87.3 ps near the metastable
+  offset and 124.6 ps further out, which its test of one exponential refuses,
+  so no MTBF of release 1.5's layouts was computed and the integration notes
+  keep release 1.4's. The timer's resolution times were read (u_reg_reset_sync
+  37.421 ns of 40 ns, u_fs_reset_sync 8.303 ns of 10 ns). make budget-case,
+  which follows it, did not run in the clone; it passed in the working tree.
+
+The released outline's part ran 131 minutes to the stop in check-cases and 77
+more for the steps by hand.
+
+The compact derivative's part of make signoff (its three layouts and release
+runs) did not run in this session: at 27 to 33 minutes a release run, it would
+have ended about five and a half hours after the start.
 
 What was not run
 ----------------
 
-To be written.
+* The compact derivative's release runs. Its trials c11, cs10 and cm17 passed
+  the sign-off checks that give the recorded figures (bench, size, placement,
+  routing, power, slack, exceptions, constrained, frozen and goals) and make
+  handoff's read-back, but not DRC, LVS, antennas, gate-level simulation,
+  mutants or the other checks of a whole run, and not the project's checks
+  of make signoff's derivative part.
+* make handoff in the release clone: it ran on the six trials in the working
+  tree, of which the release run rebuilt the released outline's three byte for
+  byte.
+* No attempt at the two targets that the rebuilt base misses (template store
+  side, port-register skew) or at the deeper core_clk tree.
