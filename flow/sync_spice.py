@@ -22,8 +22,9 @@ SLEW_SPAN = 0.6  # Liberty slews are 20% to 80%
 BRACKET = (-1.0e-9, 0.5e-9)  # input edge against the clock, captured and missed
 RESOLUTION = 1.0e-18
 SETTLED = 1.0e-9
-SAMPLES = [10.0 ** (exponent / 2.0) for exponent in range(-32, -25)]  # 1e-16 to 1e-13
+SAMPLES = [10.0 ** (exponent / 2.0) for exponent in range(-35, -25)]  # 3.2e-18 to 1e-13
 REGION = (0.99e-16, 1.01e-14)  # offsets of the fit
+NEAR = (3.1e-18, 3.2e-17)  # offsets nearest the metastable one, a little above the bisection's 1e-18
 BAND = 0.1  # Q is settled within a tenth of the supply of its final rail
 STEP_TIMEOUT = 300.0
 
@@ -277,8 +278,9 @@ def characterize(case, args):
 # FIT
 # Settling time = a - tau ln(distance) on each side whose Q leaves its band near the metastable
 # offset. A side contributes unless Q stays in its band or its settling stops growing toward the
-# offset, which happens where Q already sits on its final level while the flop resolves. The two
-# halves of a side's region must give the same tau within 10%; the sides share one tau in the fit.
+# offset, which happens where Q already sits on its final level while the flop resolves; that is
+# judged at the three offsets nearest the metastable one (3.2e-18 to 3.2e-17 s). The two halves of
+# a contributing side's region must give the same tau within 10%; the sides share one tau in the fit.
 def fit(case, metastable, settled, settled_middle, sides, out):
     with open(os.path.join(out, case["name"] + ".points"), "w") as handle:
         handle.write("side\toffset_s\tsettling_s\n")
@@ -299,8 +301,18 @@ def fit(case, metastable, settled, settled_middle, sides, out):
         times = numpy.array([settle for _, settle in region])
         lower = -numpy.polyfit(logs[:3], times[:3], 1)[0]
         upper = -numpy.polyfit(logs[-3:], times[-3:], 1)[0]
-        if upper <= 0 or lower < 0.5 * upper:
-            notes.append(f"{side}: settling stops growing ({lower * 1e12:.1f} ps below {upper * 1e12:.1f} ps)")
+        near = [(distance, settle) for distance, settle in points if NEAR[0] <= distance <= NEAR[1]]
+        if len(near) < 3 or any(settle is None for _, settle in near):
+            fail(f"{case['name']}: no settling at the {len(near)} offsets nearest the metastable one "
+                 f"on the {side} side")
+        slope = -numpy.polyfit(numpy.log([distance for distance, _ in near]),
+                               [settle for _, settle in near], 1)[0]
+        # A side whose settling has stopped growing by the offsets nearest the metastable one is
+        # bounded there: Q reaches its rail by then however long the flop takes to resolve. Its
+        # knee can lie inside the region, so it is judged at the near offsets.
+        if upper <= 0 or slope < 0.5 * upper:
+            notes.append(f"{side}: settling stops growing ({slope * 1e12:.1f} ps nearest the offset, "
+                         f"{lower * 1e12:.1f} and {upper * 1e12:.1f} ps in the region)")
             continue
         if abs(lower - upper) > 0.1 * (lower + upper) / 2:
             fail(f"{case['name']}: tau {lower * 1e12:.1f} ps near and {upper * 1e12:.1f} ps further from the "
