@@ -286,13 +286,14 @@ of the toggles.
 * tau and T0 come from ngspice 45 on the PDK's transistor netlist of the cell
   and its ss models at 1.60 V and 100 C. The clock and the moving input (D, or
   RESET_B) have the slews that the timer gives at the first stage's pins (clock
-  114 to 140 ps, input 38 to 254 ps, 20% to 80%), and Q drives the extracted
-  load of its net (4.3 to 6.1 fF), each the largest of the three layouts. The input
+  66 to 132 ps, input 84 to 236 ps, 20% to 80%), and Q drives the extracted
+  load of its net (4.2 to 5.0 fF), each the largest of the three layouts. The input
   edge is moved against the clock by bisection to within 1e-18 s of the offset
   at which the flop stops taking the new value. On both sides of that offset we
   take the time at which Q last enters the band within 10% of the supply of its
   final rail, and fit settling time = a - tau ln(offset) over offsets of 1e-16
-  to 1e-14 s. A side counts when its settling keeps growing toward the offset.
+  to 1e-14 s. A side counts when its settling still grows at the three offsets
+  nearest the metastable one (3.2e-18 to 3.2e-17 s).
   T0 is the sum of exp((a - t_cq) / tau) over the sides that count, with t_cq
   the 50% clock-to-Q of a flop whose input came 1 ns early, so that
   T0 exp(-t_r / tau) is the range of offsets whose Q has not settled t_r after a
@@ -316,58 +317,62 @@ of the toggles.
      - Offset
      - Side that counts
    * - u_req_sync, request rises
-     - 137.9 ps
-     - 19.4 ps
-     - 409.6 ps
-     - -99.05 ps
+     - 137.8 ps
+     - 20.0 ps
+     - 401.5 ps
+     - -178.95 ps
      - captured
    * - u_req_sync, request falls
-     - 137.2 ps
-     - 34.3 ps
-     - 425.2 ps
-     - -266.12 ps
+     - 136.6 ps
+     - 36.6 ps
+     - 417.5 ps
+     - -332.51 ps
      - captured
    * - u_ack_sync, acknowledge rises
-     - 137.7 ps
-     - 20.9 ps
-     - 415.2 ps
-     - -182.66 ps
+     - 137.8 ps
+     - 20.1 ps
+     - 411.3 ps
+     - -161.20 ps
      - captured
    * - u_ack_sync, acknowledge falls
      - 136.6 ps
-     - 36.9 ps
-     - 429.0 ps
-     - -307.91 ps
+     - 36.6 ps
+     - 426.1 ps
+     - -316.03 ps
      - captured
    * - u_core_reset_sync, release
-     - 148.6 ps
-     - 41.0 ps
-     - 435.9 ps
-     - +328.75 ps
+     - 147.2 ps
+     - 50.3 ps
+     - 385.1 ps
+     - +308.67 ps
      - missed
    * - u_fs_reset_sync, release
-     - 147.1 ps
-     - 47.5 ps
-     - 422.7 ps
-     - +326.74 ps
+     - 142.7 ps
+     - 57.9 ps
+     - 422.0 ps
+     - +303.49 ps
      - missed
    * - u_reg_reset_sync, release
-     - 142.6 ps
-     - 56.9 ps
-     - 427.1 ps
-     - +292.95 ps
+     - 148.2 ps
+     - 50.7 ps
+     - 404.6 ps
+     - +351.47 ps
      - missed
 
 The offset is that of the input's 50% point against the clock's. On a data
 edge only the captured side counts, since Q stays within 10% of its old rail
 while the flop resolves back to it. On a reset release Q rises past the band
-while the flop is still undecided, so the missed side counts, and on the
-captured side Q is already high and its settling stops growing. The two halves
-of each fit agree on tau within 0.5% on the data edges and within 6% on the
-releases, where tau shortens toward the offset while RESET_B is still rising,
-so the fitted tau errs long.
+while the flop is still undecided, so the missed side counts. On the captured
+side Q is already high, and its settling stops growing by the nearest offsets
+(0.1 to 9.9 ps of settling a factor of e). For u_reg_reset_sync, with the
+slowest RESET_B edge (234 ps), that side still grows across part of the fit
+region (87 and 125 ps in its two halves), but it settles within 2.18 ns
+however close the edge comes, so it does not count. The two halves of each
+fit that counts agree on tau within 0.3% on the data edges and within 5% on
+the releases, where tau shortens toward the offset while RESET_B is still
+rising, so the fitted tau errs long.
 
-.. list-table:: Synchronizer MTBF on the release 1.4 layouts (make mtbf)
+.. list-table:: Synchronizer MTBF on the release 1.5 layouts (make mtbf)
    :header-rows: 1
    :widths: 20 8 10 11 23 12 16
 
@@ -382,104 +387,100 @@ so the fitted tau errs long.
      - 75 MHz
      - 75 MHz
      - 3.96 M/s
-     - 11.551, 11.550, 11.550 ns
+     - 11.556 ns in each
      - 10\ :sup:`25` years
      - 10\ :sup:`9` years
    * - u_ack_sync
      - 75 MHz
      - 25 MHz
      - 3.96 M/s
-     - 37.408 ns in each
+     - 37.382 ns in each
      - 10\ :sup:`107` years
-     - 10\ :sup:`56` years
+     - 10\ :sup:`55` years
    * - u_core_reset_sync
      - 75 MHz
      - 75 MHz
      - 1,077 /s
-     - 11.519 ns in each
+     - 11.558 ns in each
      - 10\ :sup:`25` years
-     - 10\ :sup:`11` years
+     - 10\ :sup:`10` years
    * - u_fs_reset_sync
      - 75 MHz
      - 100 MHz
      - 1,077 /s
-     - 8.303 ns in each
+     - 8.304, 8.303, 8.303 ns
      - 10\ :sup:`16` years
-     - 10\ :sup:`5` years
+     - 10\ :sup:`6` years
    * - u_reg_reset_sync
      - 75 MHz
      - 25 MHz
      - 1,077 /s
-     - 37.394 ns in each
-     - 10\ :sup:`106` years
-     - 10\ :sup:`57` years
+     - 37.421 ns in each
+     - 10\ :sup:`102` years
+     - 10\ :sup:`53` years
    * - u_req_sync
      - 85 MHz
      - 85 MHz
      - 4.35 M/s
-     - 9.983, 9.982, 9.982 ns
+     - 9.988 ns in each
      - 10\ :sup:`20` years
      - 10\ :sup:`6` years
    * - u_ack_sync
      - 85 MHz
      - 25 MHz
      - 4.35 M/s
-     - 37.408 ns in each
+     - 37.382 ns in each
      - 10\ :sup:`107` years
      - 10\ :sup:`55` years
    * - u_core_reset_sync
      - 85 MHz
      - 85 MHz
      - 1,220 /s
-     - 9.951 ns in each
-     - 10\ :sup:`20` years
-     - 10\ :sup:`8` years
+     - 9.990 ns in each
+     - 10\ :sup:`21` years
+     - 10\ :sup:`7` years
    * - u_fs_reset_sync
      - 85 MHz
      - 100 MHz
      - 1,220 /s
-     - 8.303 ns in each
+     - 8.304, 8.303, 8.303 ns
      - 10\ :sup:`16` years
-     - 10\ :sup:`5` years
+     - 10\ :sup:`6` years
    * - u_reg_reset_sync
      - 85 MHz
      - 25 MHz
      - 1,220 /s
-     - 37.394 ns in each
-     - 10\ :sup:`106` years
-     - 10\ :sup:`57` years
-
-The table is of release 1.4's layouts. On release 1.5's, make mtbf stops on the
-circuit fit of u_reg_reset_sync's first stage, which is not one exponential
-(tau 87.3 ps near the metastable offset and 124.6 ps further out, run record
-r18), so their MTBF is not given; their resolution times are within 0.1 ns of
-release 1.4's (u_fs_reset_sync 8.303 ns, u_reg_reset_sync 37.421 ns).
+     - 37.421 ns in each
+     - 10\ :sup:`101` years
+     - 10\ :sup:`53` years
 
 An MTBF is given as the power of ten that it reaches at least, and it reaches
-the same power in all three layouts, whose t_r differ by 0.4 ps at most. The
+the same power in all three layouts, whose t_r differ by 1 ps at most. The
 shortest is the fs_clk reset synchronizer's, at 10\ :sup:`16` years at both
 grades.
 
-The figures were made by ``make mtbf`` (about four minutes, four runs at a
-time) on the layouts of trials e65, s67 and m67 and the extractions of their
-release sign-off runs at 75 and 85 MHz (run record r16), with the layout
-variables MTBF_BASE, MTBF_SAT and MTBF_M1 and the run variables MTBF_BASE_75
-to MTBF_M1_85 pointed at those folders. By default the target reads the build
-folders and sign-off runs that ``make signoff`` leaves. Its report is
-``build/mtbf/report.txt``, beside the timer's path reports and the decks, logs
-and points of each fit. It fails when a layout, an extraction, the models or a
-workload run is missing, when ngspice reports an error or an output cannot be
-read, and when a fit is not one exponential. ``make mtbf-case`` shows it
-failing without the model library, on a model library that ngspice cannot read
-and without a sign-off run's extraction.
+The figures were made by ``make mtbf`` (about six minutes, four runs at a
+time) on the layouts and the release sign-off runs at 75 and 85 MHz of
+release 1.5's release run, whose base, saturating revision and metal revision
+1 equal trials e68, s70 and m71 in every byte of their final DEFs (run record
+r18). The layout variables MTBF_BASE, MTBF_SAT and MTBF_M1 and the run
+variables MTBF_BASE_75 to MTBF_M1_85 were pointed at those folders. By default
+the target reads the build folders and sign-off runs that ``make signoff``
+leaves. Its report is ``build/mtbf/report.txt``, beside the timer's path
+reports and the decks, logs and points of each fit. It fails when a layout, an
+extraction, the models or a workload run is missing, when ngspice reports an
+error or an output cannot be read, and when a fit that counts is not one
+exponential. ``make mtbf-case`` shows it failing without the model library, on
+a model library that ngspice cannot read and without a sign-off run's
+extraction.
 
 These were not covered:
 
 * The PDK's netlist of the cell has no layout parasitics. Its settled
-  clock-to-Q (410 to 436 ps) is shorter than the timer's (728 to 755 ps with the
+  clock-to-Q (385 to 426 ps) is shorter than the timer's (702 to 742 ps with the
   5% derate), so tau is probably short by a similar factor. The last column
-  stretches tau by that ratio, 1.73 to 1.78 by synchronizer, as an allowance,
-  and the shortest MTBF is then 10\ :sup:`5` years.
+  stretches tau by that ratio, 1.76 to 1.82 by synchronizer, as an allowance,
+  and the shortest MTBF is then 10\ :sup:`6` years.
 * Only ss at 1.60 V and 100 C was simulated, with no mismatch and no supply
   noise, and both sides of the metastable offset were taken as the nominal
   netlist gives them.
