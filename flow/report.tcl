@@ -81,10 +81,9 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes fun
 
 # CONGESTION
 # A global route on this placement, kept out of the database, shows where the wires will crowd.
-tee -quiet -variable routing {
-  global_route -allow_congestion -congestion_iterations 30 -verbose \
-    -congestion_report_file $report.congestion.rpt
-}
+# tee runs its body without substitution, so the report's path is written into the command.
+tee -quiet -variable routing [list global_route -allow_congestion -congestion_iterations 30 -verbose \
+  -congestion_report_file $report.congestion.rpt]
 set channel [open $report.rpt a]
 puts $channel "\nGLOBAL ROUTE\n$routing"
 close $channel
