@@ -459,20 +459,19 @@ the same power in all three layouts, whose t_r differ by 1 ps at most. The
 shortest is the fs_clk reset synchronizer's, at 10\ :sup:`16` years at both
 grades.
 
-The figures were made by ``make mtbf`` (about six minutes, four runs at a
-time) on the layouts and the release sign-off runs at 75 and 85 MHz of
-release 1.5's release run, whose base, saturating revision and metal revision
-1 equal trials e68, s70 and m71 in every byte of their final DEFs (run record
-r18). The layout variables MTBF_BASE, MTBF_SAT and MTBF_M1 and the run
-variables MTBF_BASE_75 to MTBF_M1_85 were pointed at those folders. By default
-the target reads the build folders and sign-off runs that ``make signoff``
-leaves. Its report is ``build/mtbf/report.txt``, beside the timer's path
-reports and the decks, logs and points of each fit. It fails when a layout, an
-extraction, the models or a workload run is missing, when ngspice reports an
-error or an output cannot be read, and when a fit that counts is not one
-exponential. ``make mtbf-case`` shows it failing without the model library, on
-a model library that ngspice cannot read and without a sign-off run's
-extraction.
+The figures were made by ``make mtbf`` (under four minutes, four runs at a
+time) in the clone of release 1.5's release run at commit f402668. It read the
+build folders and release runs at 75 and 85 MHz that make signoff leaves there,
+whose base, saturating revision and metal revision 1 equal trials e68, s70 and
+m71 in every byte of their final DEFs (run record r18). The layout variables
+MTBF_BASE, MTBF_SAT and MTBF_M1 and the run variables MTBF_BASE_75 to
+MTBF_M1_85 point it at other folders. Its report is ``build/mtbf/report.txt``,
+beside the timer's path reports and the decks, logs and points of each fit. It
+fails when a layout, an extraction, the models or a workload run is missing,
+when ngspice reports an error or an output cannot be read, and when a fit that
+counts is not one exponential. ``make mtbf-case`` shows it failing without the
+model library, on a model library that ngspice cannot read and without a
+sign-off run's extraction.
 
 These were not covered:
 

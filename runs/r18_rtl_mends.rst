@@ -225,29 +225,72 @@ there. Results of the steps:
 * The release runs of metal revision 1 at 75 and 85 MHz: SIGNOFF PASS, 31
   checks each.
 * make mtbf failed: the circuit fit of u_reg_reset_sync's first stage
-  (reset release) on these layouts reads tau 87.3 ps near the metastable
-  offset and 124.6 ps further out, which its test of one exponential refuses,
-  so no MTBF of release 1.5's layouts was computed and the integration notes
-  keep release 1.4's. The timer's resolution times were read (u_reg_reset_sync
-  37.421 ns of 40 ns, u_fs_reset_sync 8.303 ns of 10 ns). make budget-case,
-  which follows it, did not run in the clone; it passed in the working tree.
+  (reset release) on these layouts read tau 87.3 ps near the metastable
+  offset and 124.6 ps further out on the captured side, which its test of one
+  exponential refused. make budget-case, which follows it, did not run then.
 
 The released outline's part ran 131 minutes to the stop in check-cases and 77
 more for the steps by hand.
 
-The compact derivative's part of make signoff (its three layouts and release
-runs) did not run in this session: at 27 to 33 minutes a release run, it would
-have ended about five and a half hours after the start.
+The flop fit
+------------
+
+The captured side of a reset release has Q high already while the flop
+resolves, so its settling stops growing toward the offset and it does not
+count. The fit told such a side by the two halves of its region (1e-16 to
+1e-14 s), and on these layouts the reg_clk reset's RESET_B edge is the
+slowest of the three (234 ps, 20% to 80%), which moves the knee into the
+region. Sampled from 3.2e-19 to 1e-12 s, that side settles at 2.181 ns at the
+offset itself, 2.123 ns at 1e-16 s and 1.343 ns at 1e-13 s, while the missed
+side keeps growing (3.111 ns at 3.2e-19 s). The fit now judges a side at its
+three offsets nearest the metastable one (3.2e-18 to 3.2e-17 s), where this
+one grows by 9.9 ps a factor of e, and counts it only if it grows there by at
+least half its region's tau (commit eb764df). A relative tolerance a
+hundred times tighter (1e-8), or a time step ten times shorter (0.1 ps), moved
+no settling time by more than 0.1 ps.
+
+With that fit, make mtbf and make budget-case ran in the release clone at
+commit f402668, on its layouts and release runs: BUDGET CASE PASS, and
+
+.. code-block:: text
+
+   u_reg_reset_sync.reset_release.sdfrtp_1 tau 148.20 ps, T0 50.75 ps (missed); captured:
+     settling stops growing (9.9 ps nearest the offset, 87.3 and 124.6 ps in the region);
+     missed: tau 145.5 and 151.1 ps in the two halves
+   worst: u_fs_reset_sync on the saturating layout at 85 MHz, MTBF 1e16 years, 1e6 years
+     with tau stretched
+
+The figures are in the integration notes (Synchronizer MTBF).
+
+The compact derivative
+----------------------
+
+make signoff's part for the compact derivative (make derivative-signoff with
+OUTLINE=twine_lis_compact) ran in the same clone at commit 96cc947, in 67
+minutes. It rebuilt the three layouts equal in every byte of their final DEFs
+to trials c11, cs10 and cm17 (the metal change passed at its first try), and
+made their release runs at 75 MHz (excerpts in
+runs/excerpts/r18_release_compact_*.txt):
+
+==========================  ============  ======  ==========  ========  ========  =========
+Configuration               Verdict       Checks  Setup (ns)  Hold      Power     IR drop
+==========================  ============  ======  ==========  ========  ========  =========
+twine_lis_compact           SIGNOFF PASS  30      +1.516      +0.083    71.23     0.23%
+twine_lis_compact-sat       SIGNOFF PASS  31      +0.997      +0.081    71.31     0.23%
+twine_lis_compact-sat-m1    SIGNOFF PASS  31      +1.005      +0.079    71.32     0.23%
+==========================  ============  ======  ==========  ========  ========  =========
+
+The project's checks of that part passed: FLOORPLAN PASS on the compact
+placement; SCAN, XCHECK, TRACES and TARGETS PASS on all three layouts and
+metal revision 1's BENCH PASS; EQUIVALENT on the three final netlists; GDS
+COMPARE PASS (no layer differs outside mcon, met1 to met4 and via to via3);
+and make clocks on each, with skew 1.150, 1.167 and 1.184 ns against 1.2 ns,
+1,252 tree cells and insertion 5.868, 5.903 and 5.923 ns open against 5.8 ns
+(compact_clock_insertion in signoff/pending).
 
 What was not run
 ----------------
 
-* The compact derivative's release runs. Its trials c11, cs10 and cm17 passed
-  the sign-off checks that give the recorded figures (bench, size, placement,
-  routing, power, slack, exceptions, constrained, frozen and goals) and make
-  handoff's read-back, but not DRC, LVS, antennas, gate-level simulation,
-  mutants or the other checks of a whole run, and not the project's checks
-  of make signoff's derivative part.
 * make handoff in the release clone: it ran on the six trials in the working
   tree, of which the release run rebuilt the released outline's three byte for
   byte.
