@@ -149,8 +149,8 @@ Checks on the trials
   release 1.3's target of 0.231 ns (release 1.4: 0.188 and 0.203 ns). It
   stands in signoff/pending (port_skew_recovery).
 
-Neither miss was tried in this release: both were found after the release run
-had started from these layouts.
+Neither miss was tried before the release: both were found after the release
+run had started from these layouts (trials since then: run record r19).
 
 make lanes on the mended RTL: the workload runs (also at TILE_Y 24 and with
 2,400 photons) and the hazard run pass at 4, 8 and 12 lanes with
@@ -295,4 +295,5 @@ What was not run
   tree, of which the release run rebuilt the released outline's three byte for
   byte.
 * No attempt at the two targets that the rebuilt base misses (template store
-  side, port-register skew) or at the deeper core_clk tree.
+  side, port-register skew) or at the deeper core_clk tree before the release;
+  the trials made after it are in run record r19.

@@ -66,6 +66,12 @@ r18   compact, cs10         ECO, GDS      +0.997      0       +0.081      -     
 r18   compact, m1 cm16      metal ECO     -           -       -           -         -    -            r18_rtl_mends
 r18   tap check, m1 m71     metal ECO     +0.174      0       +0.078      -         0    461,630      r18_rtl_mends
 r18   compact, m1 cm17      metal ECO     +1.005      0       +0.079      -         0    462,246      r18_rtl_mends
+r19   store north, e69      GDS           +0.091      0       +0.089      -         0    460,231      r19_base_misses
+r19   port leaves, e70      GDS           +0.340      0       +0.094      -         0    460,465      r19_base_misses
+r19   peak gate copy, e71   GDS           +0.643      0       +0.086      -         0    461,911      r19_base_misses
+r19   both, e72             GDS           -0.218      -0.218  +0.091      -         0    459,581      r19_base_misses
+r19   peak gathered, e73    GDS           +0.360      0       +0.072      -         0    459,675      r19_base_misses
+r19   peak gathered, e74    GDS           +0.367      0       +0.095      -         0    460,709      r19_base_misses
 ====  ====================  ============  ==========  ======  ==========  ========  ===  ===========  ================
 
 runs/signoff.csv is written by the sign-off command's ``--record`` option in the
@@ -80,6 +86,7 @@ the flow closes; its 75 MHz figures are in the run record. The compact
 derivative's rows (r17, r18) are read at 75 MHz, its one grade. In r18 the
 ECO-stage rows give the stage's own setup check (e67 at 11.765 ns, c10 at
 13.333 ns), and the other rows sign-off's runs of the slack checks on the
-trials; the release run's figures are in the record.
+trials; the release run's figures are in the record. The r19 rows are trials
+after release 1.5 on the released outline's base, none of them released.
 Shift-mode hold before the clock tree (r01, r02) read -0.142 and -0.124 ns on
 reset removal; both were met after the tree.
