@@ -230,13 +230,65 @@ and the latest sink is again an accumulator SRAM's write gate (6.260 and
 5.686 ns), so skew rises. e73 meets the port-register target and is the one
 carried further.
 
+e73 through all three layouts
+-----------------------------
+
+The saturating ECO on e73 (s73) added 346 cells and moved 8 (limit 400), and
+the metal change (m74) passed at its second try with 50 spares and no cell
+added, moved or resized. Its first try tapped a repair buffer's net with the
+strobe's a21o and read 0.54 ns there, so those spares were passed over. On m74
+u_regfile.access_wdata[6] reads 0.431 ns against 0.488 ns on m71 in the same
+query of sign-off's ss extraction, against the 0.50 ns limit. Sign-off's
+placement, routing, slack, clocks and power checks (and frozen on s73 and m74)
+passed at both grades, and so did make checks, sat-checks and m1-checks, make
+clocks' slew checks (worst 0.419 ns), and the equivalence of all three final
+netlists. One electrical run on m74 at 85 MHz passed.
+
+==========================================  ======================  ======================
+Figure                                      e68, s70, m71           e73, s73, m74
+==========================================  ======================  ======================
+setup at 75 MHz                             +1.799, +1.754, +1.742  +1.928, +1.922, +1.913
+setup at 85 MHz                             +0.231, +0.186, +0.174  +0.360, +0.354, +0.345
+hold                                        +0.087, +0.082, +0.078  +0.072, +0.072, +0.068
+power at 75 MHz                             71.33, 71.41, 71.41     71.50, 71.58, 71.59
+port-register skew, functional              0.299, 0.306, 0.309     0.177, 0.184, 0.184
+port-register skew, shift                   0.338, 0.388, 0.395     0.198, 0.202, 0.206
+core_clk insertion at ss                    6.475, 6.529, -         6.260, 6.271, 6.291
+core_clk skew at ss                         1.331, 1.363, -         1.399, 1.406, 1.417
+tree cells, levels                          1,340, 21               1,399, 17
+==========================================  ======================  ======================
+
+e73's flow is the candidate for the next release: it meets the port-register
+target on every layout and gains 0.13 ns of setup, for 15 to 10 ps of hold,
+59 tree cells and 0.17 mW. None of these figures is from a release run.
+
+The store move with the gathering
+---------------------------------
+
+Trial e75 gathers the peak register and then moves the store north, both
+before legalization. Its base reads 99.7% of the store north, +1.885 and
++0.317 ns of setup at 75 and 85 MHz, hold +0.096 ns, 71.23 mW, port-register
+skew 0.167 and 0.170 ns, insertion 6.117 ns, skew 1.325 ns and 1,413 tree cells
+in 19 levels, and its saturating ECO (s75, 357 cells added, 8 moved) the same
+setup and hold +0.094 ns, with checks and equivalence passing. Its metal change
+(m76) failed. Bank 3's clear starts in the register file's groups, whose
+buf_8 the first three clears had taken, and its run across the map SRAM to
+extractor_0 (about 720 um, no group between) read 0.62 to 0.64 ns; its NAND's
+tap on access_wdata[7] read 0.50 ns. The second try found no free buffer
+within 800 um of the start. Barring hops inside the start's own group, which
+gain no reach, left the metal change of s70 equal to m71 byte for byte but did
+not save m76: the run across the SRAM read 0.68 to 0.70 ns, and a retry
+rerouted the write-data nets to 0.63 to 0.86 ns. Why that crossing routes so
+much worse than on m74 (807 um, passed) was not traced; the moved store rows
+north of the SRAM are a guess.
+
 Where the changes are
 ---------------------
 
 The changes of e69, e70 and e73 stand on the branches trial-store-north,
 trial-port-leaves and trial-peak-gather, each one commit on release 1.5's flow.
-e71's gate copy and e74 were scratch variants of the last two and were not
-kept.
+e71's gate copy, e74 and e75 with its metal-change variant were scratch
+variants and were not kept.
 
 What was not run
 ----------------
@@ -244,7 +296,8 @@ What was not run
 * Release runs on any of these trials: only sign-off's placement, routing,
   slack and clocks checks ran on the bases, not DRC, LVS, antennas, power, IR
   drop, gate-level simulation, mutants or the record.
-* The 75 MHz configuration of e69, e71, e73 and e74, and make checks on e73
-  and e74.
+* The 75 MHz configuration of e69, e71 and e74, and make checks on e74.
 * The saturating ECO and metal change on e71 and e72, and metal revision 1 of
-  e70, whose metal change failed.
+  e70 and e75, whose metal changes failed.
+* The compact derivative with e73's flow: its outline names no gate, so its
+  layouts should not change, but that was not built.

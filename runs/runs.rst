@@ -72,6 +72,10 @@ r19   peak gate copy, e71   GDS           +0.643      0       +0.086      -     
 r19   both, e72             GDS           -0.218      -0.218  +0.091      -         0    459,581      r19_base_misses
 r19   peak gathered, e73    GDS           +0.360      0       +0.072      -         0    459,675      r19_base_misses
 r19   peak gathered, e74    GDS           +0.367      0       +0.095      -         0    460,709      r19_base_misses
+r19   saturating ECO, s73   ECO, GDS      +0.354      0       +0.072      -         0    -            r19_base_misses
+r19   gathered, m1 m74      metal ECO     +0.345      0       +0.068      -         0    -            r19_base_misses
+r19   store and peak, e75   GDS           +0.317      0       +0.096      -         0    -            r19_base_misses
+r19   store and peak, m76   metal ECO     -           -       -           -         -    -            r19_base_misses
 ====  ====================  ============  ==========  ======  ==========  ========  ===  ===========  ================
 
 runs/signoff.csv is written by the sign-off command's ``--record`` option in the
